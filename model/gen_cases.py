@@ -1,0 +1,78 @@
+# ===========================================================================
+# gen_cases.py : generator of the decoder test cases
+# ===========================================================================
+
+import argparse
+from pathlib import Path
+
+from . import frame
+from .casefiles import LAST_FLAG, case_path, settings_byte, write_lines
+from .channel import Channel
+from .decoder import decode_frame
+
+CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Channel used by the noisy cases
+AMPLITUDE = 20
+MODERATE_ES_N0_DB = 11.0
+LOW_ES_N0_DB = 8.0
+
+# Clean frames use an amplitude above full scale to saturate the samples.
+SATURATING_AMPLITUDE = 40
+
+
+# ---------------------------------------------------------------------------
+# Case table
+# ---------------------------------------------------------------------------
+
+# name, seed, amplitude, Es/N0 in dB (None for no noise), (ITERATIONS, METRIC_SHIFT) per frame
+CASES = [
+    ("workload", 1100, AMPLITUDE, MODERATE_ES_N0_DB, [(5, 4)] * 6),
+    ("noisy",    1200, AMPLITUDE, LOW_ES_N0_DB,      [(5, 4)] * 3),
+    ("iter1",    1300, AMPLITUDE, MODERATE_ES_N0_DB, [(0, 4)] * 2),
+    ("iter8",    1400, AMPLITUDE, MODERATE_ES_N0_DB, [(7, 3)] * 2),
+    ("mixed",    1500, AMPLITUDE, MODERATE_ES_N0_DB, [(5, 4), (1, 3), (3, 5)]),
+    ("clean",    1600, SATURATING_AMPLITUDE, None,   [(1, 5)] * 2),
+]
+
+
+def make_case(seed, amplitude, es_n0_db, settings):
+    """Beats, settings bytes, expected words and sent words of one case."""
+    symbols, configuration, expected, sent = [], [], [], []
+    for f, (iterations, shift) in enumerate(settings):
+        channel = Channel(amplitude, es_n0_db, seed + f)
+        bits = channel.bits(frame.FRAME_BITS)
+        beats = channel.beats(frame.encode_frame(bits))
+        symbols.extend(beats[:-1])
+        symbols.append(beats[-1] | LAST_FLAG)
+        configuration.append(settings_byte(iterations, shift))
+        expected.extend(decode_frame(beats, iterations, shift))
+        sent.extend(frame.pack_words(bits))
+    return symbols, configuration, expected, sent
+
+
+def write_case(directory, name, seed, amplitude, es_n0_db, settings):
+    symbols, configuration, expected, sent = make_case(seed, amplitude, es_n0_db, settings)
+    noise = "no noise" if es_n0_db is None else f"Es/N0 {es_n0_db} dB"
+    comment = f"case {name}: {len(settings)} frames, amplitude {amplitude}, {noise}, seed {seed}"
+    write_lines(case_path(directory, name, "sym"), symbols, 7, comment + ", sym_last in bit 24")
+    write_lines(case_path(directory, name, "dec"), expected, 8, comment + ", decoded words")
+    write_lines(case_path(directory, name, "sent"), sent, 8, comment + ", sent words")
+    write_lines(case_path(directory, name, "cfg"), configuration, 2, comment + ", ITERATIONS in 6:4, METRIC_SHIFT in 2:0")
+    errors = sum(bin(a ^ b).count("1") for a, b in zip(expected, sent))
+    print(f"{name:10s} {len(settings)} frames, {errors} decoded bit errors")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the decoder test cases.")
+    parser.add_argument("--output", type=Path, default=CASE_DIRECTORY)
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    arguments = parser.parse_args()
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    for name, seed, amplitude, es_n0_db, settings in CASES:
+        if not arguments.cases or name in arguments.cases:
+            write_case(arguments.output, name, seed, amplitude, es_n0_db, settings)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,70 @@
+# ===========================================================================
+# test_cases.py : committed test cases and their checker
+# ===========================================================================
+
+import shutil
+
+from model import check_cases, gen_cases
+from model.casefiles import case_names, case_path
+
+CASES = ["workload", "noisy", "iter1", "iter8", "mixed", "clean"]
+
+
+def copy_case(name, destination):
+    for kind in ("sym", "dec", "sent", "cfg"):
+        shutil.copy(case_path(gen_cases.CASE_DIRECTORY, name, kind), destination)
+
+
+def test_every_case_is_present():
+    assert case_names(gen_cases.CASE_DIRECTORY) == sorted(CASES)
+
+
+def test_cases_match_the_model():
+    assert check_cases.main([]) == 0
+
+
+def test_checker_fails_on_a_corrupted_expected_word(tmp_path):
+    copy_case("iter1", tmp_path)
+    path = case_path(tmp_path, "iter1", "dec")
+    lines = path.read_text().splitlines()
+    lines[100] = f"{int(lines[100], 16) ^ 0x10:08x}"
+    path.write_text("\n".join(lines) + "\n")
+    assert check_cases.main(["--directory", str(tmp_path), "iter1"]) == 1
+
+
+def test_checker_fails_on_a_misplaced_sym_last(tmp_path):
+    copy_case("iter1", tmp_path)
+    path = case_path(tmp_path, "iter1", "sym")
+    lines = path.read_text().splitlines()
+    lines[2 + 1022] = f"{int(lines[2 + 1022], 16) | 1 << 24:07x}"
+    path.write_text("\n".join(lines) + "\n")
+    assert check_cases.main(["--directory", str(tmp_path), "iter1"]) == 1
+
+
+def test_checker_fails_on_a_missing_file(tmp_path):
+    copy_case("iter1", tmp_path)
+    case_path(tmp_path, "iter1", "cfg").unlink()
+    assert check_cases.main(["--directory", str(tmp_path)]) == 1
+    assert check_cases.main(["--directory", str(tmp_path), "iter1"]) == 1
+
+
+def test_generator_is_deterministic(tmp_path):
+    for name, seed, amplitude, es_n0_db, settings in gen_cases.CASES:
+        if name in ("iter1", "clean"):
+            gen_cases.write_case(tmp_path, name, seed, amplitude, es_n0_db, settings)
+            for kind in ("sym", "dec", "sent", "cfg"):
+                written = case_path(tmp_path, name, kind).read_text()
+                assert written == case_path(gen_cases.CASE_DIRECTORY, name, kind).read_text()
+
+
+def test_noisy_case_keeps_errors_and_clean_case_saturates():
+    from model.casefiles import read_case
+    from model.channel import unpack_beat
+
+    noisy = read_case(gen_cases.CASE_DIRECTORY, "noisy")
+    errors = [check_cases.bit_errors(f["expected"], f["sent"]) for f in noisy]
+    assert any(errors)
+    clean = read_case(gen_cases.CASE_DIRECTORY, "clean")
+    samples = [s for f in clean for beat in f["beats"] for s in unpack_beat(beat)]
+    assert min(samples) == -32 and max(samples) == 31
+    assert all(f["expected"] == f["sent"] for f in clean)
