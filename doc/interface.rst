@@ -141,8 +141,8 @@ Offset  Register     Bits   Access Reset        Function
 0x004   CTRL         18:16  RW     4            METRIC_SHIFT: metric right shift
 0x008   STATUS       0      RO     core's       CORE_RESET: the core is in reset
 0x008   STATUS       1      RO     0            BUSY: the core holds a frame
-0x00C   FRAME_COUNT  15:0   RO     core's       Frames delivered, wraps at 0xFFFF
-0x010   ERROR_COUNT  15:0   RO     core's       Framing errors, stops at 0xFFFF
+0x00C   FRAME_COUNT  15:0   RO     0            Frames delivered, wraps at 0xFFFF
+0x010   ERROR_COUNT  15:0   RO     0            Framing errors, stops at 0xFFFF
 0x014   IRQ_STATUS   0      W1C    0            FRAME_DONE: FRAME_COUNT changed
 0x014   IRQ_STATUS   1      W1C    0            FRAMING_ERROR: ERROR_COUNT changed
 0x018   IRQ_ENABLE   1:0    RW     0            Enables of IRQ_STATUS bits
@@ -173,8 +173,8 @@ Change of a count or of BUSY in the core           8 core_clk cycles plus 8 hclk
 ================================================== =========================================
 
 A change of FRAME_COUNT or ERROR_COUNT seen by the register block sets the
-matching IRQ_STATUS bit, unless it is a reload (section 5). A count that
-changes several times between two copies sets the bit once.
+matching IRQ_STATUS bit. A count that changes several times between two
+copies sets the bit once.
 
 5 Resets
 ========
@@ -184,31 +184,32 @@ The two resets act alone or together. What each does is given below.
 =========================== ==========================================================
 Reset                       Effect
 =========================== ==========================================================
-core_rst_n alone            Every frame in flight is cleared, both frame buffers and
-                            both halves of the decoded-bit memory are emptied, and
-                            FRAME_COUNT and ERROR_COUNT return to 0 in the core.
+core_rst_n alone            Every frame in flight is cleared, and both frame buffers
+                            and both halves of the decoded-bit memory are emptied.
                             ``sym_ready`` and ``dec_valid`` are low until two
                             core_clk cycles after the release. The register block
                             keeps its contents, reads STATUS.CORE_RESET as 1,
                             answers every transfer, and sends CTRL to the core again
                             after the release, so the core resumes with the current
-                            settings without software action. The zero counts that
-                            follow are a reload and set no IRQ_STATUS bit.
+                            settings without software action. FRAME_COUNT and
+                            ERROR_COUNT keep their values, and an event counted just
+                            before the reset still reaches the register block.
 hresetn alone               The registers return to their reset values, so ENABLE is
                             0 and the core, after it receives the new CTRL, lets no
                             new frame begin. Every frame already begun is received,
                             decoded with its own settings and delivered. FRAME_COUNT
-                            and ERROR_COUNT are reloaded from the core without
-                            setting an IRQ_STATUS bit.
+                            and ERROR_COUNT return to 0. They count events from two
+                            core_clk cycles after the release of ``hresetn``.
 Both                        As both of the above. The block starts as from power-up.
 =========================== ==========================================================
 
-After either reset, each crossing first returns to idle on both sides,
-and the sender then sends its current value again. A request that was in
-flight when a reset began is never completed with data that the reset
-changed. An event in the core that occurs while the register block is in
-reset, or within the reload that follows, is counted in FRAME_COUNT or
-ERROR_COUNT but may set no IRQ_STATUS bit.
+The two counters are kept on ``core_clk``, where the events occur, but
+belong to the register block's reset, so that a core reset cannot destroy
+an event before it has crossed. After either reset, each crossing first
+returns to idle on both sides, and the sender then sends its current value
+again. A request that was in flight when a reset began is never completed
+with data that the reset changed. A resent value that equals the one held
+sets no IRQ_STATUS bit, so no reset reports an event that did not occur.
 
 6 Ordering rules
 ================

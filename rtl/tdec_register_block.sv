@@ -181,8 +181,7 @@ module tdec_register_block (
         .receive_value_rst_n (core_reset_n),
         .receive_value       (cfg_value),
         .receive_staged      (),
-        .receive_commit      (),
-        .receive_reload      ()
+        .receive_commit      ()
     );
 
     assign cfg_enable       = cfg_value[0];
@@ -196,15 +195,14 @@ module tdec_register_block (
     logic [32:0] status_value;
     logic [32:0] status_staged;
     logic        status_commit;
-    logic        status_reload;
     logic [15:0] frame_count;
     logic [15:0] error_count;
     logic        busy;
     logic        core_reset_seen;
 
-    // The received copy is cleared with the core, so it reads the core's
-    // zero counts while the core is held, and a register-block reset alone
-    // keeps it until the reload.
+    // The counters in the core belong to hresetn, so the received copy is
+    // cleared with the register block and keeps its value through a core
+    // reset. A count raised just before a core reset still crosses.
     tdec_value_crossing #(
         .WIDTH (33)
     ) u_status_crossing (
@@ -213,16 +211,15 @@ module tdec_register_block (
         .send_value          ({stat_busy, stat_error_count, stat_frame_count}),
         .receive_clk         (hclk),
         .receive_link_rst_n  (link_hclk_rst_n),
-        .receive_value_rst_n (core_held_n),
+        .receive_value_rst_n (hresetn),
         .receive_value       (status_value),
         .receive_staged      (status_staged),
-        .receive_commit      (status_commit),
-        .receive_reload      (status_reload)
+        .receive_commit      (status_commit)
     );
 
     assign frame_count = status_value[15:0];
     assign error_count = status_value[31:16];
-    assign busy        = status_value[32];
+    assign busy        = status_value[32] & ~core_reset_seen;
 
     // Core reset flag, cleared by the first counts after the release
     always_ff @(posedge hclk or negedge core_held_n) begin
@@ -240,11 +237,10 @@ module tdec_register_block (
     logic [1:0] irq_status;
     logic [1:0] irq_set;
     logic [1:0] irq_clear;
-    logic       count_update;
 
-    assign count_update = status_commit & ~status_reload;
-    assign irq_set[0]   = count_update & (status_staged[15:0] != frame_count);
-    assign irq_set[1]   = count_update & (status_staged[31:16] != error_count);
+    // A resent value equal to the one held sets nothing
+    assign irq_set[0]   = status_commit & (status_staged[15:0] != frame_count);
+    assign irq_set[1]   = status_commit & (status_staged[31:16] != error_count);
     assign irq_clear    = write_irq_status ? hwdata[1:0] : 2'b00;
 
     // A set in the same cycle as a clear wins

@@ -15,8 +15,7 @@ module tdec_value_crossing #(
     input  logic             receive_value_rst_n,
     output logic [WIDTH-1:0] receive_value,
     output logic [WIDTH-1:0] receive_staged,
-    output logic             receive_commit,
-    output logic             receive_reload
+    output logic             receive_commit
 );
 
     // =======================================================================
@@ -79,15 +78,6 @@ module tdec_value_crossing #(
                 acknowledge    <= ~acknowledge;
                 receive_staged <= send_data;
             end
-        end
-    end
-
-    // First value after a reset is a reload
-    always_ff @(posedge receive_clk or negedge receive_link_rst_n) begin
-        if (!receive_link_rst_n) begin
-            receive_reload <= 1'b1;
-        end else if (receive_commit) begin
-            receive_reload <= 1'b0;
         end
     end
 
