@@ -59,13 +59,19 @@ module tdec_decision_packer
     logic [NUM_ENGINES-1:0][95:0] gathered_next;
     logic [NUM_ENGINES-1:0][31:0] hold;
 
+    // Constant part-selects only: a part-select at a computed base was read
+    // differently by the netlist reader that the mutant runs use.
     always_comb begin
         gathered_next = gathered;
         for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-            if (pass_outer) begin
-                gathered_next[engine][7'(pair_step)] = engine_decision[engine][0];
-            end else begin
-                gathered_next[engine][3*pair_step +: 3] = engine_decision[engine];
+            for (int step = 0; step < 32; step++) begin
+                if (pair_step == 5'(step)) begin
+                    if (pass_outer) begin
+                        gathered_next[engine][step] = engine_decision[engine][0];
+                    end else begin
+                        gathered_next[engine][3*step +: 3] = engine_decision[engine];
+                    end
+                end
             end
         end
     end
