@@ -317,7 +317,7 @@ def prepare_apriori(words):
 
 
 def inner_half_iteration(symbol_words_0, symbol_words_1, apriori_words, first, last,
-                         init_alpha, init_beta_end, boundary):
+                         init_alpha, init_beta_end, boundary, subset_rule=subset_metrics):
     """Inner half-iteration of one sub-block.
 
     symbol_words_0 and symbol_words_1 are the 256 metric words of symbols 0
@@ -329,11 +329,12 @@ def inner_half_iteration(symbol_words_0, symbol_words_1, apriori_words, first, l
     half, of which B[q][1..15] are used, and may be None on first. last is
     accepted for symmetry with the engine, and decisions are returned on
     every half. Raises SpreadError when a compared set spreads over 512 or
-    more. Returns a HalfResult.
+    more. subset_rule forms S and U from the symbol metrics, as
+    subset_metrics does for the base revision. Returns a HalfResult.
     """
     first_metrics = np.array([word_metrics(word) for word in symbol_words_0])
     second_metrics = np.array([word_metrics(word) for word in symbol_words_1])
-    subset, best = subset_metrics(first_metrics, second_metrics)
+    subset, best = subset_rule(first_metrics, second_metrics)
     core = inner_core(subset.reshape(1, STEPS, 8), best.reshape(1, STEPS, 8),
                       prepare_apriori(apriori_words), first,
                       prepare_vector(init_alpha, INNER_STATES),
@@ -419,21 +420,22 @@ def frame_metrics(beats, shift):
     return [beat_metrics(data, shift) for data in beats]
 
 
-def decode_frame(beats, iterations, shift, trace=None):
+def decode_frame(beats, iterations, shift, trace=None, subset_rule=subset_metrics):
     """Decoded words of one frame.
 
     beats are the 1,024 sym_data values, iterations is the ITERATIONS
     setting (N = iterations + 1 iterations are run) and shift is
     METRIC_SHIFT. trace, if given, is called after every half with
     (iteration, kind, core, extrinsic memory, store), where core holds the
-    per-step arrays of all four sub-blocks. Returns 128 words.
+    per-step arrays of all four sub-blocks. subset_rule forms S and U, by
+    default with the subset minimum of the base revision. Returns 128 words.
     """
     if not 0 <= iterations <= 7 or not 0 <= shift <= 7:
         raise ValueError("ITERATIONS and METRIC_SHIFT are 3-bit settings")
     words = frame_metrics(beats, shift)
     first_metrics = np.array([word_metrics(pair[0]) for pair in words])
     second_metrics = np.array([word_metrics(pair[1]) for pair in words])
-    subset, best = subset_metrics(first_metrics, second_metrics)
+    subset, best = subset_rule(first_metrics, second_metrics)
     subset = subset.reshape(frame.SUB_BLOCKS, STEPS, 8)
     best = best.reshape(frame.SUB_BLOCKS, STEPS, 8)
 
