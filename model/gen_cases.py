@@ -15,7 +15,7 @@ CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # Channel used by the noisy cases
 AMPLITUDE = 20
 MODERATE_ES_N0_DB = 11.0
-LOW_ES_N0_DB = 7.0
+LOW_ES_N0_DB = 6.0
 
 # Clean frames use an amplitude above full scale to saturate the samples.
 SATURATING_AMPLITUDE = 40
