@@ -1,0 +1,477 @@
+.. ===========================================================================
+.. verification.rst : top-level testbench plan and results
+.. ===========================================================================
+
+==================================
+Mendota-TDEC verification
+==================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tdec_tb`` (``tb/tdec_tb.sv``) is written from the
+decoder specification and the interface specification alone. It drives the
+design only through the ports of ``tdec``, keeps the default
+``NUM_ENGINES``, uses no DPI and writes no files. It is a single
+SystemVerilog module that runs in Verilator with ``--binary --timing``.
+
+The bench contains the parts below.
+
+==================== ==========================================================
+Part                 Function
+==================== ==========================================================
+Clocks               ``core_clk`` from ``+period_ns`` (9.259 ns), ``hclk`` at
+                     20 ns, first rising edges at 1.3 ns and 7.9 ns
+Case loader          Reads the reference model's cases from ``tests/cases``
+                     and checks their sizes, ``sym_last`` bits and settings
+Symbol source        Offers beats from a queue, with seeded gaps, and writes
+                     CTRL for the next frame halfway through the current one
+Decoded-bit sink     Drives ``dec_ready``, high or seeded random
+AHB-Lite master      Issues queued transfers, acts as the interconnect for
+                     ``hready`` and models other slaves with wait states
+Register poller      Reads STATUS, FRAME_COUNT, ERROR_COUNT and IRQ_STATUS in
+                     turn every 23 ``hclk`` cycles while frames flow
+Response checker     Predicts ``hreadyout``, ``hresp``, ``hrdata`` and ``irq``
+                     in every ``hclk`` cycle from a register model
+Stream checker       Checks both streams in every ``core_clk`` cycle and
+                     compares every decoded word
+Watchdogs            A cycle limit for each run, and a failure after 40,000
+                     ``core_clk`` cycles without a beat or a word
+==================== ==========================================================
+
+Each run is one plusargs entry. A run prints ``BENCH PASS`` as its last line
+when no check failed, every frame received was delivered and every beat
+offered was accepted. Otherwise it prints ``BENCH FAIL`` lines, each with the
+run, the time, the expected and the observed value, and stops after ten.
+
+The stimulus comes from the reference model in ``model/``. A case holds the
+beats, the expected decoded words, the transmitted words and one settings
+line a frame (ITERATIONS and METRIC_SHIFT). Every frame that the bench sends
+is one whole frame of a case, or a part of one cut short or extended for a
+framing error. Beats that belong to no frame carry random data.
+
+2 Runs
+======
+
+The bench has the twelve runs below. The findings named are those of the
+Mendota-TDEC plan review that each run answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Coverage
+     - Review findings
+   * - ``test=workload``
+     - Six frames at six iterations, back to back, with ``sym_valid`` and
+       ``dec_ready`` always high. Every word is compared. Prints
+       ``FIGURE frame_cycles N``, the largest number of ``core_clk`` cycles
+       between the completions of consecutive frames. This is the power
+       workload.
+     -
+   * - ``test=stalls +seed=1``
+     - The six workload frames with random gaps on ``sym_valid`` (30%, with
+       occasional pauses of 20 to 275 cycles) and ``dec_ready`` low 40% of
+       the time. ``dec_ready`` is first held low until four frames are held
+       and the input has been blocked for 300 cycles.
+     -
+   * - ``test=stalls +seed=2 +case=noisy``
+     - The same with other seeds on the three noisy frames.
+     -
+   * - ``test=noisy``
+     - Noisy frames that keep bit errors, then the saturating frames at
+       ITERATIONS 1 and METRIC_SHIFT 5.
+     -
+   * - ``test=iterations``
+     - One iteration (ITERATIONS 0) and eight iterations (ITERATIONS 7,
+       METRIC_SHIFT 3).
+     -
+   * - ``test=config``
+     - Three frames with different settings, each written during the frame
+       before. Then ENABLE is cleared and the settings changed in one write
+       at beat 300 of a frame. That frame must be delivered with its own
+       settings, no beat 0 may be accepted for 400 cycles after it, and
+       STATUS must read 0. Setting ENABLE again starts the waiting frame.
+     - R2-3
+   * - ``test=registers``
+     - Reset values (with the core held in reset, then released), writes to
+       every read-only register, every bit of CTRL and IRQ_ENABLE, W1C of
+       each IRQ_STATUS bit, ``irq`` against each IRQ_ENABLE setting, and a
+       read right after a write of the same register.
+     - R2-4
+   * - ``test=ahb``
+     - IDLE and BUSY with ``hsel`` high, every ``hsize`` other than a word,
+       unaligned and unmapped offsets for reads and writes, ``hready`` held
+       low by another slave while this one is selected, an ERROR followed at
+       once by a transfer, and 400 random transfers with random IDLE and
+       BUSY cycles between them.
+     - DR-7
+   * - ``test=core_reset``
+     - ``core_rst_n`` alone, five times: while a frame is decoded, during
+       reception with a CTRL write still crossing, with a word stalled on
+       the output (STATUS.BUSY must read 1 first), one cycle after a frame
+       is delivered, and one cycle after a framing error. Beat 0 of the next
+       frame is offered in the first cycle after the first three releases
+       and must be accepted within the restart bound. Both counts must keep
+       their values, and the two events just before a reset must reach
+       FRAME_COUNT, ERROR_COUNT and IRQ_STATUS.
+     - DR-5, R2-1, R2-2
+   * - ``test=ahb_reset``
+     - ``hresetn`` alone while one frame is decoded and the next is half
+       received. A write of IRQ_ENABLE in the first ``hclk`` cycle after the
+       release is read back, CTRL, IRQ_STATUS, ID and ERROR_COUNT are read,
+       both begun frames must be delivered and counted from 0, and no beat 0
+       may follow. A second ``hresetn`` spans the delivery of a frame, which
+       must not be counted, and a read in the first cycle after its release
+       must return FRAME_COUNT 0.
+     - DR-4, DR-5, R2-2, R2-3
+   * - ``test=both_resets``
+     - Both resets overlapping, in both orders of assertion and of release,
+       with a transfer in the first ``hclk`` cycle after ``hresetn`` rises and
+       beat 0 offered from the core's release.
+     - DR-4, DR-5, R2-1
+   * - ``test=framing``
+     - ``sym_last`` early (beat 499), late (beat 1,023 low and one more beat
+       with ``sym_last`` high), missing on beat 1,023, and high on several
+       consecutive beats. ERROR_COUNT, IRQ_STATUS and ``irq`` are checked
+       exactly after each burst, and a good frame after each must decode.
+       Then one burst of consecutive errors drives ERROR_COUNT to 0xFFFF and
+       four errors beyond it, with FRAMING_ERROR cleared in the middle of the
+       burst. Three further errors must then change neither ERROR_COUNT nor
+       IRQ_STATUS.
+     - DR-6, R2-4
+
+3 Scoreboard rules
+==================
+
+The rules below are checked in every cycle of the clock named, from the
+third edge of each clock on. Both resets fall 0.5 ns after the start, so
+that every asynchronous reset sees an edge before the first check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Clock
+     - Rule
+   * - core_clk
+     - ``sym_ready`` and ``dec_valid`` are low while ``core_rst_n`` is low
+       and at the first two ``core_clk`` edges after it rises.
+   * - core_clk
+     - ``sym_ready`` is low while the next beat is beat 0 and CTRL.ENABLE
+       has been 0 for longer than the crossing bound (section 4).
+   * - core_clk
+     - No beat is transferred while three received frames are undelivered.
+       Two frame buffers and two halves of the decoded-bit memory hold four
+       frames, and one of them is the frame being received.
+   * - core_clk
+     - Beats are counted as the interface specification (Symbol stream)
+       defines. A transfer with ``sym_last`` high before beat 1,023, or of beat
+       1,023 with ``sym_last`` low, is one framing error and restarts the
+       count. A frame that completes must consist of the 1,024 beats of one
+       case frame in order.
+   * - core_clk
+     - Every transferred word equals the next word of the oldest received
+       and undelivered frame, ``dec_last`` is high exactly on word 127, and
+       no word is transferred without a received frame.
+   * - core_clk
+     - ``dec_data`` and ``dec_last`` are 0 while ``dec_valid`` is low.
+       ``dec_valid``, ``dec_data`` and ``dec_last`` hold while ``dec_valid``
+       is high and ``dec_ready`` low.
+   * - both
+     - ``scan_out`` is 0. ``scan_in`` carries random values every
+       ``core_clk`` cycle, with ``scan_en`` and ``scan_mode`` low.
+   * - hclk
+     - While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low, and
+       from the second edge of the reset ``hrdata`` and ``irq`` are 0.
+   * - hclk
+     - A transfer is decoded only with ``hsel``, ``hready`` and ``htrans[1]``
+       high. IDLE, BUSY and unselected cycles get ``hreadyout`` high and
+       ``hresp`` low. A transfer that is not a word or hits no register gets
+       ``hreadyout`` low and ``hresp`` high, then both high.
+   * - hclk
+     - ``hrdata`` is 0 outside the data phase of an OKAY read. In that phase
+       it must match the register model below.
+   * - hclk
+     - ``irq`` at an edge equals the OR of IRQ_STATUS and IRQ_ENABLE as
+       they were two edges earlier. A register that changes at one edge
+       changes ``irq`` at the next.
+
+The register model follows every completed write. ID, CTRL and IRQ_ENABLE
+must read exactly. The registers that the core feeds are checked as given
+below.
+
+============== ================================================================
+Register       Accepted read
+============== ================================================================
+FRAME_COUNT    A value the bench's own count held within the crossing bound,
+               and never an older one than an earlier read returned or one
+               from before the last ``hresetn``
+ERROR_COUNT    As FRAME_COUNT. The bench's count stops at 0xFFFF
+IRQ_STATUS     A bit must be 1 once a count change that sets it is older than
+               the crossing bound, and must be 0 when no change could have
+               set it since its last clear
+STATUS         CORE_RESET must be 1 during a core reset once the synchronizer
+               has passed it, and 0 when neither reset has been active within
+               the restart bound. BUSY must be 1 while a received frame is
+               held over the whole crossing bound, and 0 while no frame is
+               held over it
+============== ================================================================
+
+The bench's counts follow the interface specification (Resets). They return
+to 0 when ``hresetn`` falls, count events from the third ``core_clk`` edge
+after it rises, and keep their values through a core reset. An event whose
+crossing a reset interrupts must still arrive, within the restart bound of
+that reset's release. At the end of each step of a run, once the restart
+bound has passed, FRAME_COUNT, ERROR_COUNT and IRQ_STATUS are read and
+compared exactly with the bench's counts and the causes that it expects.
+
+4 Bounds
+========
+
+The interface specification (Crossings) gives 8 ``hclk`` plus 8
+``core_clk`` cycles for a value to cross. The bench adds two cycles of each
+for sampling and for the read path, so its crossing bound is 10 x 20 ns +
+10 x 9.259 ns = 292.6 ns. The specification gives no figure for the restart
+of a crossing after a reset, so the bench allows four crossing bounds
+(1,170 ns, about 126 ``core_clk`` cycles). After a core reset, beat 0 must be
+accepted within this restart bound of the release, and after ``hresetn`` a
+new CTRL must reach the core within it.
+
+5 Outcomes left free
+====================
+
+Where the interface specification leaves an outcome free, the bench accepts
+every outcome that it allows. These are listed below.
+
+* A read of FRAME_COUNT or ERROR_COUNT returns any value that the count held
+  within the crossing bound (Ordering rules, a read in the cycle of a
+  change).
+* An IRQ_STATUS bit may be set at any time within the crossing bound after
+  its count changes, or within the restart bound after a reset that
+  interrupts the crossing.
+* A read during a core reset or within the restart bound after it may
+  return a value that the count held up to a crossing bound before the
+  reset began, because the register block keeps its contents.
+* A write of 1 to an IRQ_STATUS bit while a change of its count may still be
+  crossing leaves the bit free, because the bench cannot tell whether the
+  set came before or after the clear.
+* STATUS.BUSY is free while the only frame held is partly received, because
+  the interface specification does not say whether such a frame is in a
+  frame buffer.
+* The cycle in which ``sym_ready`` rises after a write of CTRL or after a
+  reset is free within the bounds of section 4.
+
+6 Results
+=========
+
+The bench was built and run on the RTL and cases of commit e166831 with the
+commands below, from the project's root. The sign-off command's bench check
+builds and runs the same runs from ``designs/tdec.json``.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 -Wno-fatal --top-module tdec_tb -Mdir build/bench \
+       tb/tdec_tb.sv rtl/tdec_pkg.sv \
+       $(ls rtl/*.sv | grep -v tdec_pkg) models/*.sv
+   build/bench/Vtdec_tb +test=workload +period_ns=9.259
+
+The results are given below. Every run passed, in 6.3 s together.
+
+==================================== ====== ========= ==========================
+Run                                  Result Time (s)  Note
+==================================== ====== ========= ==========================
+``test=workload``                    Pass   0.65      ``FIGURE frame_cycles 3427``
+``test=stalls +seed=1``              Pass   0.64
+``test=stalls +seed=2 +case=noisy``  Pass   0.37
+``test=noisy``                       Pass   0.41      The noisy frames keep 1,779
+                                                      bit errors, as expected
+``test=iterations``                  Pass   0.37
+``test=config``                      Pass   0.58
+``test=registers``                   Pass   0.19
+``test=ahb``                         Pass   0.09
+``test=core_reset``                  Pass   0.38
+``test=ahb_reset``                   Pass   0.17
+``test=both_resets``                 Pass   0.21
+``test=framing``                     Pass   1.93
+==================================== ====== ========= ==========================
+
+The frame time of 3,427 ``core_clk`` cycles, from run ``test=workload``, is
+within the specification's limit of 3,700.
+
+The sign-off command was run on the same RTL with ``--only
+design,bench,coverage,mutants`` and ``-j 2``, from a copy of the project's
+sign-off configuration that names the full RTL file list and adds
+``tdec_clock_gate`` to ``[[mutants.keep]]``. Without that entry the mutant
+check does not start. With no mutant on, run ``test=workload`` fails on the
+RTL as Yosys reads it (seen on commit 1fa68dd at 43,412 ns, frame 0 word 32,
+expected 0x3BBF22D4, got 0x00000004, and every later word 0). The results
+are given below.
+
+================ ======== =====================================================
+Check            Result   Figures
+================ ======== =====================================================
+design           Pass     The bench keeps to the portable forms (12 runs)
+bench            Pass     6.8 s of simulation, ``bench_frame_cycles`` 3427
+coverage         Pass     Lines 99.8% (898 of 900), branches 99.1% (316 of 319)
+mutants          Pass     26 of 30 over all modules, 17 of 20 in control logic
+================ ======== =====================================================
+
+Coverage did not reach two lines and an ``if`` in ``tdec_crossbar``, an
+``else`` in ``tdec_inner_siso`` and one arm of a conditional in
+``tdec_reset_sync``. The surviving mutants are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Draw
+     - Mutant
+     - Reason it survives
+   * - 6
+     - ``tdec_outer_siso``: bit 5 of an a-priori value stuck at 0 in a
+       branch cost (engine 2)
+     - Changes no decoded word of any case, also not of a copy of the noisy
+       case made at 5.0 dB
+   * - 7
+     - ``tdec_engine``: ``inner_active`` never reset (engine 1)
+     - Not found
+   * - 21
+     - ``tdec_reset_sync``: the reset input stuck at 1 in the scan bypass
+     - Only reachable with ``scan_mode`` high, which no run uses
+   * - 29
+     - ``tdec_engine``: ``scan_en`` of a clock gate stuck at 1 (engine 0)
+     - The gate then never stops the clock, which no port shows
+   * - 92
+     - ``tdec_output_stream``: ``issue`` stuck at 1 as the enable of
+       ``read_last`` (control)
+     - Not found
+   * - 99
+     - ``tdec_outer_siso``: ``step_valid`` never reset (engine 1, control)
+     - Not found
+   * - 105
+     - ``tdec_inner_siso``: ``slot[8]`` stuck at 0 (engine 3, control)
+     - Not found
+
+On commit 1fa68dd, with the noisy case made at 8.0 dB (5 bit errors in three
+frames), the same check caught only 23 of 30. Three survivors in the
+decision, boundary and extrinsic paths of single engines changed no decoded
+word. With a copy of the case made at 6.0 dB (1,779 bit errors) the mutated
+simulation caught all three in both noisy runs, and the noisy case was then
+made at 6.0 dB.
+
+Earlier RTL failed two of these checks, and both failures were fixed in the
+design. Words left ``dec_data`` nonzero while ``dec_valid`` was low, after a
+transfer under random stalls (run ``test=stalls +seed=1``, 101,361 ns,
+expected 0, got 0xEEA4B3AE) and through a core reset with a word stalled on
+the output (run ``test=core_reset``). The counts did not follow the reset
+rules: a read after a core reset returned ERROR_COUNT 0 for 1 (run
+``test=core_reset``, 30,408 ns), and a frame delivered one cycle before a
+core reset never set FRAME_DONE.
+
+7 Checks seen to fail
+=====================
+
+Each kind of check was seen to fail once on a bad input. A throw-away
+behavioural model of ``tdec`` (outside the repository) replays the expected
+words with the protocol and passes every run. One defect at a time was
+planted in it, and eleven runs (all but ``test=stalls +seed=2
++case=noisy``) were repeated. The defects were planted while the bench was
+being written, so some rows come from an earlier state of it. The defects
+and the runs that failed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Planted defect
+     - Runs that failed
+     - First failure
+   * - One bit of word 77 inverted
+     - Every run with frames
+     - Word mismatch
+   * - ``dec_data`` not gated by ``dec_valid``
+     - All eleven
+     - ``dec_data`` while ``dec_valid`` is low
+   * - ``dec_data`` advancing while stalled
+     - ``stalls``, ``core_reset``
+     - Stalled word changed
+   * - ENABLE ignored at beat 0
+     - All eleven
+     - ``sym_ready`` high for beat 0
+   * - A third frame buffer
+     - ``workload``, ``stalls``, ``noisy``, ``config``
+     - Word mismatch (frame decoded with the wrong settings)
+   * - IDLE decoded as a transfer
+     - All eleven
+     - Response check
+   * - Offset 0x01C mapped
+     - ``ahb``
+     - Response check
+   * - ``hrdata`` not gated by the read data phase
+     - All eleven
+     - ``hrdata`` while ``hresetn`` is low
+   * - ``irq`` without its register
+     - ``workload``, ``registers``, ``core_reset``, ``ahb_reset``,
+       ``framing``
+     - ``irq`` check
+   * - Counts cleared by a core reset
+     - ``core_reset``
+     - ERROR_COUNT read 0 after the reset
+   * - ERROR_COUNT wrapping
+     - ``framing``
+     - ERROR_COUNT read 3 for 0xFFFF
+   * - FRAME_COUNT stepping by 2 once
+     - Seven runs
+     - FRAME_COUNT read
+   * - Register block on a synchronized ``hresetn``
+     - ``ahb_reset``, ``both_resets``
+     - IRQ_ENABLE write after release lost
+   * - CTRL not sent again after a core reset
+     - ``core_reset``
+     - No beat accepted after the release
+   * - BUSY ignoring the decoded-bit memory
+     - Eight runs
+     - STATUS.BUSY read 0
+   * - ``scan_out`` carrying ``irq``
+     - Eight runs
+     - ``scan_out`` check
+   * - A missing case file (``iter1.dec.hex``, then ``iter1.cfg.hex``)
+     - ``test=registers``, the only run tried
+     - Case size check
+
+Two planted defects were not caught, for the reasons below.
+
+* ``sym_ready`` rising one cycle early after a core reset. After the
+  reset the beat count is 0 and the core's copy of ENABLE is 0 until CTRL
+  arrives, so the earlier rise is masked and changes no port.
+* A clear of an IRQ_STATUS bit that wins over a set in the same cycle. The
+  bench cannot aim a write at the exact ``hclk`` cycle in which a count
+  change arrives, so the ordering rule for this case is not checked. A
+  clear during a burst of changes is checked, and the bit must be set
+  again.
+
+8 Not checked
+=============
+
+The items below are not checked by this testbench.
+
+* FRAME_COUNT wrapping at 0xFFFF, which needs 65,536 frames.
+* That ``sym_ready`` does not depend on ``sym_valid`` in the same cycle.
+  The bench only holds ``sym_valid`` high until a transfer and drives
+  random ``sym_data`` and ``sym_last`` between transfers.
+* A write of 1 to an IRQ_STATUS bit in the exact cycle of a set (section 7).
+* A write of CTRL that reaches the core in the cycle of a beat 0. The bench
+  keeps every CTRL write at least the crossing bound away from the next
+  beat 0, so the boundary of the settings rule is not reached.
+* An event in the first two ``core_clk`` cycles after ``hresetn`` rises,
+  which the bench would count from the third edge.
+* ``NUM_ENGINES`` of 2, because the bench never overrides the parameter.
+* The scan shift mode, which has its own simulation.
+* The decoded bits against the transmitted bits. The bench prints their
+  difference for each case but judges only against the reference model's
+  expected words.
+* Any synthesized or routed netlist. The bench has been run on the RTL
+  only, and on the behavioural model from three random starts and from all
+  ones.
