@@ -62,9 +62,10 @@ review and R2-1 to R2-5 from the second.
      - A toggle crossing cleared by a reset of one side reports a frame or
        an error that did not occur.
      - Medium
-     - Counters stay in the core and cross as values by handshake.
-       Receivers reload without signalling while the sender is in reset
-       and for the first value after either reset.
+     - Counters stay in the core and cross as values by handshake. They
+       are reset by ``hresetn`` alone, so a core reset neither clears them
+       nor destroys an event before it crosses, and a value resent after a
+       reset sets no interrupt unless it differs.
      - Testbench runs ``test=core_reset`` and ``test=ahb_reset``, which
        check counts and ``irq`` against the events.
    * - DR-6
