@@ -1,0 +1,94 @@
+# ===========================================================================
+# tools.mk : commands of synthesis, layout, simulation and equivalence
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_THREADS ?= 8
+
+# synthesize OUT_DIR SDC FILES
+define synthesize
+	DESIGN_TOP='$(DESIGN_TOP)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SLOW_LIB='$(SLOW_LIB)' MACRO_LIBS='$(RUNTIME_LIBS)' \
+	TECH_LEF='$(TECH_LEF)' CELL_LEF='$(CELL_LEF)' MACRO_LEFS='$(MACRO_LEFS)' \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' SIGNOFF_SDC_DIR=/opt/signoff \
+	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+endef
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Layout scripts use OpenROAD's commands and run on the layout tool, which
+# writes a database of its own schema. DEF files carry a stage elsewhere.
+layout = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(1).log $(2)
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+SIM_SEED    ?= 1
+SIM_THREADS ?= 4
+
+# simulate FILE_LIST TOP LOG: one four-state run of a testbench
+simulate = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(3) 2>&1
+
+SIM_ARGS ?= +test=registers
+
+# One run of the testbench in four states, with the RTL, the macro models
+# and the bench files of the design description
+sim:
+	@mkdir -p $(BUILD)/sim
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + sys.argv[2:] + design["bench"]["files"]))' \
+	  $(DESIGN_JSON) $(wildcard models/*.sv) > $(BUILD)/sim/files.f
+	poppy sim -f $(BUILD)/sim/files.f --top $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])') \
+	  --timescale 1ns/1ps --seed $(SIM_SEED) $(SIM_ARGS) > $(BUILD)/sim/sim.log 2>&1
+	tail -n 1 $(BUILD)/sim/sim.log
+
+.PHONY: sim
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The RTL as a word-level reference for a netlist, with the macros and the
+# kit's cells as boxes compared at their pins
+define reference
+	gatesyn ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) $(foreach view,$(RUNTIME_LIBS),--lib $(view)) \
+	  -o $(1) --findings $(1).findings $(2)
+endef
+
+# The checker refuses inputs behind a link or in its working folder, so the
+# job runs in the real build folder with its inputs one level below.
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(BUILD)/synth/$(DESIGN_TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call reference,$(EQUIV_DIR)/in/ref.v,$(DESIGN_FILES))
+	cp $(BUILD)/synth/$(DESIGN_TOP).v $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(DESIGN_TOP)" \
+	  "verilog_design2_top: $(DESIGN_TOP)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(abspath $(RUNTIME_LIBS)),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, hclk]" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1
+	tail -n 1 $(EQUIV_DIR)/eqcheck.log
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: equiv
