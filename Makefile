@@ -1,0 +1,193 @@
+# ===========================================================================
+# Makefile : Mendota-TDEC build from RTL to placement
+# ===========================================================================
+
+DESIGN_TOP   := tdec
+BUILD        ?= build/tdec
+FLOW_THREADS ?= 4
+
+.DEFAULT_GOAL := place
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Design and views
+# ---------------------------------------------------------------------------
+
+DESIGN_JSON  ?= designs/tdec.json
+DESIGN_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null || \
+                  echo rtl/tdec_pkg.sv $(filter-out rtl/tdec_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB     := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+PLATFORM_RC  := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL   := $(PLATFORM_DIR)/make_tracks.tcl
+
+VIEWS        := $(BUILD)/views
+RUNTIME_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lef)
+
+FUNC_SDC     := constraints/tdec_func.sdc
+SDC_HELPER   := /opt/signoff/sdc.tcl
+
+# Synthesis leaves out the scan cells, which the layout swaps in, and cells
+# without a scan twin
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
+                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+                  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* \
+                  sky130_fd_sc_hd__dlxt* sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlrt* \
+                  sky130_fd_sc_hd__dlrb* sky130_fd_sc_hd__dlclkp_*
+
+include tools/tools.mk
+
+export DESIGN_TOP TECH_LEF CELL_LEF SLOW_LIB PLATFORM_RC TRACKS_TCL
+export RUNTIME_LIBS MACRO_LEFS
+
+# ---------------------------------------------------------------------------
+# Stage inputs by content
+# ---------------------------------------------------------------------------
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and not on a new date.
+STAMPS := $(BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+
+FLOW_COMMON := flow/common/load.tcl flow/common/save.tcl flow/tdec/config.tcl tools/tools.mk \
+               $(FUNC_SDC) $(SDC_HELPER) $(PLATFORM_RC) $(TRACKS_TCL) $(RUNTIME_LIBS) $(MACRO_LEFS)
+
+$(eval $(call stamp,setup,Makefile,$(MACROS)))
+$(eval $(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SDC_HELPER) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(RUNTIME_LIBS) $(MACRO_LEFS),$(SYNTH_DONT_USE)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(DESIGN_TOP).v $(FLOW_COMMON) flow/common/scan_cells.tcl flow/tdec/floorplan.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,scan,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/tdec/scan_replace.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,pdn,$(BUILD)/scan.odb $(FLOW_COMMON) flow/tdec/pdn.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,global_place,$(BUILD)/pdn.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/global_place.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,stitch,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/scan_stitch.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,placed,$(BUILD)/stitch.odb $(FLOW_COMMON) flow/common/paths.tcl flow/tdec/detail_place.tcl flow/tdec/report_place.tcl,$(FLOW_THREADS)))
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Setup: run-time copies of the SRAM views
+# ---------------------------------------------------------------------------
+
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins,
+# which stops timing repair. The LEF copy gives every input pin a gate area,
+# which the kit's LEF lacks, so that antenna repair sees the macro's inputs.
+$(VIEWS)/%_TT_1p8V_25C.lib $(VIEWS)/%.lef: $(STAMPS)/setup.sum
+	@mkdir -p $(VIEWS)
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $(VIEWS)/$*_TT_1p8V_25C.lib
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$*.lef > $(VIEWS)/$*.lef
+
+setup: $(RUNTIME_LIBS) $(MACRO_LEFS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(BUILD)/synth/$(DESIGN_TOP).v: $(STAMPS)/synth.sum | setup
+	@mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(DESIGN_FILES))
+
+synth: $(BUILD)/synth/$(DESIGN_TOP).v
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# layout_stage NAME SCRIPT INPUT_DB
+define layout_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FLOW_OUTPUT=$(BUILD)/$(1) FLOW_REPORTS=$(BUILD)/reports FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
+	$(if $(3),FLOW_INPUT_DB=$(3)) \
+	$(call layout,$(BUILD)/logs/$(1),$(2))
+endef
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum | setup
+	$(call layout_stage,floorplan,flow/tdec/floorplan.tcl,)
+
+$(BUILD)/scan.odb: $(STAMPS)/scan.sum
+	$(call layout_stage,scan,flow/tdec/scan_replace.tcl,$(BUILD)/floorplan.odb)
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sum
+	$(call layout_stage,pdn,flow/tdec/pdn.tcl,$(BUILD)/scan.odb)
+
+$(BUILD)/global_place.odb: $(STAMPS)/global_place.sum
+	$(call layout_stage,global_place,flow/tdec/global_place.tcl,$(BUILD)/pdn.odb)
+
+$(BUILD)/stitch.odb: $(STAMPS)/stitch.sum
+	$(call layout_stage,stitch,flow/tdec/scan_stitch.tcl,$(BUILD)/global_place.odb)
+
+$(BUILD)/placed.odb: $(STAMPS)/placed.sum
+	$(call layout_stage,placed,flow/tdec/detail_place.tcl,$(BUILD)/stitch.odb)
+
+floorplan:    $(BUILD)/floorplan.odb
+scan:         $(BUILD)/scan.odb
+pdn:          $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+stitch:       $(BUILD)/stitch.odb
+place:        $(BUILD)/placed.odb
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/tdec.toml --early $(BUILD)/placed.def
+
+CHECK_ENV := TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(MACRO_LEFS)' FLOW_CONFIG=flow/tdec/config.tcl
+
+check-floorplan: $(BUILD)/placed.odb
+	$(CHECK_ENV) CHECK_DEF=$(BUILD)/placed.def CHECK_REPORT=$(BUILD)/reports/check_floorplan.txt \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) checks/check_floorplan.tcl
+
+# A copy of the placed DEF with one macro moved onto its neighbour and one
+# pin moved to the wrong edge must fail the check.
+check-floorplan-fault: $(BUILD)/placed.odb
+	@mkdir -p $(BUILD)/fault
+	python3 checks/plant_fault.py $(BUILD)/placed.def $(BUILD)/fault/placed.def
+	! $(CHECK_ENV) CHECK_DEF=$(BUILD)/fault/placed.def CHECK_REPORT=$(BUILD)/fault/check_floorplan.txt \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) checks/check_floorplan.tcl
+	grep -q '^FAIL macro overlap' $(BUILD)/fault/check_floorplan.txt
+	grep -q '^FAIL pin side' $(BUILD)/fault/check_floorplan.txt
+
+# The pictures are generated files, committed in doc/pictures with this rule
+pictures: $(BUILD)/placed.odb
+	@mkdir -p doc/pictures
+	$(CHECK_ENV) PICTURE_DEF=$(BUILD)/placed.def PICTURE_DIR=doc/pictures PICTURE_NAME=tdec \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui -threads $(FLOW_THREADS) flow/tdec/pictures.tcl
+
+include checks/netlist_checks.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci:
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants --out build/signoff/tdec-function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
+	$(MAKE) check-scan
+	$(MAKE) check-scan-fault
+	$(MAKE) check-xprop-rtl
+	$(MAKE) check-xprop
+	$(MAKE) check-xprop-fault
+
+.PHONY: setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE

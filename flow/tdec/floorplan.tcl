@@ -1,0 +1,323 @@
+# ===========================================================================
+# floorplan.tcl : outline, lane macros, pins, taps and blockages
+# ===========================================================================
+
+source flow/tdec/config.tcl
+source flow/common/scan_cells.tcl
+source flow/common/load.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set dbu    [$block getDbUnitsPerMicron]
+set report [open $::env(FLOW_REPORTS)/floorplan.txt w]
+
+# ---------------------------------------------------------------------------
+# Outline from the cell area after scan replacement
+# ---------------------------------------------------------------------------
+
+set cell_area  0.0
+set cell_count 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[is_flip_flop [$master getName]]} {
+        set twin [scan_twin [$master getName]]
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+}
+
+set keep_out_area [expr {$keep_out_size * $keep_out_size}]
+set core_area     [expr {$cell_area / $target_utilization + $macro_area + $keep_out_area}]
+set derived_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {ceil($core_area / $derived_width / $row_height) * $row_height}]
+
+# The outline follows A until the configuration freezes it
+if {[info exists frozen_outline] && [llength $frozen_outline] == 2} {
+    lassign $frozen_outline core_width core_height
+} else {
+    set core_width  $derived_width
+    set core_height $derived_height
+}
+
+puts $report [format "%-34s %12d" "Standard cells" $cell_count]
+puts $report [format "%-34s %12.0f um2" "Cell area A after scan replacement" $cell_area]
+puts $report [format "%-34s %12.0f um2" "SRAM footprints" $macro_area]
+puts $report [format "%-34s %12.0f um2" "Keep-out" $keep_out_area]
+puts $report [format "%-34s %12.0f um2" "Core area A / util + macros" $core_area]
+puts $report [format "%-34s %8.2f x %8.2f um" "Derived core" $derived_width $derived_height]
+puts $report [format "%-34s %8.2f x %8.2f um" "Core used" $core_width $core_height]
+
+initialize_floorplan -die_area "0 0 $core_width $core_height" \
+                     -core_area "0 0 $core_width $core_height" \
+                     -site $site_name
+source $::env(TRACKS_TCL)
+
+# ---------------------------------------------------------------------------
+# Macro pin sides and orientations
+# ---------------------------------------------------------------------------
+
+# Side of the master's edge that holds most shapes of the pins matching pattern
+proc pin_side {master pattern} {
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set count [dict create W 0 E 0 S 0 N 0]
+    foreach mterm [$master getMTerms] {
+        if {![regexp $pattern [$mterm getName]]} continue
+        set box [$mterm getBBox]
+        set gaps [dict create W [$box xMin] E [expr {$width - [$box xMax]}] \
+                              S [$box yMin] N [expr {$height - [$box yMax]}]]
+        set side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+        dict incr count $side
+    }
+    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
+}
+
+# Where a side of the master lands under each orientation
+set turned {
+    R0    {W W E E S S N N}
+    MY    {W E E W S S N N}
+    MX    {W W E E S N N S}
+    R180  {W E E W S N N S}
+    R90   {W S E N S E N W}
+    R270  {W N E S S W N E}
+    MXR90 {W S E N S W N E}
+    MYR90 {W N E S S E N W}
+}
+
+# First orientation of the candidates that puts each named pin group on its side
+proc orientation {master wanted candidates} {
+    global turned
+    foreach name $candidates {
+        set map [dict get $turned $name]
+        set fits 1
+        foreach {pattern side} $wanted {
+            if {[dict get $map [pin_side $master $pattern]] ne $side} { set fits 0 }
+        }
+        if {$fits} { return $name }
+    }
+    error "no orientation of [$master getName] puts $wanted"
+}
+
+# ---------------------------------------------------------------------------
+# Macros by lane
+# ---------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    regsub -all {\\} [$inst getName] {} name
+    if {[regexp {^g_lane\[(\d+)\]\.u_sym_mem_([01])\.u_sram$} $name -> lane half]} {
+        set macro(sym,$lane,$half) $inst
+    } elseif {[regexp {^g_lane\[(\d+)\]\.u_ext_mem\.u_sram$} $name -> lane]} {
+        set macro(ext,$lane) $inst
+    } elseif {$name eq "u_dec_mem.u_sram"} {
+        set macro(dec) $inst
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+}
+
+set sym_master [$macro(sym,0,0) getMaster]
+set ext_master [$macro(ext,0) getMaster]
+set dec_master [$macro(dec) getMaster]
+set sym_width  [expr {[$sym_master getWidth] / double($dbu)}]
+set sym_height [expr {[$sym_master getHeight] / double($dbu)}]
+set ext_width  [expr {[$ext_master getWidth] / double($dbu)}]
+set ext_height [expr {[$ext_master getHeight] / double($dbu)}]
+set dec_width  [expr {[$dec_master getWidth] / double($dbu)}]
+set dec_height [expr {[$dec_master getHeight] / double($dbu)}]
+
+# Read data leaves every lane macro to the north, into the lane channel. The
+# read port's select and most of its address pins lie on one side edge, which
+# faces the gap between the symbol columns and, for the extrinsic bank, the
+# engine region.
+set read_data    {^dout1}
+set read_select  {^csb1$}
+set column_a_orient [orientation $sym_master [list $read_data N $read_select E] {R0 MY MX R180}]
+set column_b_orient [orientation $sym_master [list $read_data N $read_select W] {R0 MY MX R180}]
+set ext_orient      [orientation $ext_master [list $read_data N $read_select E] {R0 MY MX R180}]
+
+# The decoded-bit memory keeps its read port toward the east pins. It is not
+# turned, because a turned SRAM's met4 supply pins run along the met5 straps
+# and the grid could not reach them.
+set dec_orient      [orientation $dec_master [list $read_select E] {R0 MY MX R180}]
+
+proc on_site {x} {
+    global site_width
+    expr {ceil($x / $site_width - 1e-6) * $site_width}
+}
+
+proc on_macro_grid {top} {
+    global macro_grid_step macro_grid_offset
+    expr {round(($top - $macro_grid_offset) / $macro_grid_step) * $macro_grid_step + $macro_grid_offset}
+}
+
+# Columns from the west edge after the front-end channel, in the order set
+# by the configuration, with a pin channel between neighbours
+set column_width [dict create sym_0 $sym_width sym_1 $sym_width ext $ext_width]
+set x [on_site $front_end_width]
+foreach column $lane_columns {
+    set column_x($column) $x
+    set x [on_site [expr {$x + [dict get $column_width $column] + $channel_pins}]]
+}
+set last_column [lindex $lane_columns end]
+set engine_x [expr {$column_x($last_column) + [dict get $column_width $last_column]}]
+
+# Each row's read data leaves into the lane channel above it, so the four
+# lane channels are equal and the south edge keeps only the edge channel.
+set lane_channel [expr {($core_height - $channel_edge - $lane_count * $sym_height) / $lane_count}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set top [expr {$core_height - ($lane + 1) * $lane_channel - $lane * $sym_height}]
+    set top [expr {ceil(($top - $macro_grid_offset) / $macro_grid_step) * $macro_grid_step + $macro_grid_offset}]
+    set row_top($lane)    $top
+    set row_bottom($lane) [expr {$top - $sym_height}]
+
+    place_macro -macro_name [$macro(sym,$lane,0) getName] -location [list $column_x(sym_0) $row_bottom($lane)] \
+                -orientation $column_a_orient -exact
+    place_macro -macro_name [$macro(sym,$lane,1) getName] -location [list $column_x(sym_1) $row_bottom($lane)] \
+                -orientation $column_b_orient -exact
+    place_macro -macro_name [$macro(ext,$lane) getName] -location [list $column_x(ext) [expr {$top - $ext_height}]] \
+                -orientation $ext_orient -exact
+}
+
+# The decoded-bit memory sits at the east edge, centred on the lower edge of
+# lane 1's row, which leaves lane 2 room for its own engine
+set dec_x   [expr {floor(($core_width - $channel_edge - $dec_width) / $site_width) * $site_width}]
+set dec_top [on_macro_grid [expr {$row_bottom(1) + $dec_height / 2}]]
+place_macro -macro_name [$macro(dec) getName] -location [list $dec_x [expr {$dec_top - $dec_height}]] \
+            -orientation $dec_orient -exact
+
+# Channel widths, each against its rule
+set channels [list \
+    "south edge"          [expr {$row_bottom([expr {$lane_count - 1}])}] $channel_edge \
+    "north edge"          [expr {$core_height - $row_top(0)}]             $channel_edge \
+    "west edge"           $column_x([lindex $lane_columns 0])             $channel_edge \
+    "banks and dec"       [expr {$dec_x - $engine_x}]                      $channel_pins \
+    "dec and east edge"   [expr {$core_width - $dec_x - $dec_width}]       $channel_edge]
+foreach west [lrange $lane_columns 0 end-1] east [lrange $lane_columns 1 end] {
+    lappend channels "$west and $east" [expr {$column_x($east) - $column_x($west) - [dict get $column_width $west]}] $channel_pins
+}
+for {set lane 1} {$lane < $lane_count} {incr lane} {
+    lappend channels "lanes [expr {$lane - 1}] and $lane" [expr {$row_bottom([expr {$lane - 1}]) - $row_top($lane)}] $channel_pins
+}
+set failed 0
+puts $report ""
+puts $report [format "%-24s %10s %10s" Channel "Width um" "Least um"]
+foreach {name width least} $channels {
+    puts $report [format "%-24s %10.2f %10.2f %s" $name $width $least [expr {$width < $least ? "FAIL" : ""}]]
+    if {$width < $least} { set failed 1 }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+puts $report ""
+puts $report [format "%-36s %-6s %10s %10s %10s %10s" Macro Orient x0 y0 x1 y1]
+foreach key [lsort [array names macro]] {
+    set inst $macro($key)
+    set box  [$inst getBBox]
+    puts $report [format "%-36s %-6s %10.2f %10.2f %10.2f %10.2f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Keep-out at the southeast corner
+# ---------------------------------------------------------------------------
+
+set keep_out [list [expr {round(($core_width - $keep_out_size) * $dbu)}] 0 \
+                   [expr {round($core_width * $dbu)}] [expr {round($keep_out_size * $dbu)}]]
+
+# Rows are cut back to the keep-out edge, so that no tap lands inside it
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [lindex $keep_out 3] || [$box xMax] <= [lindex $keep_out 0]} continue
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set origin [$row getOrigin]
+    set spacing [$row getSpacing]
+    set sites  [expr {([lindex $keep_out 0] - [lindex $origin 0]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+}
+
+odb::dbBlockage_create $block {*}$keep_out
+foreach layer_name {met1 met2 met3 met4 met5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$keep_out
+}
+
+# ---------------------------------------------------------------------------
+# Channel mouths
+# ---------------------------------------------------------------------------
+
+# Soft blockages keep cells out of the gaps between columns, which the read
+# and write pins of both macros need for their wires, and out of the mouths
+# where a gap opens into the lane channels above and below.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set above [expr {$lane == 0 ? $core_height : $row_bottom([expr {$lane - 1}])}]
+    set below [expr {$lane == $lane_count - 1 ? 0.0 : $row_top([expr {$lane + 1}])}]
+    foreach column [lrange $lane_columns 0 end-1] {
+        set gap_x [expr {$column_x($column) + [dict get $column_width $column]}]
+        set y0 [expr {max($below, $row_bottom($lane) - $mouth_depth)}]
+        set y1 [expr {min($above, $row_top($lane) + $mouth_depth)}]
+        set blockage [odb::dbBlockage_create $block [expr {round($gap_x * $dbu)}] [expr {round($y0 * $dbu)}] \
+                          [expr {round(($gap_x + $channel_pins) * $dbu)}] [expr {round($y1 * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+
+set west_pins  [port_names {sym_* core_clk core_rst_n}]
+set east_pins  [port_names {dec_*}]
+set north_pins [port_names {h* irq}]
+set south_pins [port_names {scan_*}]
+
+set_io_pin_constraint -pin_names $west_pins  -region left:*
+set_io_pin_constraint -pin_names $east_pins  -region right:*
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+set corner [expr {$keep_out_size + $channel_edge}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+           -corner_avoidance $channel_edge \
+           -exclude right:0-$corner \
+           -exclude bottom:[expr {$core_width - $corner}]-$core_width
+
+# ---------------------------------------------------------------------------
+# Lane geometry
+# ---------------------------------------------------------------------------
+
+puts $report ""
+puts $report [format "%-20s %10.2f" "Engine region x0" $engine_x]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    puts $report [format "Lane %d row %10.2f to %10.2f" $lane $row_bottom($lane) $row_top($lane)]
+}
+close $report
+if {$failed} { error "a macro channel is narrower than its rule, see floorplan.txt" }
+
+source flow/common/save.tcl
