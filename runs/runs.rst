@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. runs.rst : table of the layout runs
+.. ===========================================================================
+
+=======================
+Mendota-TDEC runs
+=======================
+
+1 Runs
+======
+
+Every run below went from synthesis through detailed placement on the
+lane floorplan at full size, with scan flip-flops, clock gates, 5% OCV and
+0.28 ns of setup uncertainty at ss_100C_1v60, ideal clocks and placement
+parasitics. Runs R01 to R10 used working copies of the RTL before its first
+complete drop. R11 to R21 used the complete drop (31,466 flip-flops), and
+R22 the same RTL with the final revision's patch. No run was routed, so no
+run has a router DRC count. Overflow is the global router's count of
+missing tracks, with congestion allowed. Hold is read with ideal clocks and
+is left to repair after clock tree synthesis.
+
+The table below lists each run with its change and its results. Setup WNS
+is after timing repair, where the flow had it.
+
+=== =========================================== ====== ======= ====== ======= ======== =========
+Run Change                                      Stage  WNS ns  TNS ns Hold ns Overflow Area um2
+=== =========================================== ====== ======= ====== ======= ======== =========
+R01 First flow, trial RTL                       Placed -1.305  n/a    n/a     6,243    1,567,213
+R02 Own reset and scan enable trees             Placed -0.961  -33.2  -0.570  2,987    1,552,904
+R03 Synthesis late derate 1.10                  Placed -3.709  -330.7 -0.537  3,386    1,547,250
+R04 Reset inputs untimed in synthesis           Placed -3.775  -509.1 -0.493  8,654    1,558,213
+R05 No cell padding, density 0.65               Placed -3.346  -618.8 -0.433  7,386    1,507,516
+R06 One placement region a lane                 Placed -36.893 -3,143 -0.516  460,461  1,556,888
+R07 Extrinsic banks in the west column          Placed -4.346  -395.9 -0.512  25,617   1,520,936
+R08 Cells seeded by unit before placement       Placed -3.566  -204.8 -0.449  276,311  1,624,206
+R09 Timing repair before detailed placement     Placed +0.061  0      -0.484  10,510   1,505,265
+R10 Only the gap mouths blocked                 Placed +0.065  0      -0.309  4,226    1,493,734
+R11 R10 on the complete RTL, gaps checked       Placed +0.147  0      -0.511  6,130    1,494,262
+R12 Gaps and mouths blocked                     Placed +0.109  0      +0.081  5,289    1,506,455
+R13 Engine region capped at 62% density         Failed n/a     n/a    n/a     n/a      n/a
+R14 Placement overflow 0.05                     Placed +0.143  0      +0.081  5,622    1,507,825
+R15 Placement without timing weights            Placed +0.078  0      -0.465  4,996    1,511,352
+R16 Target density 0.55                         Placed -1.283  -88.6  -0.486  5,525    1,498,008
+R17 Front-end channel 40 um                     Placed +0.130  0      -0.531  3,829    1,494,468
+R18 Decoded-bit memory centred on lane 1's edge Placed +0.184  0      -0.338  2,294    1,493,282
+R19 Routability switch left out, same database  Placed +0.184  0      -0.338  2,294    1,493,282
+R20 Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,579    1,487,288
+R21 R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    1,487,288
+R22 R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    1,559,944
+=== =========================================== ====== ======= ====== ======= ======== =========
+
+The floorplan and scan check gave the results below for the runs in which
+it ran. The region figure is the highest final-revision utilization of any
+region.
+
+====== ======================================================= ==========================
+Run    Check                                                   Highest region
+====== ======================================================= ==========================
+R09    24 passed, region budget failed                         72.2% lane 0 channel
+R10    25 passed (gap regions not yet checked)                 68.0%
+R11    24 passed, region budget failed                         71.5% lane 3 gap 0
+R12    24 passed, region budget failed                         72.0% lane 0 engine
+R14    22 passed, region budget and chain trace failed         71.9% lane 0 engine
+R15    24 passed, region budget failed                         77.3% lane 3 engine
+R16    24 passed, region budget failed                         72.6% lane 0 engine
+R17    24 passed, region budget failed                         70.8% lane 3 engine
+R18    24 passed, region budget failed                         70.0% lane 3 engine
+R20    25 passed                                               68.0% lane 0 channel
+R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel
+R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, base
+====== ======================================================= ==========================
+
+R14's chain failure was a fault of the check, which did not yet follow the
+kit's ``bufbuf`` buffers that repair had put on a scan path. R22 is the
+final revision's own netlist, so its region figure is its placed base and
+the check's added growth does not apply.
+
+2 Records
+=========
+
+The runs that decided something have records of their own:
+
+* ``r01_reset_trees.rst``: R01 and R02, the reset and scan enable trees.
+* ``r03_synthesis_settings.rst``: R02 to R05, the settings of synthesis.
+* ``r06_placement_guides.rst``: R06 to R08, three ways to steer the placer
+  that failed.
+* ``r09_timing_repair.rst``: R09, timing repair at placement.
+* ``r10_region_budget.rst``: R09 to R20, the region budget.
+* ``r21_outline.rst``: R21, the outline, the first complete run and its
+  stage times.
+* ``r22_final_revision.rst``: R22, the final revision on the base outline.
