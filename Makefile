@@ -174,6 +174,32 @@ pictures: $(BUILD)/placed.odb
 include checks/netlist_checks.mk
 
 # ---------------------------------------------------------------------------
+# Testbench with two engines
+# ---------------------------------------------------------------------------
+
+# The testbench may not override parameters, so a copy of the RTL with the
+# top's default set to two engines is built and every run is repeated on it.
+TWO_ENGINES := $(BUILD)/two_engines
+BENCH_RUNS  := $(shell python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) | tr ' ' '~')
+
+bench-two-engines:
+	@rm -rf $(TWO_ENGINES) && mkdir -p $(TWO_ENGINES)/rtl
+	cp $(DESIGN_FILES) $(TWO_ENGINES)/rtl/
+	sed -i 's/parameter int NUM_ENGINES = 4/parameter int NUM_ENGINES = 2/' $(TWO_ENGINES)/rtl/tdec.sv
+	grep -q 'parameter int NUM_ENGINES = 2' $(TWO_ENGINES)/rtl/tdec.sv
+	verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])') \
+	  -Mdir $(TWO_ENGINES)/obj $(addprefix $(TWO_ENGINES)/,$(DESIGN_FILES)) $(wildcard models/*.sv) \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))') \
+	  > $(TWO_ENGINES)/build.log 2>&1
+	for run in $(BENCH_RUNS); do \
+	  $(TWO_ENGINES)/obj/Vtdec_tb $${run//\~/ } +period_ns=9.259 > $(TWO_ENGINES)/run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(TWO_ENGINES)/run.log | tail -n 1); \
+	  echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -190,4 +216,4 @@ ci:
 	$(MAKE) check-xprop
 	$(MAKE) check-xprop-fault
 
-.PHONY: setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE
+.PHONY: bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE

@@ -300,14 +300,9 @@ Run                                  Result Time (s)  Note
 The frame time of 3,427 ``core_clk`` cycles, from run ``test=workload``, is
 within the specification's limit of 3,700.
 
-The sign-off command was run on the same RTL with ``--only
-design,bench,coverage,mutants`` and ``-j 2``, from a copy of the project's
-sign-off configuration that names the full RTL file list and adds
-``tdec_clock_gate`` to ``[[mutants.keep]]``. Without that entry the mutant
-check does not start. With no mutant on, run ``test=workload`` fails on the
-RTL as Yosys reads it (seen on commit 1fa68dd at 43,412 ns, frame 0 word 32,
-expected 0x3BBF22D4, got 0x00000004, and every later word 0). The results
-are given below.
+The sign-off command was run with ``--only mutants`` on commit 1520530
+(the RTL of commit d1187f6 and the noisy case at 6.0 dB). Its figures and
+those of the bench run before it are given below.
 
 ================ ======== =====================================================
 Check            Result   Figures
@@ -315,12 +310,22 @@ Check            Result   Figures
 design           Pass     The bench keeps to the portable forms (12 runs)
 bench            Pass     6.8 s of simulation, ``bench_frame_cycles`` 3427
 coverage         Pass     Lines 99.8% (898 of 900), branches 99.1% (316 of 319)
-mutants          Pass     26 of 30 over all modules, 17 of 20 in control logic
+mutants          Pass     27 of 30 over all modules, 17 of 20 in control logic
 ================ ======== =====================================================
+
+The mutant check first failed to start, because with no mutant on run
+``test=workload`` failed on the RTL as the mutant runs read it (frame 0
+word 32, expected 0x3BBF22D4, got 0x00000004, and every later uncoded word
+wrong). The decision packer wrote its uncoded bits through a part-select at
+a computed base, which that reader took differently. Commit d1187f6 gathers
+them with constant part-selects, and the check then started with every run
+passing.
 
 Coverage did not reach two lines and an ``if`` in ``tdec_crossbar``, an
 ``else`` in ``tdec_inner_siso`` and one arm of a conditional in
-``tdec_reset_sync``. The surviving mutants are listed below.
+``tdec_reset_sync``. The surviving mutants of that run are listed below
+with what is known of each. A better test was tried for draw 6 only, and
+draws 104 and 92 still need one.
 
 .. list-table::
    :header-rows: 1
@@ -331,28 +336,31 @@ Coverage did not reach two lines and an ``if`` in ``tdec_crossbar``, an
      - Reason it survives
    * - 6
      - ``tdec_outer_siso``: bit 5 of an a-priori value stuck at 0 in a
-       branch cost (engine 2)
+       branch cost of the information-bit decision (engine 2)
      - Changes no decoded word of any case, also not of a copy of the noisy
-       case made at 5.0 dB
+       case made at 5.0 dB. An a-priori cost of 32 or more marks the branch
+       as unlikely, so lowering it by 32 rarely moves the minimum.
    * - 7
      - ``tdec_engine``: ``inner_active`` never reset (engine 1)
-     - Not found
-   * - 21
-     - ``tdec_reset_sync``: the reset input stuck at 1 in the scan bypass
+     - The simulator starts the register at its reset value, and it is
+       loaded at every pass start before it is used. Only a random start,
+       which the bench cannot set, would show it.
+   * - 22
+     - ``tdec_reset_sync``: the reset input stuck at 1 in the scan bypass of
+       the register block's core-side link reset
      - Only reachable with ``scan_mode`` high, which no run uses
-   * - 29
-     - ``tdec_engine``: ``scan_en`` of a clock gate stuck at 1 (engine 0)
-     - The gate then never stops the clock, which no port shows
    * - 92
      - ``tdec_output_stream``: ``issue`` stuck at 1 as the enable of
        ``read_last`` (control)
-     - Not found
+     - ``read_last`` is only used with a read that was issued, so the value
+       it takes without one is never seen
    * - 99
      - ``tdec_outer_siso``: ``step_valid`` never reset (engine 1, control)
-     - Not found
-   * - 105
-     - ``tdec_inner_siso``: ``slot[8]`` stuck at 0 (engine 3, control)
-     - Not found
+     - As draw 7: loaded from ``in_valid`` in the first cycle
+   * - 104
+     - ``tdec_inner_siso``: ``slot[8]`` stuck at 0 in the forward slot
+       decode (engine 3, control)
+     - Not found by any run
 
 On commit 1fa68dd, with the noisy case made at 8.0 dB (5 bit errors in three
 frames), the same check caught only 23 of 30. Three survivors in the
@@ -467,7 +475,9 @@ The items below are not checked by this testbench.
   beat 0, so the boundary of the settings rule is not reached.
 * An event in the first two ``core_clk`` cycles after ``hresetn`` rises,
   which the bench would count from the third edge.
-* ``NUM_ENGINES`` of 2, because the bench never overrides the parameter.
+* ``NUM_ENGINES`` of 2 in the sign-off bench check, because the bench
+  never overrides the parameter. ``make bench-two-engines`` repeats every
+  run on a copy of the RTL whose default is 2 (section 9).
 * The scan shift mode, which has its own simulation.
 * The decoded bits against the transmitted bits. The bench prints their
   difference for each case but judges only against the reference model's
@@ -475,3 +485,30 @@ The items below are not checked by this testbench.
 * Any synthesized or routed netlist. The bench has been run on the RTL
   only, and on the behavioural model from three random starts and from all
   ones.
+
+9 Checks beyond the bench
+=========================
+
+The checks below run outside the sign-off bench check, from ``make``. Each
+was seen to fail on a planted fault, and the fault runs are part of
+``make ci``.
+
+=========================== ========================================== =========================
+Check                       What it shows                              Result on R23
+=========================== ========================================== =========================
+``check-scan``              Every chain of the placed netlist shifts   SCAN PASS, 32 chains,
+                            seven patterns in the shift mode, with     31,466 flip-flops, longest
+                            lengths equal to the flow's report          1,012
+``check-scan-fault``        A chain cut and a flip-flop skipped fail   Fails as planted
+``check-xprop-rtl``         No output of the RTL is unknown after      XPROP PASS
+                            reset in four-state simulation
+``check-xprop``             The same on the placed netlist             XPROP PASS
+``check-xprop-fault``       A flip-flop whose reset was removed fails  Fails as planted
+``bench-two-engines``       The 12 runs with two engines               11 pass, ``both_resets``
+                                                                       stops on its watchdog
+=========================== ========================================== =========================
+
+With two engines, run ``test=both_resets`` stops with "watchdog: no beat or
+word transferred for 40000 core cycles" at 404,367 ns, after two frames
+were received and delivered. The run passes with four engines. It is an
+open miss, listed in the sign-off pending list.

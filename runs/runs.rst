@@ -47,6 +47,7 @@ R19 Routability switch left out, same database  Placed +0.184  0      -0.338  2,
 R20 Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,579    1,487,288
 R21 R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    1,487,288
 R22 R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    1,559,944
+R23 R21 with scan_out gated by scan_en          Placed +0.093  0      -0.312  5,124    1,485,298
 === =========================================== ====== ======= ====== ======= ======== =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -68,6 +69,7 @@ R18    24 passed, region budget failed                         70.0% lane 3 engi
 R20    25 passed                                               68.0% lane 0 channel
 R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel
 R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, base
+R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel
 ====== ======================================================= ==========================
 
 R14's chain failure was a fault of the check, which did not yet follow the
@@ -89,3 +91,4 @@ The runs that decided something have records of their own:
 * ``r21_outline.rst``: R21, the outline, the first complete run and its
   stage times.
 * ``r22_final_revision.rst``: R22, the final revision on the base outline.
+* ``r23_scan_out_gate.rst``: R23, the gate that holds ``scan_out`` low.
