@@ -88,16 +88,16 @@ step k is the pair value v = x[pi(k)], with bits v1 (the MSB, a) and v0
 not terminated. At each step the encoder gives the subset label
 c = 4 c2 + 2 c1 + c0 and moves to the next state s'.
 
-==================== =======================
-Output and next state Value
-==================== =======================
-c2                   v1
-c1                   v0
-c0                   s0
-s2'                  s0
-s1'                  s2 xor v1
-s0'                  s1 xor v0
-==================== =======================
+====================== =======================
+Output and next state  Value
+====================== =======================
+c2                     v1
+c1                     v0
+c0                     s0
+s2'                    s0
+s1'                    s2 xor v1
+s0'                    s1 xor v0
+====================== =======================
 
 The four predecessors of a state s' all have s0 = s2', so every branch into
 s' carries a subset label with c0 = s2'. The predecessor reached with input
@@ -181,18 +181,18 @@ every input.
 All metrics are costs, where smaller is better. The widths are given
 below.
 
-====================== ===== ====================================================
-Quantity               Bits  Range and arithmetic
-====================== ===== ====================================================
-Symbol metric m        4     0 to 15
-Pair sum P             5     0 to 30
-Subset metric S        5     0 to 30
-Best-point index U     3     0 to 7
-A-priori A, extrinsic E 6    0 to 63, saturating
-Inner branch metric    7     S + A, 0 to 93
-State metric           10    modulo 1,024
-Output difference D    10    0 to 1,023, unsigned
-====================== ===== ====================================================
+======================== ===== ====================================================
+Quantity                 Bits  Range and arithmetic
+======================== ===== ====================================================
+Symbol metric m          4     0 to 15
+Pair sum P               5     0 to 30
+Subset metric S          5     0 to 30
+Best-point index U       3     0 to 7
+A-priori A, extrinsic E  6     0 to 63, saturating
+Inner branch metric      7     S + A, 0 to 93
+State metric             10    modulo 1,024
+Output difference D      10    0 to 1,023, unsigned
+======================== ===== ====================================================
 
 State metrics wrap around. The comparison "a is less than b" of two state
 metrics, or of two sums built on them, is true when (a - b) mod 1024 is at

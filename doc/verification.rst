@@ -108,14 +108,22 @@ Mendota-TDEC plan review that each run answers.
        BUSY cycles between them.
      - DR-7
    * - ``test=core_reset``
-     - ``core_rst_n`` alone, five times: while a frame is decoded, during
+     - ``core_rst_n`` alone, six times: while a frame is decoded, during
        reception with a CTRL write still crossing, with a word stalled on
        the output (STATUS.BUSY must read 1 first), one cycle after a frame
-       is delivered, and one cycle after a framing error. Beat 0 of the next
-       frame is offered in the first cycle after the first three releases
-       and must be accepted within the restart bound. Both counts must keep
-       their values, and the two events just before a reset must reach
-       FRAME_COUNT, ERROR_COUNT and IRQ_STATUS.
+       is delivered, one cycle after a framing error, and with decoding
+       enabled during the reset as at boot. Beat 0 of the next frame is
+       offered in the first cycle after the first three releases and the
+       last one, and must be accepted within the restart bound. Both counts
+       must keep their values, and the two events just before a reset must
+       reach FRAME_COUNT, ERROR_COUNT and IRQ_STATUS. For the last reset,
+       ENABLE is cleared and the core left idle for the restart bound.
+       During the reset STATUS.CORE_RESET must read 1, CTRL is written with
+       ENABLE set and the settings of mixed frame 1 (ITERATIONS 1,
+       METRIC_SHIFT 3, both unlike the previous settings and the reset
+       values) and read back, and the reset is held for two restart bounds.
+       The frame must then be decoded to its expected words, delivered and
+       counted, with FRAME_DONE and ``irq`` set.
      - DR-5, R2-1, R2-2
    * - ``test=ahb_reset``
      - ``hresetn`` alone while one frame is decoded and the next is half
@@ -300,6 +308,13 @@ Run                                  Result Time (s)  Note
 The frame time of 3,427 ``core_clk`` cycles, from run ``test=workload``, is
 within the specification's limit of 3,700.
 
+Run ``test=core_reset`` gained its last section, decoding enabled during a
+core reset, after the runs above. The twelve runs were then built with
+``-j 3`` from the files of ``designs/tdec.json`` and run on the RTL and
+cases of commit 86e4420. Every run passed, in 6.3 s together.
+``test=core_reset`` took 0.39 s for 169 us of simulated time, and every
+other run was within 0.15 s of its time in the table.
+
 The sign-off command was run with ``--only mutants`` on commit 1520530
 (the RTL of commit d1187f6 and the noisy case at 6.0 dB). Its figures and
 those of the bench run before it are given below.
@@ -449,6 +464,31 @@ and the runs that failed are listed below.
      - ``test=registers``, the only run tried
      - Case size check
 
+The last section of ``test=core_reset`` was also seen to fail on the RTL.
+In a throw-away copy of the RTL (outside the repository), the control
+crossing was changed to send CTRL only when the register changes outside
+the crossing's reset. In one variant nothing is sent after a reset. In the
+other, the value held before the reset is sent once, so a CTRL write during
+a core reset never reaches the core, which stays disabled while ENABLE
+reads 1 (plan review finding R2-1). The twelve runs on each copy gave the
+results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Variant
+     - Runs that failed
+     - First failure of ``test=core_reset``
+   * - Nothing sent after a reset
+     - ``core_reset``, ``ahb_reset``
+     - First section, "no beat accepted within 1170.4 ns of the core reset
+       release" at 31,569 ns
+   * - Value held before the reset sent once
+     - ``core_reset``, ``ahb_reset``, ``both_resets``
+     - Last section, the same message at 147,106 ns, after the first five
+       sections passed
+
 Two planted defects were not caught, for the reasons below.
 
 * ``sym_ready`` rising one cycle early after a core reset. After the
@@ -470,6 +510,14 @@ The items below are not checked by this testbench.
   The bench only holds ``sym_valid`` high until a transfer and drives
   random ``sym_data`` and ``sym_last`` between transfers.
 * A write of 1 to an IRQ_STATUS bit in the exact cycle of a set (section 7).
+* The settings of the frame after the last core reset of
+  ``test=core_reset`` are judged only through its words. The reference
+  model decodes mixed frame 1 with the previous settings (ITERATIONS 0,
+  METRIC_SHIFT 4) to three words that differ from the expected ones, but
+  with the reset values (ITERATIONS 5, METRIC_SHIFT 4) to the expected
+  words, so a core that took ENABLE with the reset settings would pass.
+  None of the frames tried (mixed frames 1 and 2, iter8 frames 0 and 1)
+  tells the reset settings apart.
 * A write of CTRL that reaches the core in the cycle of a beat 0. The bench
   keeps every CTRL write at least the crossing bound away from the next
   beat 0, so the boundary of the settings rule is not reached.
@@ -498,7 +546,7 @@ Check                       What it shows                              Result on
 =========================== ========================================== =========================
 ``check-scan``              Every chain of the placed netlist shifts   SCAN PASS, 32 chains,
                             seven patterns in the shift mode, with     31,466 flip-flops, longest
-                            lengths equal to the flow's report          1,012
+                            lengths equal to the flow's report         1,012
 ``check-scan-fault``        A chain cut and a flip-flop skipped fail   Fails as planted
 ``check-xprop-rtl``         No output of the RTL is unknown after      XPROP PASS
                             reset in four-state simulation

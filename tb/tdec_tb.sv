@@ -1641,6 +1641,7 @@ module tdec_tb;
         int mixed_first;
         int mixed_count;
         int other;
+        int enabled;
         int delivered;
         int errors;
         load_case("iter1", first, count);
@@ -1726,6 +1727,44 @@ module tdec_tb;
         wait_core(30);
         core_reset_release();
         expect_counts(2'b10, "a framing error just before a core reset");
+        clear_irq_status();
+
+        // Decoding enabled while the core is in reset, as at boot
+        enabled = -1;
+        for (int frame = mixed_first; frame < mixed_first + mixed_count; frame++) begin
+            if (enabled < 0 && frame_config[frame][6:4] != frame_config[first][6:4] &&
+                frame_config[frame][2:0] != frame_config[first][2:0] &&
+                frame_config[frame][6:4] != CTRL_RESET[10:8] && frame_config[frame][2:0] != CTRL_RESET[18:16]) begin
+                enabled = frame;
+            end
+        end
+        if (enabled < 0) begin
+            fail("bench sequence error: no mixed frame whose settings differ in both fields");
+            finish_run();
+        end
+        reg_write(CTRL_OFFSET, ctrl_value(frame_config[first], 1'b0));
+        wait_ns(settle_ns);
+        expect_reg(STATUS_OFFSET, 0, "idle with ENABLE clear before the core reset");
+        core_reset_assert();
+        wait_core(40);
+        expect_bits(STATUS_OFFSET, 32'h1, 32'h1, "STATUS.CORE_RESET before the enabling write");
+        reg_write(CTRL_OFFSET, ctrl_value(frame_config[enabled], 1'b1));
+        expect_reg(CTRL_OFFSET, ctrl_value(frame_config[enabled], 1'b1), "CTRL written during a core reset");
+        push_frame(enabled);
+
+        // The request stays pending for two restart bounds before the release
+        wait_ns(2.0 * settle_ns);
+        expect_bits(STATUS_OFFSET, 32'h1, 32'h1, "STATUS.CORE_RESET with the CTRL request pending");
+        if (!sym_valid || sym_frame_tag != 16'(enabled) || sym_beat_tag != 0) begin
+            fail("bench sequence error: beat 0 not offered at the release");
+        end
+        core_reset_release();
+        expect_resume("decoding enabled during a core reset");
+        delivered = frames_delivered;
+        wait_delivered(delivered + 1);
+        expect_counts(2'b01, "after decoding was enabled during a core reset");
+        if (!irq) fail("irq low after a frame enabled during a core reset");
+        clear_irq_status();
         expect_reg(STATUS_OFFSET, 0, "STATUS at the end");
     endtask
 
