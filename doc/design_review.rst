@@ -109,10 +109,11 @@ review and R2-1 to R2-5 from the second.
      - The receiver captures into a staging register and uses it only if
        a synchronized copy of the sender's reset shows none during the
        capture.
-     - Testbench runs ``test=ahb_reset`` and ``test=core_reset``. The
-       race itself is below the simulator's resolution, so the staging
-       logic is checked by the crossing check of sign-off for structure
-       and is otherwise covered by reasoning only.
+     - The constraints bound the request, acknowledge, data and reset
+       paths between the clocks. The race itself cannot be shown in
+       zero-delay simulation, and sign-off's crossing check has not yet
+       run, so this case rests on reasoning until the first whole
+       sign-off run.
    * - R2-3
      - A register-block reset both stops and requires decoding of a frame
        that is already received, and "frame start" is undefined.
