@@ -217,3 +217,4 @@ ci:
 	$(MAKE) check-xprop-fault
 
 .PHONY: bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE
+include flow/tdec/stages.mk

@@ -19,6 +19,11 @@ run has a router DRC count. Overflow is the global router's count of
 missing tracks, with congestion allowed. Hold is read with ideal clocks and
 is left to repair after clock tree synthesis.
 
+R24 to R26 start from the placed database of R23 and go through the clock
+tree stage, with propagated clocks and timing repair at ss_100C_1v60 and
+ff_n40C_1v95. Their hold figure is the worse of the two corners, and the
+global route of R25 is timed with the router's estimates.
+
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
 
@@ -48,6 +53,10 @@ R20 Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,
 R21 R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    1,487,288
 R22 R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    1,559,944
 R23 R21 with scan_out gated by scan_en          Placed +0.093  0      -0.312  5,124    1,485,298
+R24 Clock trees, SRAM write clocks on the root  CTS    -1.150  -96.9  +0.076  n/a      1,607,161
+R25 SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/a      1,609,298
+R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a
+R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      1,607,263
 === =========================================== ====== ======= ====== ======= ======== =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -92,3 +101,5 @@ The runs that decided something have records of their own:
   stage times.
 * ``r22_final_revision.rst``: R22, the final revision on the base outline.
 * ``r23_scan_out_gate.rst``: R23, the gate that holds ``scan_out`` low.
+* ``r24_clock_tree.rst``: R24 to R26, the clock trees, the SRAM clock pins
+  and the first global route.
