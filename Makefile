@@ -215,6 +215,7 @@ ci:
 	$(MAKE) check-xprop-rtl
 	$(MAKE) check-xprop
 	$(MAKE) check-xprop-fault
+	$(MAKE) bench-two-engines
 
 .PHONY: bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE
 include flow/tdec/stages.mk

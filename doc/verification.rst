@@ -552,11 +552,26 @@ Check                       What it shows                              Result on
                             reset in four-state simulation
 ``check-xprop``             The same on the placed netlist             XPROP PASS
 ``check-xprop-fault``       A flip-flop whose reset was removed fails  Fails as planted
-``bench-two-engines``       The 12 runs with two engines               11 pass, ``both_resets``
-                                                                       stops on its watchdog
+``bench-two-engines``       The 12 runs with two engines               11 pass, and 12 after the
+                                                                       change below
 =========================== ========================================== =========================
 
-With two engines, run ``test=both_resets`` stops with "watchdog: no beat or
-word transferred for 40000 core cycles" at 404,367 ns, after two frames
-were received and delivered. The run passes with four engines. It is an
-open miss, listed in the sign-off pending list.
+On R23, run ``test=both_resets`` stopped with two engines on "watchdog: no
+beat or word transferred for 40000 core cycles" at 404,367 ns, after two
+frames were received and delivered. It waited for beat 400 of the second
+frame once the first had been delivered, but with two engines the second
+frame was then already received. Both frames had been delivered, so the
+wait and not the design had stopped.
+
+The run now measures the decoding time of its first frame, from the last
+beat to the first word, and applies the first pair of resets when the
+third frame has reached half that number of beats. A sequence check then
+requires the second frame to be received with none of its words delivered
+and the third to be partly received. With this bench,
+``make bench-two-engines`` passed all twelve runs on the RTL and cases of
+commit 254daef, and so did the twelve runs with four engines (6.1 s
+together). A copy of the bench that prints the point measured 583
+``core_clk`` cycles with four engines and 1,152 with two, so the resets fell
+at beats 292 and 513. The sequence check was seen to fail when the resets
+were moved to beat 1,000, by which time the second frame had been
+delivered.

@@ -1840,6 +1840,8 @@ module tdec_tb;
         int count;
         int ids [6];
         longint beats_before;
+        longint received_at;
+        int decode_cycles;
         load_case("iter1", first, count);
         watchdog_cycles = 60000;
         start_block();
@@ -1849,8 +1851,22 @@ module tdec_tb;
         push_junk(1, 1'b1);
         push_frame(first);
         push_frame(first + count - 1);
+
+        // Decoding time of the first frame
+        wait_received(1);
+        received_at = core_cycle;
+        while (frames_delivered == 0 && word_index == 0) @(posedge core_clk);
+        decode_cycles = int'(core_cycle - received_at);
         wait_delivered(1);
-        wait_beat(first + count - 1, 400);
+
+        // The resets fall halfway through this time into the next frame, so
+        // that one frame decodes and another arrives with any engine count.
+        push_frame(first);
+        wait_beat(first, decode_cycles < BEATS ? decode_cycles / 2 : BEATS / 2);
+        if (frames_received != 2 || frames_delivered != 1 || word_index != 0 || next_beat == 0) begin
+            fail($sformatf("bench sequence error: %0d frames received, %0d delivered, word %0d, beat %0d at the resets",
+                           frames_received, frames_delivered, word_index, next_beat));
+        end
 
         // Core first, register block second, core released first
         core_reset_assert();
@@ -1867,9 +1883,9 @@ module tdec_tb;
         ahb_post(make_op(1, TRANS_NONSEQ, ERROR_COUNT_OFFSET, 0, 3'd2, 0, 0), ids[3]);
         ahb_post(make_op(1, TRANS_NONSEQ, IRQ_STATUS_OFFSET, 0, 3'd2, 0, 0), ids[4]);
         ahb_post(make_op(1, TRANS_NONSEQ, IRQ_ENABLE_OFFSET, 0, 3'd2, 0, 0), ids[5]);
-        if (beats_accepted != beats_before) fail("a beat was accepted beats_before CTRL could reach the core");
+        if (beats_accepted != beats_before) fail("a beat was accepted before CTRL could reach the core");
         bus_reset_release();
-        if (beats_accepted != beats_before) fail("a beat was accepted beats_before CTRL could reach the core");
+        if (beats_accepted != beats_before) fail("a beat was accepted before CTRL could reach the core");
         ahb_wait(ids[5]);
         if (ahb_read_data[ids[1] % 256] != ctrl_value(frame_config[first], 1'b1)) begin
             fail("CTRL write in the first cycle after both resets was lost");

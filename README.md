@@ -22,7 +22,7 @@ Closed:
 - specification, interface specification, plan review table
 - bit-exact reference model and generated test cases
 - RTL at full size, bit-exact against the model in every testbench run
-  with four engines, and in every run but one with two
+  with four engines and with two
 - testbench of 12 runs, coverage and mutants passing in sign-off
 - placement at 108 MHz with setup met at the slow corner (ideal clocks)
 - the project's floorplan and scan check, scan-shift check and four-state
@@ -37,8 +37,6 @@ Open:
   (`make groute`) left 127,027 tracks of overflow, three quarters of it in
   the lane channels, so the floorplan must give the channels more room
   before detailed routing (runs R24 to R26)
-- with two engines, testbench run `both_resets` stops on its watchdog (it
-  passes with four); listed in `signoff/pending`
 - six mutant survivors (three over all modules, three in control logic),
   listed with their analysis in the verification document
 - the final revision's max-star shows no decoding gain in the model, short
@@ -85,8 +83,8 @@ It runs the reference model's tests, the sign-off checks of the RTL and the
 testbench (`signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants`),
 the flow at full size through placement, `signoff run --early` on the
 placed design, the floorplan and scan check, the scan-shift check and the
-four-state reset check, each check also on its planted fault.
-`make bench-two-engines` repeats every testbench run with two engines.
+four-state reset check, each check also on its planted fault, and every
+testbench run again with two engines (`make bench-two-engines`).
 
 The required tools are the installed `signoff` command, which is the
 project's sign-off, the synthesis, place-and-route, simulation and
