@@ -24,6 +24,10 @@ tree stage, with propagated clocks and timing repair at ss_100C_1v60 and
 ff_n40C_1v95. Their hold figure is the worse of the two corners, and the
 global route of R25 is timed with the router's estimates.
 
+R27 measures the overflow of the placed database with the layer adjustments
+of the global route stage. The placed database of R23 gives 83,728 tracks
+that way, so R27's figure does not compare with the earlier placed rows.
+
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
 
@@ -57,6 +61,7 @@ R24 Clock trees, SRAM write clocks on the root  CTS    -1.150  -96.9  +0.076  n/
 R25 SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/a      1,609,298
 R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a
 R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      1,607,263
+R27 Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   1,487,723
 === =========================================== ====== ======= ====== ======= ======== =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -79,6 +84,7 @@ R20    25 passed                                               68.0% lane 0 chan
 R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel
 R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, base
 R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel
+R27    25 passed                                               67.6% lane 0 channel
 ====== ======================================================= ==========================
 
 R14's chain failure was a fault of the check, which did not yet follow the
@@ -103,3 +109,5 @@ The runs that decided something have records of their own:
 * ``r23_scan_out_gate.rst``: R23, the gate that holds ``scan_out`` low.
 * ``r24_clock_tree.rst``: R24 to R26, the clock trees, the SRAM clock pins
   and the first global route.
+* ``r27_channel_congestion.rst``: R27, the cause of the overflow in the
+  lane channels and a change of placement that was not kept.
