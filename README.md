@@ -35,8 +35,10 @@ Open:
   (`make cts`) meets setup and hold at both corners with core_clk skew of
   0.352 ns against the plan's 0.3 ns, and a first global route
   (`make groute`) left 127,027 tracks of overflow, three quarters of it in
-  the lane channels, so the floorplan must give the channels more room
-  before detailed routing (runs R24 to R26)
+  the lane channels. The engine regions are full at 65 to 68%, so about
+  0.5 mm2 of engine logic spills into the channels whatever the placer
+  does (run R27); the floorplan must give the engines more room or the
+  channels more track before detailed routing (runs R24 to R27)
 - six mutant survivors (three over all modules, three in control logic),
   listed with their analysis in the verification document
 - the final revision's max-star shows no decoding gain in the model, short
