@@ -18,7 +18,7 @@ Module                     Contents
 ========================== ==================================================
 tdec                       Top: ports, SRAMs, lane capture registers, units
 tdec_pkg                   Shared widths and constants
-tdec_front_end             Skid buffer, beat counter, framing check, metrics
+tdec_front_end             Beat counter, framing check, metrics, writes
 tdec_symbol_metric         Eight metrics of one 8PSK symbol, pipelined
 tdec_frame_control         Frame buffers, half-iteration sequencer, boundary
                            exchange registers, counters
@@ -104,7 +104,20 @@ pass_done           out   1     Pulse after the last out_valid of the pass
 =================== ===== ===== ====================================================
 
 Within a pass, steps enter in order t = 0 to 255 and leave window by
-window, each window in descending order. ``init_beta_end`` is read when
+window, each window in descending order. The inner SISO's timing within a
+pass is given below, in cycles counted from ``pass_start``.
+
+=============================== ============
+Event                           Cycle
+=============================== ============
+``in_valid``                    1 to 256
+``out_valid``                   25 to 280
+``beta_start_valid``            37
+``alpha_end_valid``             260
+``pass_done``                   281
+=============================== ============
+
+The outer SISO's ``pass_done`` comes 22 cycles after its last ``in_valid``. ``init_beta_end`` is read when
 the backward recursion of window 15 starts, and is held by frame control
 for the whole pass. The engine keeps B[q][1] to B[q][15] of each of its
 sub-blocks and each code itself. On ``pass_first`` it uses zero where the
@@ -138,3 +151,10 @@ Towards the core it gives, on ``core_clk``, the settings ``cfg_enable``,
 (3 bits). From the core it takes ``stat_frame_count`` (16 bits),
 ``stat_error_count`` (16 bits) and ``stat_busy``. It receives both raw
 resets and the synchronized core reset.
+
+The two counters sit in frame control on ``core_clk``, where the events
+occur, but are reset by a copy of ``hresetn`` synchronized to ``core_clk``
+(``u_count_reset_sync`` in ``tdec``), not by the core reset. A core reset
+alone therefore keeps them, and an event counted just before it still
+crosses. ``sym_ready`` is registered and computed a cycle ahead, and the
+metric pipeline never stalls, so the front end needs no skid buffer.
