@@ -27,6 +27,7 @@ global route of R25 is timed with the router's estimates.
 R27 measures the overflow of the placed database with the layer adjustments
 of the global route stage. The placed database of R23 gives 83,728 tracks
 that way, so R27's figure does not compare with the earlier placed rows.
+R28 moves the extrinsic banks and is judged by the same measure.
 
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
@@ -62,6 +63,7 @@ R25 SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/
 R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a
 R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      1,607,263
 R27 Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   1,487,723
+R28 Engine strip between column B and the banks Placed +0.191  0      -0.495  92,169   1,485,789
 === =========================================== ====== ======= ====== ======= ======== =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -85,6 +87,7 @@ R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 chan
 R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, base
 R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel
 R27    25 passed                                               67.6% lane 0 channel
+R28    25 passed                                               68.4% lane 0 channel
 ====== ======================================================= ==========================
 
 R14's chain failure was a fault of the check, which did not yet follow the
@@ -111,3 +114,5 @@ The runs that decided something have records of their own:
   and the first global route.
 * ``r27_channel_congestion.rst``: R27, the cause of the overflow in the
   lane channels and a change of placement that was not kept.
+* ``r28_macro_arrangement.rst``: R28, the extrinsic banks moved east to
+  open an engine strip, which was not kept.
