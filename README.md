@@ -37,8 +37,9 @@ Open:
   (`make groute`) left 127,027 tracks of overflow, three quarters of it in
   the lane channels. The engine regions are full at 65 to 68%, so about
   0.5 mm2 of engine logic spills into the channels whatever the placer
-  does (run R27); the floorplan must give the engines more room or the
-  channels more track before detailed routing (runs R24 to R27)
+  does (run R27), and moving the bank column east did not help (run
+  R28); the engines need more room, fewer cells or placement guides
+  before detailed routing (runs R24 to R28)
 - six mutant survivors (three over all modules, three in control logic),
   listed with their analysis in the verification document
 - the final revision's max-star shows no decoding gain in the model, short
