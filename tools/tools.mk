@@ -57,7 +57,7 @@ sim:
 # kit's cells as boxes compared at their pins
 define reference
 	gatesyn ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) $(foreach view,$(RUNTIME_LIBS),--lib $(view)) \
-	  -o $(1) --findings $(1).findings $(2)
+	  -o $(1) --findings $(1).findings $(3) $(2)
 endef
 
 # The checker refuses inputs behind a link or in its working folder, so the
@@ -92,3 +92,70 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: equiv
+
+# ---------------------------------------------------------------------------
+# Equivalence of the layout netlist
+# ---------------------------------------------------------------------------
+
+EQUIV_NETLIST    ?= $(BUILD)/netlist/placed.v
+EQUIV_WALL_S     ?= 1800
+EQUIV_LAYOUT_DIR := $(BUILD)/equiv_layout
+EQUIV_FAULT_DIR  := $(BUILD)/equiv_layout_fault
+EQUIV_FAULT_SINK ?= --port 'dec_data['
+
+PHYSICAL_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__fill_* \
+                  sky130_fd_sc_hd__decap_* sky130_ef_sc_hd__decap_*
+
+# scan_out stays compared: with scan_en held low the netlist's gate must give
+# the RTL's constant low.
+# layout_inputs FOLDER: reference, hints and job for a layout netlist
+define layout_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(call reference,$(1)/in/ref.v,$(DESIGN_FILES))
+	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(DESIGN_TOP)" \
+	  "verilog_design2_top: $(DESIGN_TOP)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(abspath $(RUNTIME_LIBS)),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, hclk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(FLOW_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" > $(1)/job.yaml
+endef
+
+# Taps and fill have no pins and the slow Liberty lacks the tap, so the copy
+# leaves them out.
+# layout_netlist OUTPUT: copy of the layout netlist for the checker
+layout_netlist = python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(1) --top $(DESIGN_TOP) \
+                   --drop-cells $(foreach cell,$(PHYSICAL_CELLS),'$(cell)')
+
+# equiv_run FOLDER: the checker on FOLDER/job.yaml, with its verdict echoed
+equiv_run = ( ( cd "$$(realpath $(1))" && exec eqcheck --config job.yaml > eqcheck.log 2>&1 ); status=$$?; \
+              grep -h 'Verdict:' $(1)/eqcheck.log; echo "eqcheck exit $$status"; exit $$status )
+
+equiv-layout: $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN_TOP).v
+	$(call layout_inputs,$(EQUIV_LAYOUT_DIR))
+	$(call layout_netlist,$(EQUIV_LAYOUT_DIR)/in/net.v)
+	$(call equiv_run,$(EQUIV_LAYOUT_DIR))
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQUIV_LAYOUT_DIR)/eqcheck.log
+
+# A copy with one input of a datapath gate inverted must be found different.
+# Exit 2 (no answer) fails this target as well as exit 0.
+equiv-layout-fault: $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN_TOP).v
+	$(call layout_inputs,$(EQUIV_FAULT_DIR))
+	$(call layout_netlist,$(EQUIV_FAULT_DIR)/clean.v)
+	python3 tools/plant_equiv_fault.py $(EQUIV_FAULT_DIR)/clean.v $(EQUIV_FAULT_DIR)/in/net.v $(EQUIV_FAULT_SINK)
+	$(call equiv_run,$(EQUIV_FAULT_DIR)); [ $$? -eq 1 ]
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_FAULT_DIR)/eqcheck.log
+
+.PHONY: equiv-layout equiv-layout-fault
