@@ -23,7 +23,8 @@ endef
 
 # Layout scripts use OpenROAD's commands and run on the layout tool, which
 # writes a database of its own schema. DEF files carry a stage elsewhere.
-layout = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(1).log $(2)
+# Hooks in tools/hooks hold the commands that only the layout tool has.
+layout = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(1).log $(2)
 
 # ---------------------------------------------------------------------------
 # Simulation
