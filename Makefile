@@ -76,7 +76,7 @@ $(eval $(call stamp,scan,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/common/scan_
 $(eval $(call stamp,pdn,$(BUILD)/scan.odb $(FLOW_COMMON) flow/tdec/pdn.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,global_place,$(BUILD)/pdn.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/global_place.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,stitch,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/scan_stitch.tcl,$(FLOW_THREADS)))
-$(eval $(call stamp,placed,$(BUILD)/stitch.odb $(FLOW_COMMON) flow/common/paths.tcl flow/tdec/detail_place.tcl flow/tdec/report_place.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,placed,$(BUILD)/stitch.odb $(FLOW_COMMON) flow/common/paths.tcl flow/tdec/detail_place.tcl flow/tdec/report_place.tcl tools/hooks/place_report.tcl,$(FLOW_THREADS)))
 
 FORCE:
 

@@ -54,11 +54,14 @@ set region_limit_spec       0.70
 set final_growth_spec       0.08
 set chain_count_spec        32
 set top_signal_layer_spec   met4
+set edge_channel_spec       40.0
+set macro_channel_spec      40.0
 
 verdict "settings utilization" [expr {$target_utilization == $target_utilization_spec}] "flow $target_utilization, target $target_utilization_spec"
 verdict "settings aspect"      [expr {$aspect_ratio == $target_aspect_spec}] "flow $aspect_ratio, target $target_aspect_spec"
 verdict "settings keep-out"    [expr {$keep_out_size == $keep_out_spec}] "flow $keep_out_size um, target $keep_out_spec um"
-verdict "settings channels"    [expr {$channel_edge >= 40 && $channel_pins >= 60}] "flow $channel_edge and $channel_pins um, least 40 and 60 um"
+verdict "settings channels"    [expr {$channel_edge >= $edge_channel_spec && min($channel_pins, $channel_column) >= $macro_channel_spec}] \
+    "flow $channel_edge, $channel_pins and $channel_column um, least $edge_channel_spec and $macro_channel_spec um"
 verdict "settings regions"     [expr {$region_limit <= $region_limit_spec && $final_growth >= $final_growth_spec}] "flow limit $region_limit with growth $final_growth"
 verdict "settings chains"      [expr {$scan_chain_count == $chain_count_spec}] "flow $scan_chain_count, target $chain_count_spec"
 verdict "settings layers"      [string match *-$top_signal_layer_spec $signal_layers] "flow signal layers $signal_layers"
@@ -239,16 +242,16 @@ foreach inst $macros {
 }
 verdict "macro orientation" [expr {[llength $wrong] == 0}] "[llength $wrong] macros turned against the data flow [lrange $wrong 0 3]"
 
-# Every SRAM edge carries pins, so facing macros keep 60 um and a macro keeps
-# 40 um to the core edge and the keep-out.
+# Every SRAM edge carries pins, so a macro keeps a channel to every other
+# macro, the core edge and the keep-out.
 set narrow {}
 set obstacles [list]
-foreach inst $macros { lappend obstacles [list [$inst getName] [box_of [$inst getBBox]] 60.0] }
-lappend obstacles [list keep-out $keep_out 40.0]
+foreach inst $macros { lappend obstacles [list [$inst getName] [box_of [$inst getBBox]] $macro_channel_spec] }
+lappend obstacles [list keep-out $keep_out $edge_channel_spec]
 foreach inst $macros {
     lassign [box_of [$inst getBBox]] x0 y0 x1 y1
     foreach {edge gap} [list W [expr {$x0 - $core_x0}] E [expr {$core_x1 - $x1}] S [expr {$y0 - $core_y0}] N [expr {$core_y1 - $y1}]] {
-        if {$gap < 40.0 - 0.01} { lappend narrow [format "%s:%s %.1f" [$inst getName] $edge $gap] }
+        if {$gap < $edge_channel_spec - 0.01} { lappend narrow [format "%s:%s %.1f" [$inst getName] $edge $gap] }
     }
     foreach obstacle $obstacles {
         lassign $obstacle other box least

@@ -10,14 +10,18 @@ Mendota-TDEC floorplan
 ========
 
 The block is one flat core of 2,756.78 x 2,121.60 um with 13 SRAMs in four
-lanes, one lane per engine with engine 0 at the north. Each lane holds a
-row of three macros: its two symbol memories in columns A and B and its
-extrinsic bank. East of the rows lies the engine region, which holds the
-engines' recursions, window buffers, boundary stores and outer SISOs, the
-crossbar, frame control and the register block. The decoded-bit memory
-stands at the east edge between lanes 1 and 2. The keep-out for the
+lane rows, one row per lane with lane 0 at the north. Each row holds three
+macros: the lane's two symbol memories in columns A and B and its
+extrinsic bank. The rows stand 40 um apart in two pairs, lanes 0 and 1
+against the north edge and lanes 2 and 3 against the south edge, so the
+height that the rows leave over opens one strip of logic, 273 um high,
+between lanes 1 and 2. East of the rows lies the engine region, which holds
+the engines' recursions, window buffers, boundary stores and outer SISOs,
+the crossbar, frame control and the register block; the strip joins it
+and takes the engine logic that the region cannot hold. The decoded-bit
+memory stands at the east edge, centred on the strip. The keep-out for the
 modem's monitor takes the southeast corner. The picture below shows the
-density of placed cells of run R21, macros in dark red. It and the
+density of placed cells of run R48, macros in dark red. It and the
 congestion picture of section 7 are made by ``make pictures`` from the
 placed DEF.
 
@@ -26,7 +30,9 @@ placed DEF.
 The floorplan is a script (``flow/tdec/floorplan.tcl``) that finds every
 macro and pin by query and derives every position from the macros' LEF
 and the settings of ``flow/tdec/config.tcl``. The figures below are those
-of run R21 on the complete RTL, unless another run is named.
+of run R48 on the complete RTL, unless another run is named. Section 10
+gives the routing trials that chose this arrangement over the first one of
+equal lane channels (runs up to R28).
 
 2 Outline
 =========
@@ -87,24 +93,24 @@ wider than planned.
 3.2 Positions
 -------------
 
-Columns follow the front-end channel from the west edge, each a pin
-channel apart. Rows are placed so that the four lane channels are equal
-and the south edge keeps only its edge channel, and each top edge lies
-0.8 um above a multiple of 6.9 um, a grid that has routed cleanly on
-this kit. dec sits 40 um from the east edge with its vertical centre on the
-lower edge of lane 1's row. The positions are given below.
+Columns follow the front-end channel from the west edge, each a channel
+apart. The rows of lanes 0 and 1 stack down from the north edge and those
+of lanes 2 and 3 up from the south edge, each a channel from the next, and
+each top edge lies 0.8 um above a multiple of 6.9 um, a grid that has
+routed cleanly on this kit. dec sits 40 um from the east edge with its
+vertical centre on that of the strip. The positions are given below.
 
 ========================= ====== ========== ========== ========== ==========
 Macro                     Orient x0 um      y0 um      x1 um      y1 um
 ========================= ====== ========== ========== ========== ==========
 sm[q][0], column A        R0     40.02                 723.12
-sm[q][1], column B        MY     783.38                1,466.48
-ext[q]                    R0     1,526.74              2,006.52
-Row of lane 0                               1,605.96              2,022.50
-Row of lane 1                               1,081.56              1,498.10
-Row of lane 2                               564.06                980.60
+sm[q][1], column B        MY     763.14                1,446.24
+ext[q]                    R0     1,486.26              1,966.04
+Row of lane 0                               1,661.16              2,077.70
+Row of lane 1                               1,198.86              1,615.40
+Row of lane 2                               508.86                925.40
 Row of lane 3                               46.56                 463.10
-dec                       R0     2,236.98   879.80     2,716.76   1,277.30
+dec                       R0     2,236.98   866.00     2,716.76   1,263.50
 ========================= ====== ========== ========== ========== ==========
 
 The banks are 19.04 um shorter than the symbol memories and share their
@@ -113,28 +119,30 @@ top edge. All macros are FIRM.
 3.3 Channels
 ------------
 
-A channel between two macros is at least 60 um, since every edge carries
-pins, and a channel to the core edge or the keep-out at least 40 um. The
-channels of R21 are given below.
+Every channel between two macros, and from a macro to the core edge or the
+keep-out, is at least 40 um, since every edge carries pins. Wider pin
+channels were tried and routed worse (section 10): the placer fills any
+channel with engine logic whose wires then run the length of the channel
+to the engine region. The channels of R48 are given below.
 
 =========================== ========== ==========
 Channel                     Width um   Least um
 =========================== ========== ==========
 West edge                   40.02      40
-Columns A and B             60.26      60
-Column B and banks          60.26      60
-Banks and dec               230.46     60
+Columns A and B             40.02      40
+Column B and banks          40.02      40
+Banks and dec               270.94     40
 dec and east edge           40.02      40
-Lane channel 0, north edge  99.10      40
-Lanes 0 and 1               107.86     60
-Lanes 1 and 2               100.96     60
-Lanes 2 and 3               100.96     60
+North edge                  43.90      40
+Lanes 0 and 1               45.76      40
+Lanes 1 and 2, the strip    273.46     40
+Lanes 2 and 3               45.76      40
 South edge                  46.56      40
 =========================== ========== ==========
 
 The gaps between columns carry the facing read and write pins of their
 macros. Soft placement blockages cover each gap and 40 um of its mouth into
-the lane channels above and below, so the gaps keep their tracks for those
+the channels above and below, so the gaps keep their tracks for those
 pins. A halo of 4 um around every macro holds no row.
 
 4 Pins

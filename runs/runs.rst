@@ -29,6 +29,12 @@ of the global route stage. The placed database of R23 gives 83,728 tracks
 that way, so R27's figure does not compare with the earlier placed rows.
 R28 moves the extrinsic banks and is judged by the same measure.
 
+R29 to R49 are judged by the layout tool's routability forecast at
+placement, whose figures stand in ``r29_compact_rows.rst``; the overflow
+column gives the adjusted global route of the placement report where its
+log was kept. R29 to R47 and R49 ran in scratch copies of the flow and were not
+kept, so some of their figures were not recorded (n/a).
+
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
 
@@ -64,6 +70,27 @@ R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  12
 R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      1,607,263
 R27 Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   1,487,723
 R28 Engine strip between column B and the banks Placed +0.191  0      -0.495  92,169   1,485,789
+R29 Rows in pairs with a strip, 60 um channels  Placed +0.168  0      -0.559  86,575   1,485,767
+R30 R29 at placement density 0.75               Placed +0.152  0      -0.562  79,178   1,479,010
+R31 R23 at placement density 0.75               Placed +0.150  0      -0.478  86,097   1,481,022
+R32 R23 with each outer SISO in its lane        Placed -1.624  -53.8  -0.231  153,799  1,491,788
+R33 R29 with every channel 40 um                Placed +0.147  0      -0.525  72,489   1,486,820
+R34 R33 at placement density 0.70               Placed +0.105  n/a    n/a     n/a      1,482,257
+R35 R29 with rows 0 and 2 turned to read south  Placed +0.146  n/a    n/a     n/a      1,483,792
+R36 R35 with 40 um channels                     Placed +0.140  0      -0.487  88,993   1,486,195
+R37 R33, 20 um gaps, edge channels blocked      Placed +0.157  n/a    n/a     n/a      1,483,316
+R38 R33 with the edge channels blocked          Placed +0.195  n/a    n/a     n/a      1,480,599
+R39 R37 with 30 um lane channels                Placed +0.141  n/a    n/a     n/a      1,480,256
+R40 R33 at the placer's seed 7                  Placed +0.192  0      -0.538  64,720   1,485,854
+R41 R40 with a 60 um front-end channel          Placed n/a     n/a    n/a     n/a      n/a
+R42 R40 with 50 um lane channels                Placed n/a     n/a    n/a     n/a      n/a
+R43 R40 with 60 um edge channels                Placed n/a     n/a    n/a     n/a      n/a
+R44 R40 with 80 um edge channels                Placed +0.151  n/a    n/a     n/a      n/a
+R45 R40 with swelling capped at 0.85            Placed +0.177  0      -0.528  61,859   1,485,945
+R46 R40 without timing weights                  Placed +0.159  n/a    n/a     n/a      n/a
+R47 R40 with 20 um gaps                         Placed +0.206  n/a    n/a     n/a      n/a
+R48 R33 in ``build/tdec``, committed flow       Placed +0.147  0      -0.525  72,489   1,486,820
+R49 R48 with a 50 um north edge channel         Placed +0.137  0      -0.558  101,267  1,493,084
 === =========================================== ====== ======= ====== ======= ======== =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -116,3 +143,5 @@ The runs that decided something have records of their own:
   lane channels and a change of placement that was not kept.
 * ``r28_macro_arrangement.rst``: R28, the extrinsic banks moved east to
   open an engine strip, which was not kept.
+* ``r29_compact_rows.rst``: R29 to R49, the routability forecast of
+  floorplan trials and the arrangement of rows in pairs with a strip.

@@ -19,13 +19,18 @@ set keep_out_size        200.0
 
 # Macro channels
 set channel_edge         40.0
-set channel_pins         60.0
+set channel_pins         40.0
+set channel_column       40.0
 set front_end_width      40.0
 
 # Lane macros from west to east: column A, column B and the extrinsic bank
 set lane_columns         {sym_0 sym_1 ext}
 set macro_halo           4.0
 set mouth_depth          40.0
+
+# Channels above, between and below the lane rows, from the north; the
+# open one (*) takes the height left over as a strip of logic
+set lane_channel_heights {40.0 40.0 * 40.0 40.0}
 
 # A top edge this far above a multiple of the grid step routed cleanly
 set macro_grid_step      6.9
@@ -53,6 +58,12 @@ set pin_layer_horizontal met3
 set pin_layer_vertical   met2
 set signal_layers        met1-met4
 set clock_layers         met3-met4
+
+# The lower layers give up more of their capacity at global route, because
+# they carry the cells' pins, the rails and the SRAMs' pin access. The
+# placer reads them too, so they are set only for routing and for the
+# placement report's congestion measure.
+set layer_adjustments    {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -134,10 +134,10 @@ set ext_height [expr {[$ext_master getHeight] / double($dbu)}]
 set dec_width  [expr {[$dec_master getWidth] / double($dbu)}]
 set dec_height [expr {[$dec_master getHeight] / double($dbu)}]
 
-# Read data leaves every lane macro to the north, into the lane channel. The
-# read port's select and most of its address pins lie on one side edge, which
-# faces the gap between the symbol columns and, for the extrinsic bank, the
-# engine region.
+# Read data leaves every lane macro to the north, into the channel above its
+# row. The read port's select and most of its address pins lie on one side
+# edge, which faces the gap between the symbol columns and, for the
+# extrinsic bank, the engine region.
 set read_data    {^dout1}
 set read_select  {^csb1$}
 set column_a_orient [orientation $sym_master [list $read_data N $read_select E] {R0 MY MX R180}]
@@ -165,32 +165,54 @@ set column_width [dict create sym_0 $sym_width sym_1 $sym_width ext $ext_width]
 set x [on_site $front_end_width]
 foreach column $lane_columns {
     set column_x($column) $x
-    set x [on_site [expr {$x + [dict get $column_width $column] + $channel_pins}]]
+    set x [on_site [expr {$x + [dict get $column_width $column] + $channel_column}]]
 }
 set last_column [lindex $lane_columns end]
 set engine_x [expr {$column_x($last_column) + [dict get $column_width $last_column]}]
 
-# Each row's read data leaves into the lane channel above it, so the four
-# lane channels are equal and the south edge keeps only the edge channel.
-set lane_channel [expr {($core_height - $channel_edge - $lane_count * $sym_height) / $lane_count}]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set top [expr {$core_height - ($lane + 1) * $lane_channel - $lane * $sym_height}]
-    set top [expr {ceil(($top - $macro_grid_offset) / $macro_grid_step) * $macro_grid_step + $macro_grid_offset}]
-    set row_top($lane)    $top
-    set row_bottom($lane) [expr {$top - $sym_height}]
+# Macro top edges on the grid, from above or below
+proc grid_below {top} {
+    global macro_grid_step macro_grid_offset
+    expr {floor(($top - $macro_grid_offset) / $macro_grid_step + 1e-6) * $macro_grid_step + $macro_grid_offset}
+}
+proc grid_above {top} {
+    global macro_grid_step macro_grid_offset
+    expr {ceil(($top - $macro_grid_offset) / $macro_grid_step - 1e-6) * $macro_grid_step + $macro_grid_offset}
+}
 
+# Channel heights run from the north edge to the south edge, one more than
+# the rows. The open one (*) takes the height left over: rows north of it
+# stack down from the north edge and the others up from the south edge.
+set open_channel [lsearch -exact $lane_channel_heights *]
+set edge $core_height
+for {set lane 0} {$lane < $open_channel} {incr lane} {
+    set row_top($lane) [grid_below [expr {$edge - [lindex $lane_channel_heights $lane]}]]
+    set row_bottom($lane) [expr {$row_top($lane) - $sym_height}]
+    set edge $row_bottom($lane)
+}
+set edge 0.0
+for {set lane [expr {$lane_count - 1}]} {$lane >= $open_channel} {incr lane -1} {
+    set row_top($lane) [grid_above [expr {$edge + [lindex $lane_channel_heights [expr {$lane + 1}]] + $sym_height}]]
+    set row_bottom($lane) [expr {$row_top($lane) - $sym_height}]
+    set edge $row_top($lane)
+}
+
+for {set lane 0} {$lane < $lane_count} {incr lane} {
     place_macro -macro_name [$macro(sym,$lane,0) getName] -location [list $column_x(sym_0) $row_bottom($lane)] \
                 -orientation $column_a_orient -exact
     place_macro -macro_name [$macro(sym,$lane,1) getName] -location [list $column_x(sym_1) $row_bottom($lane)] \
                 -orientation $column_b_orient -exact
-    place_macro -macro_name [$macro(ext,$lane) getName] -location [list $column_x(ext) [expr {$top - $ext_height}]] \
+    place_macro -macro_name [$macro(ext,$lane) getName] -location [list $column_x(ext) [expr {$row_top($lane) - $ext_height}]] \
                 -orientation $ext_orient -exact
 }
 
-# The decoded-bit memory sits at the east edge, centred on the lower edge of
-# lane 1's row, which leaves lane 2 room for its own engine
+# The decoded-bit memory sits at the east edge, centred on the strip, so
+# that the engines on either side lose equal room to it
 set dec_x   [expr {floor(($core_width - $channel_edge - $dec_width) / $site_width) * $site_width}]
-set dec_top [on_macro_grid [expr {$row_bottom(1) + $dec_height / 2}]]
+set strip_top    [expr {$open_channel == 0 ? $core_height : $row_bottom([expr {$open_channel - 1}])}]
+set strip_bottom [expr {$open_channel == $lane_count ? 0.0 : $row_top($open_channel)}]
+set strip_middle [expr {min(($strip_top + $strip_bottom) / 2, $core_height - $channel_edge - $dec_height / 2)}]
+set dec_top [on_macro_grid [expr {$strip_middle + $dec_height / 2}]]
 place_macro -macro_name [$macro(dec) getName] -location [list $dec_x [expr {$dec_top - $dec_height}]] \
             -orientation $dec_orient -exact
 
@@ -202,7 +224,7 @@ set channels [list \
     "banks and dec"       [expr {$dec_x - $engine_x}]                      $channel_pins \
     "dec and east edge"   [expr {$core_width - $dec_x - $dec_width}]       $channel_edge]
 foreach west [lrange $lane_columns 0 end-1] east [lrange $lane_columns 1 end] {
-    lappend channels "$west and $east" [expr {$column_x($east) - $column_x($west) - [dict get $column_width $west]}] $channel_pins
+    lappend channels "$west and $east" [expr {$column_x($east) - $column_x($west) - [dict get $column_width $west]}] $channel_column
 }
 for {set lane 1} {$lane < $lane_count} {incr lane} {
     lappend channels "lanes [expr {$lane - 1}] and $lane" [expr {$row_bottom([expr {$lane - 1}]) - $row_top($lane)}] $channel_pins
@@ -270,7 +292,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         set y0 [expr {max($below, $row_bottom($lane) - $mouth_depth)}]
         set y1 [expr {min($above, $row_top($lane) + $mouth_depth)}]
         set blockage [odb::dbBlockage_create $block [expr {round($gap_x * $dbu)}] [expr {round($y0 * $dbu)}] \
-                          [expr {round(($gap_x + $channel_pins) * $dbu)}] [expr {round($y1 * $dbu)}]]
+                          [expr {round(($gap_x + $channel_column) * $dbu)}] [expr {round($y1 * $dbu)}]]
         $blockage setSoft
     }
 }

@@ -22,10 +22,6 @@ set block   [ord::get_db_block]
 # Layer adjustments
 # ---------------------------------------------------------------------------
 
-# The lower layers give up more of their capacity, because they carry the
-# cells' pins, the rails and the SRAMs' pin access. These are set here and
-# not before placement, since the placer reads them too.
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -44,5 +44,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Global route
 # ---------------------------------------------------------------------------
 
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+
+# The layout tool's own routability forecast, where it has one
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/place_report.tcl]} {
+    source $::env(FLOW_HOOKS)/place_report.tcl
+}
 close $summary
