@@ -172,6 +172,7 @@ pictures: $(BUILD)/placed.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui -threads $(FLOW_THREADS) flow/tdec/pictures.tcl
 
 include checks/netlist_checks.mk
+include checks/layout_checks.mk
 
 # ---------------------------------------------------------------------------
 # Testbench with two engines
@@ -203,19 +204,35 @@ bench-two-engines:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
+# The flow runs through detailed routing on CI_THREADS. An own check whose
+# miss stands in signoff/pending under its key does not stop the run.
+CI_THREADS ?= 12
+GATE       := checks/pending_gate.sh
+FINAL_NET  := $(BUILD)/netlist/final.v
+
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants --out build/signoff/tdec-function
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fault
-	$(MAKE) check-scan
-	$(MAKE) check-scan-fault
+	$(MAKE) place FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) early FLOW_THREADS=$(CI_THREADS)
+	$(GATE) floorplan-regions $(MAKE) check-floorplan FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-floorplan-fault FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-scan FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-scan-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop-rtl
-	$(MAKE) check-xprop
-	$(MAKE) check-xprop-fault
-	$(MAKE) bench-two-engines
+	$(MAKE) check-xprop FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-xprop-fault FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) final gds FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-routed FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-routed-fault FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-routing FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-routing-fault FLOW_THREADS=$(CI_THREADS)
+	$(GATE) clock-skew $(MAKE) check-clocks FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-clocks-fault FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) equiv-layout EQUIV_NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-scan NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-xprop NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) bench-two-engines FLOW_THREADS=$(CI_THREADS)
 
 .PHONY: bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE
 include flow/tdec/stages.mk

@@ -25,3 +25,82 @@ cts:    $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 
 .PHONY: cts groute
+
+# ---------------------------------------------------------------------------
+# Detailed route, final database and GDS
+# ---------------------------------------------------------------------------
+
+# An iteration limit for trial routes on a congested placement; empty in
+# the flow, where the router runs to its end
+FLOW_ROUTE_ITERATIONS ?=
+export FLOW_ROUTE_ITERATIONS
+
+# The kit's extraction rules at their maximum and minimum, for the slow and
+# the fast corner
+RCX_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export RCX_MAX RCX_MIN
+
+CELL_GDS     := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS    := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+PYTHON_EXE   ?= python3
+
+$(eval $(call stamp,route,$(BUILD)/groute.odb $(FLOW_CORNERS) flow/tdec/detail_route.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
+$(eval $(call stamp,final,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/tdec/final.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,gds,$(BUILD)/final.odb flow/tdec/merge_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN_TOP)))
+
+$(BUILD)/route.odb: $(STAMPS)/route.sum
+	$(call layout_stage,route,flow/tdec/detail_route.tcl,$(BUILD)/groute.odb)
+
+$(BUILD)/final.odb: $(STAMPS)/final.sum
+	$(call layout_stage,final,flow/tdec/final.tcl,$(BUILD)/route.odb)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PYTHON_EXE) flow/tdec/merge_gds.py --def $(BUILD)/final.def --lyt $(KLAYOUT_TECH) --top $(DESIGN_TOP) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) \
+	  --output $@ --report $(BUILD)/reports/gds_summary.txt > $(BUILD)/logs/gds.log 2>&1 || { tail -n 5 $(BUILD)/logs/gds.log; exit 1; }
+	cat $(BUILD)/reports/gds_summary.txt
+
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb $(BUILD)/netlist/final.v
+gds:   $(BUILD)/final.gds
+
+.PHONY: route final gds
+
+# ---------------------------------------------------------------------------
+# Routed check
+# ---------------------------------------------------------------------------
+
+ROUTED_FAULT := $(BUILD)/fault/check_routed
+
+# check_routed DEF SDC PENDING REPORT_DIR [DRC_AREA]
+define check_routed
+	$(CHECK_ENV) CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_PENDING=$(3) CHECK_REPORT=$(4)/check_routed.txt \
+	  CHECK_DRC_AREA="$(5)" $(call layout,$(4)/check_routed,checks/check_routed.tcl)
+endef
+
+check-routed: $(BUILD)/route.odb
+	$(call check_routed,$(BUILD)/route.def,$(FUNC_SDC),signoff/pending,$(BUILD)/reports)
+
+# A copy with one planted fault for each gate, and an empty pending list,
+# must fail on every gate. The router's checker looks only at the area of
+# the planted wire, where the keep-out leaves no other metal.
+check-routed-fault: $(BUILD)/route.odb
+	@mkdir -p $(ROUTED_FAULT)
+	python3 checks/plant_route_fault.py --def $(BUILD)/route.def --sdc $(FUNC_SDC) --output $(ROUTED_FAULT)
+	: > $(ROUTED_FAULT)/pending
+	! $(call check_routed,$(ROUTED_FAULT)/route.def,$(ROUTED_FAULT)/$(notdir $(FUNC_SDC)),$(ROUTED_FAULT)/pending,$(ROUTED_FAULT),$$(cat $(ROUTED_FAULT)/drc_area))
+	grep -q '^     constraint .*planted_no_such_port' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^     unconstrained sym_ready$$' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^     macro .*u_sym_mem_1.u_sram:off-grid$$' $(ROUTED_FAULT)/check_routed.txt
+	grep -Eq '^     macro .*(u_sym_mem_0.u_sram:overlaps:.*u_sym_mem_1|u_sym_mem_1.u_sram:overlaps:.*u_sym_mem_0)' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^     loose u_dec_mem.u_sram/vccd1$$' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^     unrouted hreadyout$$' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^FAIL router drc  *[1-9]' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^FAIL setup slack .*slow -[0-9.]* ns at dec_valid' $(ROUTED_FAULT)/check_routed.txt
+	grep -q '^FAIL hold slack .*fast -[0-9.]* ns at dec_last' $(ROUTED_FAULT)/check_routed.txt
+
+.PHONY: check-routed check-routed-fault
