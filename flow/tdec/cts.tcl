@@ -156,9 +156,11 @@ foreach entry $macro_clocks {
 close $hang_report
 
 # The SRAM pins load their leaves, which then come up to 0.3 ns late, so the
-# standing tree is evened out once more
+# standing tree is evened out once more, where the layout tool can
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_balance.tcl]} {
+    source $::env(FLOW_HOOKS)/clock_balance.tcl
+}
 
 # ---------------------------------------------------------------------------
 # Constraints behind the tree
