@@ -10,10 +10,12 @@ Mendota-TDEC plan review
 ==========
 
 The plan was reviewed twice against the requirements alone, by working
-concrete cases through it. Each finding that held is listed below with its
-failing case, its severity, the fix taken into the specification, and the
-test or run that covers it. Findings DR-1 to DR-8 come from the first
-review and R2-1 to R2-5 from the second.
+concrete cases through it, and its floorplan a third time after the
+arrangement of rows in pairs replaced that of the plan (run R48). Each
+finding that held is listed below with its failing case, its severity, the
+fix taken into the specification, and the test or run that covers it.
+Findings DR-1 to DR-8 come from the first review, R2-1 to R2-5 from the
+second and R3-1 to R3-5 from the review of the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,50 @@ review and R2-1 to R2-5 from the second.
        cell area assigned, and each region must be under 70% in the
        final revision.
      - Per-region utilization in the floorplan check at placement.
+   * - R3-1
+     - The 40 um channels are short of tracks for the nets that the placer
+       puts in them: 168 nets cross the north edge channel at x 1,940
+       against 129 tracks, and 269 the south channel at x 1,820 against
+       192. The plan's own nets fit (91 against 134 between lanes 2 and 3).
+     - High
+     - None in the floorplan. The excess is engine logic that the engine
+       region cannot hold; the engine logic must shrink.
+     - Routability forecast and detailed route of R48 and later runs, and
+       ``signoff/pending`` (route-drc) until they route.
+   * - R3-2
+     - Engine 3's forward recursion fails setup by 1.816 ns at global
+       route, with 28 of its 80 alpha registers in the channel between
+       lanes 2 and 3 and core_clk's skew grown from 0.331 ns after the
+       clock tree to 1.775 ns around the detours of the congested routes.
+     - High
+     - None yet. It follows R3-1, and is tracked with the routed timing.
+     - Global route and routed timing of R50, ``signoff/pending``.
+   * - R3-3
+     - The final revision's budget fails in the channel north of lane 0
+       (77.1%), partly because the AHB-Lite pins stood over the symbol
+       columns and drew the register block into that channel.
+     - High
+     - Open. The final revision's own netlist, placed on this floorplan
+       (R51), holds every region at 67.8% or less with all cells that
+       layout added, so the miss is the check's growth model. A trial
+       with the AHB-Lite pins held over the engine region and the scan
+       ports spread by chain (R52) passed the budget (65.9% at most) but
+       forecast 151,714 violations against 107,210, and waits for the
+       repeated draws of R3-4.
+     - Floorplan check, and the trial placement of the final revision.
+   * - R3-4
+     - The trials do not separate 40 um from 60 um channels outside the
+       noise of one placer draw (15% between two seeds), while the plan
+       asks 60 um between facing pin edges.
+     - Medium
+     - Open. The choice stands on R29 against R33 (19%) and on the wider
+       edge channels (R43, R44), each at one seed; repeated draws are
+       still to be run.
+     - ``runs/r29_compact_rows.rst``.
+   * - R3-5
+     - All 32 scan_out pins stood within 55 um at x 1,128, so sixteen
+       chains ran up to 905 um along the crowded south channel.
+     - Low
+     - Open, tried together with R3-3 in R52: each chain's ports below
+       the middle of its share of the south edge, in chain order.
+     - Floorplan check (pin sides) and the scan chain report.

@@ -162,7 +162,11 @@ Pins                                            Edge
 =============================================== =======
 
 No pin lies within 240 um of the keep-out's corner of the east and south
-edges, or within 40 um of any other corner.
+edges, or within 40 um of any other corner. Within its edge each pin is
+placed by the pin placer. In R48 this put the AHB-Lite pins over the
+symbol columns (x 169 to 1,078 um), which drew the register block into the
+channel north of lane 0, and all 32 scan outputs within 55 um of each
+other; both are open findings of the floorplan review (R3-3, R3-5).
 
 5 Keep-out
 ==========
@@ -297,9 +301,9 @@ nets that reach 64 or more set or clear pins get trees of the same kind.
 ``make check-floorplan`` holds the placed DEF and the flow's settings to
 the targets of the specification. It checks:
 
-* the settings: 52% utilization, 1.3:1, the 200 um keep-out, channels of 40
-  and 60 um, the 70% region limit with 8% growth, 32 chains and signals up
-  to met4;
+* the settings: 52% utilization, 1.3:1, the 200 um keep-out, channels of
+  40 um, the 70% region limit with 8% growth, 32 chains and signals up to
+  met4;
 * the outline's aspect, and A over the free core within 1.5 points of 52%;
 * the keep-out free of instances, wires and pins, with its placement
   blockage and its obstructions on met1 to met5;
@@ -318,3 +322,28 @@ the targets of the specification. It checks:
 DEF, lane 1's column B macro moved 100 um onto column A and ``dec_valid``
 moved to the west edge, and passes only if the check then fails on both. On
 R21 the check failed on exactly these two items and passed the other 23.
+
+10 Routability
+==============
+
+The layout tool forecasts at placement whether detailed routing will
+succeed, from a first routing pass of a copy of the placed design. The
+forecasts of the first arrangement, with four equal lane channels of about
+104 um, and of the present one are given below (runs R23 and R48).
+
+=============================== =============== ===============
+Figure                          R23             R48
+=============================== =============== ===============
+Violations of a first pass      142,717         107,210
+Share of the die over capacity  18%             17%
+Tracks short over 115%          36,473          24,281
+=============================== =============== ===============
+
+Neither routes. The violations lie in the channels between and around the
+macro rows and hardly at all in the engine region. The placer fills every
+channel with engine logic, because the engine region and the strip cannot
+hold it at the 68% density that the region budget allows, and that logic
+wires back to its engine through the channels. Wider channels only take
+more of it (R43, R44, R49), and blocking them pushes it further away (R37
+to R39). The floorplan cannot cure this, and the engine logic must become
+smaller; ``runs/r29_compact_rows.rst`` gives every trial.

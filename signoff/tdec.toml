@@ -5,6 +5,9 @@
 include = "signoff/tdec.limits.toml"
 design  = "designs/tdec.json"
 
+# About 100,000 cells: every tool of sign-off gets twice its time-out
+patience = 2
+
 [files]
 synth = "build/tdec/synth/tdec.v"
 def   = "build/tdec/final.def"
