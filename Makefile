@@ -160,7 +160,7 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-fault: $(BUILD)/placed.odb
 	@mkdir -p $(BUILD)/fault
 	python3 checks/plant_fault.py $(BUILD)/placed.def $(BUILD)/fault/placed.def
-	! $(CHECK_ENV) CHECK_DEF=$(BUILD)/fault/placed.def CHECK_REPORT=$(BUILD)/fault/check_floorplan.txt \
+	! $(CHECK_ENV) CHECK_PENDING=/dev/null CHECK_DEF=$(BUILD)/fault/placed.def CHECK_REPORT=$(BUILD)/fault/check_floorplan.txt \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) checks/check_floorplan.tcl
 	grep -q '^FAIL macro overlap' $(BUILD)/fault/check_floorplan.txt
 	grep -q '^FAIL pin side' $(BUILD)/fault/check_floorplan.txt
@@ -205,9 +205,8 @@ bench-two-engines:
 # ---------------------------------------------------------------------------
 
 # The flow runs through detailed routing on CI_THREADS. An own check whose
-# miss stands in signoff/pending under its key does not stop the run.
+# miss stands in signoff/pending under its key reports it OPEN and passes.
 CI_THREADS ?= 12
-GATE       := checks/pending_gate.sh
 FINAL_NET  := $(BUILD)/netlist/final.v
 
 ci:
@@ -215,7 +214,7 @@ ci:
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants --out build/signoff/tdec-function
 	$(MAKE) place FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) early FLOW_THREADS=$(CI_THREADS)
-	$(GATE) floorplan-regions $(MAKE) check-floorplan FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-floorplan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan-fault FLOW_THREADS=$(CI_THREADS)
@@ -227,7 +226,7 @@ ci:
 	$(MAKE) check-routed-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-routing FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-routing-fault FLOW_THREADS=$(CI_THREADS)
-	$(GATE) clock-skew $(MAKE) check-clocks FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-clocks FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-clocks-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) equiv-layout EQUIV_NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)

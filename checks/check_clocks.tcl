@@ -38,15 +38,10 @@ estimate_parasitics -placement
 
 set report [open $::env(CHECK_REPORT) w]
 set failed 0
+set opened 0
 set passed 0
 
-proc verdict {name ok detail} {
-    global report failed passed
-    set line [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    puts $line
-    puts $report $line
-    if {$ok} { incr passed } else { incr failed }
-}
+source checks/pending.tcl
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -185,7 +180,7 @@ if {[info exists macro_sinks($judged_clock)]} {
 # and the clock uncertainty, which the slack of every path already carries.
 if {[info exists spreads($judged_clock)]} {
     verdict "$judged_clock skew" [expr {$spreads($judged_clock) <= $skew_limit_spec}] \
-        "$summary($judged_clock), limit $skew_limit_spec ns"
+        "$summary($judged_clock), limit $skew_limit_spec ns" clock-skew
 } else {
     verdict "$judged_clock skew" 0 "no arrivals of $judged_clock"
 }
@@ -199,7 +194,7 @@ foreach clock $clocks {
 # Verdict
 # ---------------------------------------------------------------------------
 
-set line "$passed passed, $failed failed"
+set line "$passed passed, $failed failed, $opened open on the pending list"
 puts $line
 puts $report $line
 close $report

@@ -17,15 +17,10 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set report [open $::env(CHECK_REPORT) w]
 set failed 0
+set opened 0
 set passed 0
 
-proc verdict {name ok detail} {
-    global report failed passed
-    set line [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    puts $line
-    puts $report $line
-    if {$ok} { incr passed } else { incr failed }
-}
+source checks/pending.tcl
 
 proc um {value} {
     global dbu
@@ -363,7 +358,8 @@ foreach {name box} $regions {
     if {$final_share >= $region_limit_spec} { lappend full [format "%s %.1f%%" $name [expr {100 * $final_share}]] }
 }
 puts $report ""
-verdict "region utilization" [expr {[llength $full] == 0}] "[llength $full] regions at or over [expr {round(100 * $region_limit_spec)}]% in the final revision [lrange $full 0 3]"
+verdict "region utilization" [expr {[llength $full] == 0}] "[llength $full] regions at or over [expr {round(100 * $region_limit_spec)}]% in the final revision [lrange $full 0 3]" \
+    floorplan-regions
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -567,7 +563,7 @@ verdict "signal layers" [expr {$high_wires == 0}] "$high_wires signal wire shape
 # Verdict
 # ---------------------------------------------------------------------------
 
-set line "$passed passed, $failed failed"
+set line "$passed passed, $failed failed, $opened open on the pending list"
 puts $line
 puts $report $line
 close $report

@@ -22,7 +22,7 @@ check-clocks: $(CLOCK_DB).odb | setup
 check-clocks-fault: $(CLOCK_DB).odb | setup
 	@mkdir -p $(BUILD)/fault
 	python3 checks/plant_clock_fault.py $(CLOCK_DB).def $(BUILD)/fault/cts.def > $(BUILD)/fault/clock_sink.txt
-	! $(CHECK_ENV) CHECK_DEF=$(BUILD)/fault/cts.def CHECK_SDC=$(FUNC_SDC) CHECK_REPORT=$(BUILD)/fault/check_clocks.txt \
+	! $(CHECK_ENV) CHECK_PENDING=/dev/null CHECK_DEF=$(BUILD)/fault/cts.def CHECK_SDC=$(FUNC_SDC) CHECK_REPORT=$(BUILD)/fault/check_clocks.txt \
 	  $(CLOCK_CHECK)
 	grep '^FAIL core_clk skew' $(BUILD)/fault/check_clocks.txt | grep -F "latest $$(cat $(BUILD)/fault/clock_sink.txt)/CLK" > /dev/null
 
