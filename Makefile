@@ -173,6 +173,7 @@ pictures: $(BUILD)/placed.odb
 
 include checks/netlist_checks.mk
 include checks/layout_checks.mk
+include checks/mutants/mutants.mk
 
 # ---------------------------------------------------------------------------
 # Testbench with two engines

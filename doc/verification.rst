@@ -339,8 +339,11 @@ passing.
 Coverage did not reach two lines and an ``if`` in ``tdec_crossbar``, an
 ``else`` in ``tdec_inner_siso`` and one arm of a conditional in
 ``tdec_reset_sync``. The surviving mutants of that run are listed below
-with what is known of each. A better test was tried for draw 6 only, and
-draws 104 and 92 still need one.
+with what is known of each. The check was run again on the RTL and bench of
+commit 1677d54 (``--only mutants -j 3``, 706 s) and gave the same figures
+and the same six survivors. A better test was tried for draw 6 only. Draws
+92 and 104 are equivalent mutants, as shown below, and need no further
+test.
 
 .. list-table::
    :header-rows: 1
@@ -367,15 +370,102 @@ draws 104 and 92 still need one.
    * - 92
      - ``tdec_output_stream``: ``issue`` stuck at 1 as the enable of
        ``read_last`` (control)
-     - ``read_last`` is only used with a read that was issued, so the value
-       it takes without one is never seen
+     - Equivalent, proved for the module. A word takes its last flag only
+       along with a captured read, and that read's own issue loaded the
+       flag in both designs.
    * - 99
      - ``tdec_outer_siso``: ``step_valid`` never reset (engine 1, control)
      - As draw 7: loaded from ``in_valid`` in the first cycle
    * - 104
      - ``tdec_inner_siso``: ``slot[8]`` stuck at 0 in the forward slot
        decode (engine 3, control)
-     - Not found by any run
+     - Equivalent at the ports. Proved for the inner SISO, whose outputs
+       differ at most in ``out_extrinsic`` and ``out_decision`` while
+       ``out_valid`` is low. The step to the ports rests on the RTL.
+
+Draw 92 loads ``read_last`` from ``issue_word`` in every cycle instead of
+only at an issue. ``flight_last``, ``capture_last`` and the output queue
+take the flag only together with a read (``read_enable``, ``flight_valid``,
+``capture_valid``), and the flag that travels with a read is the one that
+its own issue loaded, so no output of the module can differ.
+``make check-mutant-output-stream`` proves this for ``tdec_output_stream``
+by k-induction with SymbiYosys (Yices, depth 4). It compares the RTL with a
+copy that ``checks/mutants/mutate.py`` writes with the mutation applied,
+from any start state that both copies share, reset or not. The invariant
+states that every register other than the three flags is equal, and that
+each flag is equal while its stage holds a read.
+
+Draw 104 lets engine 3's window buffer write in every slot of a pass, so
+also in slots 256 to 277 and 509 to 511. The buffer reads and writes one
+entry in every cycle, so in slots 256 to 271 each extra write hits the
+entry that the backward recursion of window 15 reads in the same cycle,
+and the read takes the old value. The other extra writes are overwritten
+in slots 0 to 15 of the next pass before that pass reads them. The reads
+that do change (slots 272 to 277 and 0 to 15) reach the output pipeline
+only in cycles with ``out_valid`` low, and beta is loaded again in slot 16.
+
+``make check-mutant-inner-siso`` proves for ``tdec_inner_siso`` that every
+output of the mutant equals the RTL's in every cycle, except
+``out_extrinsic`` and ``out_decision``, which are equal whenever
+``out_valid`` is high. It uses k-induction with SymbiYosys (Yices, depth 2,
+``multiclock on``). Both copies start in reset, with equal but arbitrary
+values in the registers that have no reset. The clock is a free input, so
+every pattern of edges that the engine's clock gate can pass is covered,
+and ``rst_n``, ``scan_en`` and every data input are free. The clock gates
+inside use the simulation model of the kit cell from ``models/``. The
+inner SISO's two interface assertions are removed for the proof, so that
+it does not rest on them. The invariant covers every register of both
+copies. The sequencing, the forward recursion, the boundary store and the
+window ends are equal. Each window buffer entry is equal from its write in
+a pass to its read in window 15, and each register of the backward
+recursion and the output pipeline is equal in the slots in which it holds
+data of a read in slots 16 to 271.
+
+The proof does not cover a power-up state without a reset. There a window
+index that disagrees with the slot can let an extra write reach a read.
+Every bench run starts with a core reset.
+
+The step from the inner SISO to the ports of ``tdec`` was not proved and
+rests on the RTL. ``tdec_engine`` passes the inner SISO's
+``out_extrinsic`` and ``out_decision`` on while its outer half is idle,
+and in ``tdec`` they reach only the crossbar and the decision packer. The
+crossbar writes an engine's extrinsic word to a bank two cycles after a
+cycle in which engine 0's ``out_valid`` is high, and the macro ignores its
+write data while its write is disabled. The packer takes decisions only in
+cycles with ``out_valid`` and ``pass_last`` high. The engines run in
+lockstep, which ``tdec`` asserts in every bench run, and the outer SISO's
+``out_valid`` falls within its pass, before the ``pass_done`` that clears
+``outer_active`` (Mendota-TDEC microarchitecture, section 3). A word or
+decision taken from engine 3 therefore comes either from its outer SISO,
+which the mutant does not touch, or with its inner SISO's ``out_valid``
+high.
+
+Each proof was also seen to fail on a copy that is not equivalent. The
+fault targets pass only when the proof job ends in a counterexample, not
+in an error or an undecided induction. The four targets were run on the
+RTL of commit 1677d54, from a make file that includes
+``checks/mutants/mutants.mk``, with the results below (time as SymbiYosys
+reports it).
+
+===================================== ================================= ====== =======
+Target                                Copy                              Result Time
+===================================== ================================= ====== =======
+``check-mutant-output-stream``        Draw 92                           Pass   5 s
+``check-mutant-output-stream-fault``  Word 126 marked as the last       Fail   < 1 s
+``check-mutant-inner-siso``           Draw 104                          Pass   1,493 s
+``check-mutant-inner-siso-fault``     ``alpha`` loaded two slots early  Fail   571 s
+===================================== ================================= ====== =======
+
+The output stream's fault failed at step 1 on the flag of the read in
+flight, and the inner SISO's at step 5 on the forward recursion and on
+``alpha_end``. That fault does not touch the window buffer, because a
+fault in the buffer's write enable shows only later. A copy with
+``slot[0]`` in place of ``!slot[8]``, which skips the writes of even
+slots, was run once with the same proof files as a bounded check of 20
+steps. It failed at step 11 on the window buffer entries, after 2,983 s,
+so the make target uses the faster fault. The proof of draw 104 at depth 4
+also passed, in 24 minutes. The mutant check still counts draws 92 and 104
+as survivors, because it replaces a survivor only on its own proof.
 
 On commit 1fa68dd, with the noisy case made at 8.0 dB (5 bit errors in three
 frames), the same check caught only 23 of 30. Three survivors in the
