@@ -14,84 +14,93 @@ lane floorplan at full size, with scan flip-flops, clock gates, 5% OCV and
 0.28 ns of setup uncertainty at ss_100C_1v60, ideal clocks and placement
 parasitics. Runs R01 to R10 used working copies of the RTL before its first
 complete drop. R11 to R21 used the complete drop (31,466 flip-flops), and
-R22 the same RTL with the final revision's patch. No run was routed, so no
+R22 the same RTL with the final revision's patch. No run was routed, so no             n/a    
 run has a router DRC count. Overflow is the global router's count of
 missing tracks, with congestion allowed. Hold is read with ideal clocks and
 is left to repair after clock tree synthesis.
 
-R24 to R26 start from the placed database of R23 and go through the clock
+R24 to R26 start from the placed database of R23 and go through the clock              n/a    
 tree stage, with propagated clocks and timing repair at ss_100C_1v60 and
 ff_n40C_1v95. Their hold figure is the worse of the two corners, and the
 global route of R25 is timed with the router's estimates.
 
-R27 measures the overflow of the placed database with the layer adjustments
+R27 measures the overflow of the placed database with the layer adjustments            n/a    
 of the global route stage. The placed database of R23 gives 83,728 tracks
 that way, so R27's figure does not compare with the earlier placed rows.
-R28 moves the extrinsic banks and is judged by the same measure.
+R28 moves the extrinsic banks and is judged by the same measure.                       n/a    
 
-R29 to R49 are judged by the layout tool's routability forecast at
+R29 to R49 are judged by the layout tool's routability forecast at                     n/a    
 placement, whose figures stand in ``r29_compact_rows.rst``; the overflow
 column gives the adjusted global route of the placement report where its
 log was kept. R29 to R47 and R49 ran in scratch copies of the flow and were not
 kept, so some of their figures were not recorded (n/a).
 
+R50 takes R48 through the clock tree, both routes, final timing and the
+GDS merge; DRC is the router's count when it rested, and its timing uses
+parasitics from the global routes, because extraction stopped on the
+shorts. R51 to R53 are placement trials judged like R29 to R49.
+
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
 
-=== =========================================== ====== ======= ====== ======= ======== =========
-Run Change                                      Stage  WNS ns  TNS ns Hold ns Overflow Area um2
-=== =========================================== ====== ======= ====== ======= ======== =========
-R01 First flow, trial RTL                       Placed -1.305  n/a    n/a     6,243    1,567,213
-R02 Own reset and scan enable trees             Placed -0.961  -33.2  -0.570  2,987    1,552,904
-R03 Synthesis late derate 1.10                  Placed -3.709  -330.7 -0.537  3,386    1,547,250
-R04 Reset inputs untimed in synthesis           Placed -3.775  -509.1 -0.493  8,654    1,558,213
-R05 No cell padding, density 0.65               Placed -3.346  -618.8 -0.433  7,386    1,507,516
-R06 One placement region a lane                 Placed -36.893 -3,143 -0.516  460,461  1,556,888
-R07 Extrinsic banks in the west column          Placed -4.346  -395.9 -0.512  25,617   1,520,936
-R08 Cells seeded by unit before placement       Placed -3.566  -204.8 -0.449  276,311  1,624,206
-R09 Timing repair before detailed placement     Placed +0.061  0      -0.484  10,510   1,505,265
-R10 Only the gap mouths blocked                 Placed +0.065  0      -0.309  4,226    1,493,734
-R11 R10 on the complete RTL, gaps checked       Placed +0.147  0      -0.511  6,130    1,494,262
-R12 Gaps and mouths blocked                     Placed +0.109  0      +0.081  5,289    1,506,455
-R13 Engine region capped at 62% density         Failed n/a     n/a    n/a     n/a      n/a
-R14 Placement overflow 0.05                     Placed +0.143  0      +0.081  5,622    1,507,825
-R15 Placement without timing weights            Placed +0.078  0      -0.465  4,996    1,511,352
-R16 Target density 0.55                         Placed -1.283  -88.6  -0.486  5,525    1,498,008
-R17 Front-end channel 40 um                     Placed +0.130  0      -0.531  3,829    1,494,468
-R18 Decoded-bit memory centred on lane 1's edge Placed +0.184  0      -0.338  2,294    1,493,282
-R19 Routability switch left out, same database  Placed +0.184  0      -0.338  2,294    1,493,282
-R20 Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,579    1,487,288
-R21 R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    1,487,288
-R22 R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    1,559,944
-R23 R21 with scan_out gated by scan_en          Placed +0.093  0      -0.312  5,124    1,485,298
-R24 Clock trees, SRAM write clocks on the root  CTS    -1.150  -96.9  +0.076  n/a      1,607,161
-R25 SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/a      1,609,298
-R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a
-R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      1,607,263
-R27 Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   1,487,723
-R28 Engine strip between column B and the banks Placed +0.191  0      -0.495  92,169   1,485,789
-R29 Rows in pairs with a strip, 60 um channels  Placed +0.168  0      -0.559  86,575   1,485,767
-R30 R29 at placement density 0.75               Placed +0.152  0      -0.562  79,178   1,479,010
-R31 R23 at placement density 0.75               Placed +0.150  0      -0.478  86,097   1,481,022
-R32 R23 with each outer SISO in its lane        Placed -1.624  -53.8  -0.231  153,799  1,491,788
-R33 R29 with every channel 40 um                Placed +0.147  0      -0.525  72,489   1,486,820
-R34 R33 at placement density 0.70               Placed +0.105  n/a    n/a     n/a      1,482,257
-R35 R29 with rows 0 and 2 turned to read south  Placed +0.146  n/a    n/a     n/a      1,483,792
-R36 R35 with 40 um channels                     Placed +0.140  0      -0.487  88,993   1,486,195
-R37 R33, 20 um gaps, edge channels blocked      Placed +0.157  n/a    n/a     n/a      1,483,316
-R38 R33 with the edge channels blocked          Placed +0.195  n/a    n/a     n/a      1,480,599
-R39 R37 with 30 um lane channels                Placed +0.141  n/a    n/a     n/a      1,480,256
-R40 R33 at the placer's seed 7                  Placed +0.192  0      -0.538  64,720   1,485,854
-R41 R40 with a 60 um front-end channel          Placed n/a     n/a    n/a     n/a      n/a
-R42 R40 with 50 um lane channels                Placed n/a     n/a    n/a     n/a      n/a
-R43 R40 with 60 um edge channels                Placed n/a     n/a    n/a     n/a      n/a
-R44 R40 with 80 um edge channels                Placed +0.151  n/a    n/a     n/a      n/a
-R45 R40 with swelling capped at 0.85            Placed +0.177  0      -0.528  61,859   1,485,945
-R46 R40 without timing weights                  Placed +0.159  n/a    n/a     n/a      n/a
-R47 R40 with 20 um gaps                         Placed +0.206  n/a    n/a     n/a      n/a
-R48 R33 in ``build/tdec``, committed flow       Placed +0.147  0      -0.525  72,489   1,486,820
-R49 R48 with a 50 um north edge channel         Placed +0.137  0      -0.558  101,267  1,493,084
-=== =========================================== ====== ======= ====== ======= ======== =========
+=== =========================================== ====== ======= ====== ======= ======== ======= =========
+Run Change                                      Stage  WNS ns  TNS ns Hold ns Overflow DRC     Area um2
+=== =========================================== ====== ======= ====== ======= ======== ======= =========
+R01 First flow, trial RTL                       Placed -1.305  n/a    n/a     6,243    n/a     1,567,213
+R02 Own reset and scan enable trees             Placed -0.961  -33.2  -0.570  2,987    n/a     1,552,904
+R03 Synthesis late derate 1.10                  Placed -3.709  -330.7 -0.537  3,386    n/a     1,547,250
+R04 Reset inputs untimed in synthesis           Placed -3.775  -509.1 -0.493  8,654    n/a     1,558,213
+R05 No cell padding, density 0.65               Placed -3.346  -618.8 -0.433  7,386    n/a     1,507,516
+R06 One placement region a lane                 Placed -36.893 -3,143 -0.516  460,461  n/a     1,556,888
+R07 Extrinsic banks in the west column          Placed -4.346  -395.9 -0.512  25,617   n/a     1,520,936
+R08 Cells seeded by unit before placement       Placed -3.566  -204.8 -0.449  276,311  n/a     1,624,206
+R09 Timing repair before detailed placement     Placed +0.061  0      -0.484  10,510   n/a     1,505,265
+R10 Only the gap mouths blocked                 Placed +0.065  0      -0.309  4,226    n/a     1,493,734
+R11 R10 on the complete RTL, gaps checked       Placed +0.147  0      -0.511  6,130    n/a     1,494,262
+R12 Gaps and mouths blocked                     Placed +0.109  0      +0.081  5,289    n/a     1,506,455
+R13 Engine region capped at 62% density         Failed n/a     n/a    n/a     n/a      n/a     n/a
+R14 Placement overflow 0.05                     Placed +0.143  0      +0.081  5,622    n/a     1,507,825
+R15 Placement without timing weights            Placed +0.078  0      -0.465  4,996    n/a     1,511,352
+R16 Target density 0.55                         Placed -1.283  -88.6  -0.486  5,525    n/a     1,498,008
+R17 Front-end channel 40 um                     Placed +0.130  0      -0.531  3,829    n/a     1,494,468
+R18 Decoded-bit memory centred on lane 1's edge Placed +0.184  0      -0.338  2,294    n/a     1,493,282
+R19 Routability switch left out, same database  Placed +0.184  0      -0.338  2,294    n/a     1,493,282
+R20 Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,579    n/a     1,487,288
+R21 R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    n/a     1,487,288
+R22 R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    n/a     1,559,944
+R23 R21 with scan_out gated by scan_en          Placed +0.093  0      -0.312  5,124    n/a     1,485,298
+R24 Clock trees, SRAM write clocks on the root  CTS    -1.150  -96.9  +0.076  n/a      n/a     1,607,161
+R25 SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/a      n/a     1,609,298
+R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a     n/a
+R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      n/a     1,607,263
+R27 Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   n/a     1,487,723
+R28 Engine strip between column B and the banks Placed +0.191  0      -0.495  92,169   n/a     1,485,789
+R29 Rows in pairs with a strip, 60 um channels  Placed +0.168  0      -0.559  86,575   n/a     1,485,767
+R30 R29 at placement density 0.75               Placed +0.152  0      -0.562  79,178   n/a     1,479,010
+R31 R23 at placement density 0.75               Placed +0.150  0      -0.478  86,097   n/a     1,481,022
+R32 R23 with each outer SISO in its lane        Placed -1.624  -53.8  -0.231  153,799  n/a     1,491,788
+R33 R29 with every channel 40 um                Placed +0.147  0      -0.525  72,489   n/a     1,486,820
+R34 R33 at placement density 0.70               Placed +0.105  n/a    n/a     n/a      n/a     1,482,257
+R35 R29 with rows 0 and 2 turned to read south  Placed +0.146  n/a    n/a     n/a      n/a     1,483,792
+R36 R35 with 40 um channels                     Placed +0.140  0      -0.487  88,993   n/a     1,486,195
+R37 R33, 20 um gaps, edge channels blocked      Placed +0.157  n/a    n/a     n/a      n/a     1,483,316
+R38 R33 with the edge channels blocked          Placed +0.195  n/a    n/a     n/a      n/a     1,480,599
+R39 R37 with 30 um lane channels                Placed +0.141  n/a    n/a     n/a      n/a     1,480,256
+R40 R33 at the placer's seed 7                  Placed +0.192  0      -0.538  64,720   n/a     1,485,854
+R41 R40 with a 60 um front-end channel          Placed n/a     n/a    n/a     n/a      n/a     n/a
+R42 R40 with 50 um lane channels                Placed n/a     n/a    n/a     n/a      n/a     n/a
+R43 R40 with 60 um edge channels                Placed n/a     n/a    n/a     n/a      n/a     n/a
+R44 R40 with 80 um edge channels                Placed +0.151  n/a    n/a     n/a      n/a     n/a
+R45 R40 with swelling capped at 0.85            Placed +0.177  0      -0.528  61,859   n/a     1,485,945
+R46 R40 without timing weights                  Placed +0.159  n/a    n/a     n/a      n/a     n/a
+R47 R40 with 20 um gaps                         Placed +0.206  n/a    n/a     n/a      n/a     n/a
+R48 R33 in ``build/tdec``, committed flow       Placed +0.147  0      -0.525  72,489   n/a     1,486,820
+R49 R48 with a 50 um north edge channel         Placed +0.137  0      -0.558  101,267  n/a     1,493,084
+R50 R48 to GDS: tree, routes, final timing      GDS    -1.839  -248.0 -0.199  108,946  80,379  n/a
+R51 Final revision's netlist on R48's floorplan Placed +0.060  0      -0.543  91,706   n/a     1,561,584
+R52 R48 with AHB-Lite and scan pins placed      Placed +0.106  0      -0.590  85,376   n/a     1,489,552
+R53 R52 with one window buffer an engine        Placed -1.363  -67.6  -0.549  93,337   n/a     1,359,202
+=== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
 it ran. The region figure is the highest final-revision utilization of any
@@ -100,21 +109,21 @@ region.
 ====== ======================================================= ==========================
 Run    Check                                                   Highest region
 ====== ======================================================= ==========================
-R09    24 passed, region budget failed                         72.2% lane 0 channel
-R10    25 passed (gap regions not yet checked)                 68.0%
-R11    24 passed, region budget failed                         71.5% lane 3 gap 0
-R12    24 passed, region budget failed                         72.0% lane 0 engine
-R14    22 passed, region budget and chain trace failed         71.9% lane 0 engine
-R15    24 passed, region budget failed                         77.3% lane 3 engine
-R16    24 passed, region budget failed                         72.6% lane 0 engine
-R17    24 passed, region budget failed                         70.8% lane 3 engine
-R18    24 passed, region budget failed                         70.0% lane 3 engine
-R20    25 passed                                               68.0% lane 0 channel
-R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel
-R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, base
-R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel
-R27    25 passed                                               67.6% lane 0 channel
-R28    25 passed                                               68.4% lane 0 channel
+R09    24 passed, region budget failed                         72.2% lane 0 channel    n/a    
+R10    25 passed (gap regions not yet checked)                 68.0%                   n/a    
+R11    24 passed, region budget failed                         71.5% lane 3 gap 0      n/a    
+R12    24 passed, region budget failed                         72.0% lane 0 engine     n/a    
+R14    22 passed, region budget and chain trace failed         71.9% lane 0 engine     n/a    
+R15    24 passed, region budget failed                         77.3% lane 3 engine     n/a    
+R16    24 passed, region budget failed                         72.6% lane 0 engine     n/a    
+R17    24 passed, region budget failed                         70.8% lane 3 engine     n/a    
+R18    24 passed, region budget failed                         70.0% lane 3 engine     n/a    
+R20    25 passed                                               68.0% lane 0 channel    n/a    
+R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel    n/a    
+R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, ba n/a    se
+R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel    n/a    
+R27    25 passed                                               67.6% lane 0 channel    n/a    
+R28    25 passed                                               68.4% lane 0 channel    n/a    
 ====== ======================================================= ==========================
 
 R14's chain failure was a fault of the check, which did not yet follow the
@@ -145,3 +154,9 @@ The runs that decided something have records of their own:
   open an engine strip, which was not kept.
 * ``r29_compact_rows.rst``: R29 to R49, the routability forecast of
   floorplan trials and the arrangement of rows in pairs with a strip.
+* ``r50_first_routed_pass.rst``: R50, the first pass to GDS and its whole
+  sign-off run.
+* ``r51_trials_after_review.rst``: R51 to R53, the final revision on the
+  new floorplan, the pin placement of the floorplan review, and one window
+  buffer shared by the two SISOs of an engine (its RTL change is kept as
+  ``r53_shared_window_buffer.patch``).
