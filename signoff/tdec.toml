@@ -64,3 +64,51 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps every flip-flop for its scan twin and stitches 32 chains between scan_in and scan_out, which the RTL ties low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# The request and acknowledge of each value crossing pass two-flop
+# synchronizers between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_block.u_control_crossing.request", "u_register_block.u_control_crossing.acknowledge",
+          "u_register_block.u_status_crossing.request", "u_register_block.u_status_crossing.acknowledge"]
+reason = "two-phase toggle handshake of the settings (hclk to core_clk) and of the status (core_clk to hclk), each toggle through a two-flop synchronizer"
+
+# The value is held by the sender from request to acknowledge, and the
+# receiver takes it when its synchronized request toggles
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.u_control_crossing.send_data", "u_register_block.u_status_crossing.send_data"]
+to     = ["u_register_block.u_control_crossing.receive_staged", "u_register_block.u_status_crossing.receive_staged"]
+reason = "data of the toggle handshake, changed by the sender only while request equals the synchronized acknowledge, and loaded by the receiver only when its synchronized request differs from its acknowledge"
+
+# Each raw reset reaches only reset synchronizers, which the scan mode
+# bypasses, so these entries hold in the functional mode
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "hresetn is asserted asynchronously and released through the synchronizers of hclk, of the core-side link and of the counters"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer and the hclk-side link synchronizer"
+
+# ---------------------------------------------------------------------------
+# Ports that the register map leaves unused
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register field lies on these write-data bits, and the slave takes NONSEQ and SEQ alike and treats BUSY as IDLE, so only htrans[1] is read (Mendota-TDEC interface specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[20]", "hrdata[25]", "hrdata[31]"]
+reason = "no register field lies on these read-data bits, which read as zero from every address (Mendota-TDEC interface specification, section 4.2)"
