@@ -224,18 +224,12 @@ One engine is 0.298 mm2, 22% of A, against the plan's 0.20 mm2.
 ----------
 
 The plan's second review (finding R2-5) showed that its engine region could
-not hold its engines. With the measured areas the engine region, the
-column east of the banks, has 1,361,039 um2 free and the four engines need
-1,192,362 um2, so at 70% it holds only four fifths of them, and a fifth of
-the engine logic must use the lane channels. The floorplan gives
-it room in three ways:
-
-* each lane channel is about 104 um, sized with the other lanes rather than
-  taken from the lane height, and lane 0 has one of its own at the north;
-* the front-end channel is cut to its 40 um rule, which widens the engine
-  region by 20 um;
-* dec is centred on lane 1's lower edge rather than on lane 2's channel,
-  which gives lane 2 room for its own inner SISO.
+not hold its engines. With the measured areas the four engines need
+1,192,362 um2, while the engine region east of the banks has about
+1,400,000 um2 free, so at 70% it holds only four fifths of them. The rows
+in pairs give the rest a strip of 273 um between lanes 1 and 2 (537,000
+um2 free) next to the engine region, instead of four lane channels of
+about 104 um.
 
 The placer's global placement spreads cells to a density of 0.65 and caps
 the density it may reach while it swells cells for routing at 0.68, since
@@ -245,36 +239,36 @@ regions of lanes 0 and 3 past the limit.
 The utilization of each region is the area of the netlist's cells in it,
 after scan replacement and with the sizes that repair chose, over its
 area less macros and keep-out. The final revision adds 8% of A to the
-subset trees where they stand. The regions of R21 are given below; Placed
+subset trees where they stand. Each lane's channel is the one north of
+its row; lane 2's is the strip. The regions of R48 are given below; Placed
 counts every cell, repair buffers and trees included.
 
 ==================== ========== ========= ========= =========
 Region               Free um2   Placed    Base      Final
 ==================== ========== ========= ========= =========
-Front-end channel    84,906     58.7%     50.9%     54.5%
-South channel        91,560     58.6%     50.7%     52.2%
-Lane 0 channel       194,880    61.4%     54.9%     68.0%
-Lane 0 engine        386,864    67.6%     62.3%     62.3%
-Lane 1 channel       212,107    55.3%     47.9%     58.6%
-Lane 1 engine        299,524    65.4%     59.0%     59.0%
-Lane 2 channel       198,538    55.7%     48.5%     60.7%
-Lane 2 engine        291,459    65.8%     59.5%     59.5%
-Lane 3 channel       198,538    55.4%     48.8%     60.7%
-Lane 3 engine        383,192    67.6%     62.3%     62.3%
-Gaps, each           25,101     under 2%  under 1%  under 1%
+Front-end channel    84,906     44.7%     37.9%     60.8%
+South channel        89,675     59.7%     52.4%     53.4%
+Lane 0 channel       84,552     51.1%     45.2%     77.1%
+Lane 0 engine        364,088    67.3%     61.8%     61.8%
+Lane 1 channel       88,135     40.1%     32.3%     42.2%
+Lane 1 engine        334,546    65.3%     59.5%     59.5%
+Lane 2 channel       526,689    58.8%     52.1%     55.3%
+Lane 2 engine        385,911    63.9%     57.6%     57.6%
+Lane 3 channel       88,135     41.4%     35.8%     62.2%
+Lane 3 engine        362,376    67.3%     61.7%     61.7%
+Gaps, each           16,670     under 6%  under 1%  under 1%
 ==================== ========== ========= ========= =========
 
-The placer does not keep an engine in its own lane: it put the inner SISOs
-of engines 0 and 1 in lane 0, those of engines 2 and 3 in lane 3, and the
-outer SISOs in lanes 1 and 2. The budget therefore holds for the regions
-as placed and not for a fixed assignment of units. With the final
-revision's own netlist (R22) every region held under 65% of netlist cells
-and 70.0% at most with repair buffers and trees.
+The channel north of lane 0 misses the 70% budget in the final revision
+by the check's model, which puts the growth of lane 0's subset tree in that
+40 um channel (finding R3-3). The final revision's own netlist, placed on
+this floorplan (R51), holds every region at 62.3% of netlist cells and
+67.8% at most with repair buffers and trees, so the miss stands in
+``signoff/pending`` as the model's and not the placement's.
 
 The congestion picture below estimates routing demand from the placed pins
-of R21. The lane channels and the strip between the banks and the engine
-region are the most crowded; global routing left 5,579 tracks of overflow
-there.
+of R48. The channels and the strip are the most crowded, as the router's
+forecast also shows (section 10).
 
 .. image:: pictures/tdec_congestion.png
 
