@@ -113,9 +113,10 @@ second and R3-1 to R3-5 from the review of the floorplan.
        capture.
      - The constraints bound the request, acknowledge, data and reset
        paths between the clocks. The race itself cannot be shown in
-       zero-delay simulation, and sign-off's crossing check has not yet
-       run, so this case rests on reasoning until the first whole
-       sign-off run.
+       zero-delay simulation. Sign-off's crossing check passes on the
+       routed netlist of R50 with the handshake entered as synchronizers
+       and its data as qualified; it judges structure only, so the data's
+       stability still rests on reasoning.
    * - R2-3
      - A register-block reset both stops and requires decoding of a frame
        that is already received, and "frame start" is undefined.

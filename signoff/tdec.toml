@@ -87,11 +87,15 @@ reason = "data of the toggle handshake, changed by the sender only while request
 
 # Each raw reset reaches only reset synchronizers, which the scan mode
 # bypasses, so these entries hold in the functional mode
+# hresetn is released in step with hclk, as AHB-Lite requires, so it is
+# timed on hclk; only its copies into core_clk cross
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
+to     = ["u_count_reset_sync.first_stage", "u_count_reset_sync.second_stage",
+          "u_register_block.u_link_reset_core.first_stage", "u_register_block.u_link_reset_core.second_stage"]
 modes  = ["func"]
-reason = "hresetn is asserted asynchronously and released through the synchronizers of hclk, of the core-side link and of the counters"
+reason = "hresetn reaches core_clk only through the synchronizers of the core-side link and of the counters"
 
 [[crossing]]
 scheme = "reset"
