@@ -665,3 +665,43 @@ together). A copy of the bench that prints the point measured 583
 at beats 292 and 513. The sequence check was seen to fail when the resets
 were moved to beat 1,000, by which time the second frame had been
 delivered.
+
+9.1 Routed design
+-----------------
+
+The checks below run on the routed design of the layout flow, from
+``make``, and on planted faults, all in ``make ci``. A miss that
+``signoff/pending`` lists under the check's own key is reported OPEN and
+does not fail the check. The results are those of run R50.
+
+=========================== ========================================== =========================
+Check                       What it shows                              Result on R50
+=========================== ========================================== =========================
+``check-routed``            Constraints read cleanly, every endpoint   Passes; router DRC,
+                            checked, macros legal, every supply pin    extraction and slack
+                            on its net, no net unrouted, and router    OPEN (routed-drc,
+                            DRC and slack as pending allows            routed-setup, routed-hold)
+``check-routed-fault``      One planted fault a gate fails each gate   Fails on all ten
+``check-clocks``            core_clk skew at ss_100C_1v60, as the      0.686 ns, OPEN
+                            spread of nominal arrivals at register     (clock-skew)
+                            and SRAM clock pins, at most 0.3 ns
+``check-clocks-fault``      A register behind a delay cell fails       Fails as planted
+``check-routing``           No cell, wire, via or pin in the keep-out  Passes, 8.2 m of signal
+                            and no signal above met4                   wire
+``check-routing-fault``     A wire, via, stripe and cell in the        Fails on all four
+                            keep-out and a met5 signal fail
+``equiv-layout``            The routed netlist equals the RTL, with    EQUIVALENT, in CI's
+                            scan_en and scan_mode held low             build of commit 17f85b8
+``check-scan``, on          Every chain of the routed netlist shifts   SCAN PASS
+``final.v``
+``check-xprop``, on         No control output of the routed netlist    XPROP PASS
+``final.v``                 is unknown after reset
+=========================== ========================================== =========================
+
+The clock check judges the spread of the sinks' nominal arrivals, because
+the timer's latency skew (1.282 ns on R50) adds on-chip variation over the
+whole insertion delay, and its path skews add the clock uncertainty, which
+the slack of every path already carries. It prices the clock wires on
+met3 and met4 with placement estimates, which is why it reads 0.686 ns
+where the flow's own estimate reads 0.331 ns; no extracted figure exists
+yet.
