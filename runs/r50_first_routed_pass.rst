@@ -87,7 +87,59 @@ Scan shift on ``final.v``            SCAN PASS, 32 chains, 31,466 flip-flops
 Four-state reset on ``final.v``      XPROP PASS
 ==================================== ===========================================
 
-4 Not checked
+4 Whole sign-off run
+====================
+
+``signoff run signoff/tdec.toml`` ran on R50's files (``final.def``,
+``final.gds`` and the synthesized netlist) with the configuration of
+commit beab21f, in 96 minutes. Its verdict was SIGNOFF FAIL: 13 checks
+passed, 4 were not applicable, and the rest failed or could not run. The
+results are given below. ``r50_signoff_excerpt.txt`` keeps the figures and
+every failing item of its report, written by ``signoff_excerpt.py``.
+
+============ ========== ===================================================
+Check        Result     Cause or note
+============ ========== ===================================================
+lock, design Pass
+size         Pass
+bench        Pass       16 of 16, frame time 3,427 cycles
+coverage     Pass
+mutants      Pass       27 of 30 and 17 of 20, survivors 6, 7, 22, 92, 99,
+                        104
+gatesim      Pass       24 of 24 runs on the netlist
+equiv, rtl   Pass       with scan_en and scan_mode held low
+structure    Fail       25 unread input bits and 3 constant read-data bits
+                        of the register map; passes (7 of 7) with them
+                        allowed, commit 9773c3f
+crossings    Fail       56 crossings without an entry; passes (6 of 6)
+                        with the entries of commit 6432f19
+grid         Pass
+placement    Pass
+macros       Pass
+routing      Fail       1 open net and the router's unrouted violations
+antenna      Fail       954 nets
+lvs          Fail       1 open, 506 shorts, 2,062 wires on met3 inside the
+                        SRAMs' edges
+parasitics   Error      the SPEF of the open net has no connections
+slack and    Error      no readable SPEF: slack, clocks, electrical, sdc,
+the rest                constrained, exceptions, one corner item, power
+                        and IR drop did not run
+drc          Fail       33,170 violations of the kit's deck, nearly all
+                        metal spacing (m3.2 17,140, m2.2 5,436, m4.2
+                        5,402, m1.2 4,303), with 34 of npc.2 and 14 of
+                        ct.2; density not checked
+goals        Pass       frame time under 3,700 cycles
+record       Error      no ``runs/signoff.csv`` yet
+============ ========== ===================================================
+
+Two faults of the layout came to light that the flow's own checks had
+missed. The macros' LEF obstructs met3 over only part of each SRAM, so the
+router ran met3 wires across the macros, which LVS finds touching their
+inner met3; the floorplan must obstruct met3 over every macro. And an
+antenna diode at the north edge (``ANTENNA_1`` at 276.92, 2,120.24 um)
+joins VDD and VSS among the 506 shorts. Both are open.
+
+5 Not checked
 =============
 
 No timing of this run rests on extracted parasitics. The final stage ran

@@ -155,7 +155,8 @@ The runs that decided something have records of their own:
 * ``r29_compact_rows.rst``: R29 to R49, the routability forecast of
   floorplan trials and the arrangement of rows in pairs with a strip.
 * ``r50_first_routed_pass.rst``: R50, the first pass to GDS and its whole
-  sign-off run.
+  sign-off run, with ``r50_signoff_excerpt.txt`` written from the run's
+  report by ``signoff_excerpt.py``.
 * ``r51_trials_after_review.rst``: R51 to R53, the final revision on the
   new floorplan, the pin placement of the floorplan review, and one window
   buffer shared by the two SISOs of an engine (its RTL change is kept as

@@ -12,9 +12,10 @@ macros and about 100,000 standard cells. It decodes a 4,096-bit frame in
 ## Status
 
 The block is **not signed off**, and its layout **does not route**. The
-RTL is frozen (tag `rtl-freeze`), and so is the outline: die and core of
-2,756.78 x 2,121.60 um (1.299:1), sized from the base's A of
-1,339,149 um2 at 52%. The base revision has been taken once from RTL to
+RTL is frozen at tag `rtl-freeze`: from there on an RTL change needs a
+reason from a report, a review or a failing test. The outline is frozen
+with it: die and core of 2,756.78 x 2,121.60 um (1.299:1), sized from the
+base's A of 1,339,149 um2 at 52%. The base revision has been taken once from RTL to
 GDS at full size (run R50) and through a whole sign-off run.
 
 Closed:
@@ -25,8 +26,8 @@ Closed:
 - RTL at full size, bit-exact against the model in every testbench run
   with four engines and with two; frozen
 - testbench of 12 runs; coverage 99.8% of lines and 99.1% of branches;
-  mutants above their bars, with the two surviving control mutants
-  proved equivalent (verification document)
+  mutants above their bars, with surviving control mutant 92 proved
+  equivalent and 104 proved at its SISO's outputs (verification document)
 - the flow from RTL to GDS by `make`: scan replacement and 32 stitched
   chains, clock trees, global and detailed routing, fill, final timing and
   the GDS merge
@@ -50,10 +51,12 @@ Open, each in `signoff/pending` with its figure:
   kept as a patch in `runs/`, not in the frozen RTL
 - timing: setup -1.839 ns and hold -0.199 ns on global-route parasitics
   (R50), on recursions spilled into the channels and on clock detours;
-  sign-off's extraction of the shorted layout gives no readable SPEF, so
+  sign-off's extraction of the layout, with its open net, gives no readable SPEF, so
   its timing, power and IR-drop checks could not run
 - core_clk skew 0.686 ns against the plan's 0.3 ns after the clock tree
-- antennas (954 nets), DRC and LVS of the unrouted layout
+- antennas (954 nets), DRC (33,170) and LVS (506 shorts, 1 open, and
+  wires on met3 over the SRAMs, whose LEF leaves met3 partly open) of the
+  layout that does not route
 - the floorplan check's model of the final revision's growth, which fails
   the channel north of lane 0 (77.1%) while the final revision's own
   placement holds it
@@ -66,8 +69,8 @@ Open, each in `signoff/pending` with its figure:
 
 The table gives each target of the specification against the last measured
 result. Figures come from the flow of commit 06ceaf0: placement run R48,
-the first pass to GDS R50 and its whole sign-off run
-(`runs/r50_first_routed_pass.rst`), and trial R51 of the final revision.
+the first pass to GDS R50 and its whole sign-off run (SIGNOFF FAIL,
+`runs/r50_first_routed_pass.rst`), and trial R51 of the final revision.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -90,7 +93,7 @@ the first pass to GDS R50 and its whole sign-off run
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 99.8% and 99.1% | sign-off |
 | IR drop | 3% per rail | not run: no readable extraction | R50 |
-| DRC, LVS, antennas | clean | 954 antenna nets; DRC and LVS as in `runs/r50_first_routed_pass.rst` | R50 |
+| DRC, LVS, antennas | clean | 33,170 DRC violations, 506 LVS shorts and 1 open, 954 antenna nets | R50 |
 
 ## Building and testing
 
