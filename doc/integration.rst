@@ -15,11 +15,18 @@ met4 and its power grid on met5. It has two clocks, ``core_clk`` at
 two resets. The interface specification gives the port behaviour, and the
 floorplan document gives the outline and pin positions.
 
+The block is flat: it has one level, ``tdec``, with the 13 SRAMs as its
+only macros and no hardened partition inside. Sign-off therefore times
+the whole design at that one level, with the SRAMs' own timing views, and
+no flat timing across a hierarchy is needed inside the block. The outline
+is frozen at 2,756.78 x 2,121.60 um (die and core alike).
+
 2 Hand-off views
 ================
 
-Each revision is delivered as the views below, built by ``make handoff``
-from a clean checkout.
+Each revision is to be delivered as the views below, built by ``make
+handoff`` from a clean checkout. That target is not written yet; the GDS,
+DEF and netlist of the base come from ``make gds final`` today.
 
 =============== ============================================================
 View            Contents
