@@ -15,8 +15,8 @@ The block is **not signed off**, and its layout **does not route**. The
 RTL is frozen at tag `rtl-freeze`: from there on an RTL change needs a
 reason from a report, a review or a failing test. The outline is frozen
 with it: die and core of 2,756.78 x 2,121.60 um (1.299:1), sized from the
-base's A of 1,339,149 um2 at 52%. The base revision has been taken once from RTL to
-GDS at full size (run R50) and through a whole sign-off run.
+base's A of 1,339,149 um2 at 52%. The base revision has been taken once
+from RTL to GDS at full size (run R50) and through a whole sign-off run.
 
 Closed:
 
@@ -51,8 +51,8 @@ Open, each in `signoff/pending` with its figure:
   kept as a patch in `runs/`, not in the frozen RTL
 - timing: setup -1.839 ns and hold -0.199 ns on global-route parasitics
   (R50), on recursions spilled into the channels and on clock detours;
-  sign-off's extraction of the layout, with its open net, gives no readable SPEF, so
-  its timing, power and IR-drop checks could not run
+  sign-off's extraction of the layout, with its open net, gives no
+  readable SPEF, so its timing, power and IR-drop checks could not run
 - core_clk skew 0.686 ns against the plan's 0.3 ns after the clock tree
 - antennas (954 nets), DRC (33,170) and LVS (506 shorts, 1 open, and
   wires on met3 over the SRAMs, whose LEF leaves met3 partly open) of the
