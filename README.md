@@ -111,8 +111,8 @@ equivalence of the routed netlist with the RTL, the scan-shift and
 four-state checks on the routed netlist, each own check also on its
 planted fault, and every testbench run again with two engines. A miss of
 an own check that `signoff/pending` lists is reported OPEN. On a clean
-checkout of commit 17f85b8 it passed in 64 minutes on twelve threads, 40 of
-them in detailed routing.
+checkout of commit 18d359b it passed in 51 minutes on twelve threads, most
+of them in detailed routing.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
 design in `build/tdec`, in about an hour.
