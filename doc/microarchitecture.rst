@@ -24,12 +24,13 @@ tdec_frame_control         Frame buffers, half-iteration sequencer, boundary
                            exchange registers, counters
 tdec_crossbar              Extrinsic crossbar, two register stages each way
 tdec_interleaver           pi(t) from t, combinational
-tdec_engine                One engine: inner SISO and outer SISO
+tdec_engine                One engine: inner SISO, outer SISO and the
+                           window buffer that they share
 tdec_subset_tree           64 pair sums to 8 subset metrics and indices
-tdec_inner_siso            Inner recursions, window buffer, boundary store,
-                           extrinsic and decisions
-tdec_outer_siso            Outer recursions, window buffer, boundary store,
-                           extrinsic and decisions
+tdec_inner_siso            Inner recursions, boundary store, extrinsic and
+                           decisions
+tdec_outer_siso            Outer recursions, boundary store, extrinsic and
+                           decisions
 tdec_decision_packer       Decisions to decoded-bit words and memory writes
 tdec_output_stream         Decoded-bit memory reads to the output stream
 tdec_register_block        AHB-Lite slave and registers on hclk

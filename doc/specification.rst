@@ -384,6 +384,12 @@ runs up in even windows and down in odd windows, so the backward read of
 window w - 1 and the forward write of window w use the same entry in the
 same cycle, the read taking the old contents.
 
+An engine runs one half-iteration at a time, and each pass writes every
+entry before it reads it, so the inner and outer SISO of an engine share
+one buffer of 16 entries of 151 bits. The outer SISO uses the low 64 bits
+of each entry. The buffer's index is a register of the engine, loaded in
+each cycle with the index that the running half will use in the next.
+
 5.3 Interleaver banks
 ---------------------
 

@@ -379,9 +379,10 @@ test.
    * - 104
      - ``tdec_inner_siso``: ``slot[8]`` stuck at 0 in the forward slot
        decode (engine 3, control)
-     - Equivalent at the ports. Proved for the inner SISO, whose outputs
-       differ at most in ``out_extrinsic`` and ``out_decision`` while
-       ``out_valid`` is low. The step to the ports rests on the RTL.
+     - Equivalent at the ports. Proved for the inner SISO with the
+       engine's window buffer and index register, whose outputs differ at
+       most in ``out_extrinsic`` and ``out_decision`` while ``out_valid``
+       is low. The step to the ports rests on the RTL.
 
 Draw 92 loads ``read_last`` from ``issue_word`` in every cycle instead of
 only at an issue. ``flight_last``, ``capture_last`` and the output queue
@@ -395,17 +396,27 @@ from any start state that both copies share, reset or not. The invariant
 states that every register other than the three flags is equal, and that
 each flag is equal while its stage holds a read.
 
-Draw 104 lets engine 3's window buffer write in every slot of a pass, so
-also in slots 256 to 277 and 509 to 511. The buffer reads and writes one
-entry in every cycle, so in slots 256 to 271 each extra write hits the
-entry that the backward recursion of window 15 reads in the same cycle,
-and the read takes the old value. The other extra writes are overwritten
-in slots 0 to 15 of the next pass before that pass reads them. The reads
-that do change (slots 272 to 277 and 0 to 15) reach the output pipeline
-only in cycles with ``out_valid`` low, and beta is loaded again in slot 16.
+Draw 104 lets engine 3's inner SISO write the window buffer in every slot
+of a pass, so also in slots 256 to 277 and 509 to 511. The buffer is shared
+with the outer SISO, and these writes land in it while the inner half is
+selected. One index register addresses both the read and the write, so in
+slots 256 to 271 each extra write hits the entry that the backward
+recursion of window 15 reads in the same cycle, and the read takes the old
+value. The other extra writes are overwritten in slots 0 to 15 of the next
+inner pass before that pass reads them. An outer pass in between writes
+every entry before it reads it, and cannot see them either. The reads that
+do change (slots 272 to 277 and 0 to 15) reach the output pipeline only in
+cycles with ``out_valid`` low, and beta is loaded again in slot 16.
 
-``make check-mutant-inner-siso`` proves for ``tdec_inner_siso`` that every
-output of the mutant equals the RTL's in every cycle, except
+``make check-mutant-inner-siso`` compares two copies of the inner half of
+an engine, one with the RTL's ``tdec_inner_siso`` and one with the mutant.
+Each copy also contains what ``tdec_engine`` places beside the inner SISO:
+a ``tdec_window_buffer`` of the engine's width (``WINDOW_ENTRY_BITS``) and
+the buffer index register, loaded from the inner SISO's
+``buffer_index_next``. Only the inner half runs in the proof, so the
+engine's select is modelled as that of the inner half, with the write
+enable and write data of the inner SISO. The proof shows that every output
+of the mutant's copy equals the RTL's in every cycle, except
 ``out_extrinsic`` and ``out_decision``, which are equal whenever
 ``out_valid`` is high. It uses k-induction with SymbiYosys (Yices, depth 2,
 ``multiclock on``). Both copies start in reset, with equal but arbitrary
@@ -415,15 +426,29 @@ and ``rst_n``, ``scan_en`` and every data input are free. The clock gates
 inside use the simulation model of the kit cell from ``models/``. The
 inner SISO's two interface assertions are removed for the proof, so that
 it does not rest on them. The invariant covers every register of both
-copies. The sequencing, the forward recursion, the boundary store and the
-window ends are equal. Each window buffer entry is equal from its write in
-a pass to its read in window 15, and each register of the backward
-recursion and the output pipeline is equal in the slots in which it holds
-data of a read in slots 16 to 271.
+copies, the buffer entries and the index register included. The
+sequencing, the forward recursion, the boundary store and the window ends
+are equal, and the index register is equal in both copies and to the entry
+of the current slot. Each window buffer entry is equal from its write in a
+pass to its read in window 15, and each register of the backward recursion
+and the output pipeline is equal in the slots in which it holds data of a
+read in slots 16 to 271.
 
-The proof does not cover a power-up state without a reset. There a window
-index that disagrees with the slot can let an extra write reach a read.
+The proof does not cover a power-up state without a reset. There an index
+register that disagrees with the slot can let an extra write reach a read.
 Every bench run starts with a core reset.
+
+Two steps from the proof to ``tdec_engine`` were not proved and rest on
+the RTL. In the proof the buffer and the index register take the inner
+SISO's clock, while in the engine they run on the ungated engine clock.
+An edge that the inner clock gate holds back finds the inner half idle
+(``running`` low), so the inner SISO asks for no write in either copy and
+its next index equals its index. The engine asserts that the index
+register holds the selected half's index. Between two inner passes the
+outer SISO uses the buffer, which the proof leaves out. Its pass writes
+entries 0 to 15 at positions 0 to 15 and reads from position 16 on, so it
+overwrites every entry that draw 104 changed before reading it. The next
+inner pass then writes each entry before its read, as in the proof.
 
 The step from the inner SISO to the ports of ``tdec`` was not proved and
 rests on the RTL. ``tdec_engine`` passes the inner SISO's
@@ -443,29 +468,37 @@ high.
 Each proof was also seen to fail on a copy that is not equivalent. The
 fault targets pass only when the proof job ends in a counterexample, not
 in an error or an undecided induction. The four targets were run on the
-RTL of commit 1677d54, from a make file that includes
-``checks/mutants/mutants.mk``, with the results below (time as SymbiYosys
-reports it).
+RTL in which the two SISOs of an engine share one window buffer, from a
+make file that includes ``checks/mutants/mutants.mk``, with the results
+below (elapsed time as SymbiYosys reports it). The two inner SISO targets
+ran side by side.
 
 ===================================== ================================= ====== =======
 Target                                Copy                              Result Time
 ===================================== ================================= ====== =======
-``check-mutant-output-stream``        Draw 92                           Pass   5 s
-``check-mutant-output-stream-fault``  Word 126 marked as the last       Fail   < 1 s
-``check-mutant-inner-siso``           Draw 104                          Pass   1,493 s
-``check-mutant-inner-siso-fault``     ``alpha`` loaded two slots early  Fail   571 s
+``check-mutant-output-stream``        Draw 92                           Pass   6 s
+``check-mutant-output-stream-fault``  Word 126 marked as the last       Fail   1 s
+``check-mutant-inner-siso``           Draw 104                          Pass   1,208 s
+``check-mutant-inner-siso-fault``     ``alpha`` loaded two slots early  Fail   342 s
 ===================================== ================================= ====== =======
 
 The output stream's fault failed at step 1 on the flag of the read in
 flight, and the inner SISO's at step 5 on the forward recursion and on
 ``alpha_end``. That fault does not touch the window buffer, because a
-fault in the buffer's write enable shows only later. A copy with
+fault in the buffer's write enable shows only later. On the RTL of commit
+1677d54, before the buffer moved into the engine, the same targets took
+5 s, under 1 s, 1,493 s and 571 s. With those proof files, a copy with
 ``slot[0]`` in place of ``!slot[8]``, which skips the writes of even
-slots, was run once with the same proof files as a bounded check of 20
-steps. It failed at step 11 on the window buffer entries, after 2,983 s,
-so the make target uses the faster fault. The proof of draw 104 at depth 4
-also passed, in 24 minutes. The mutant check still counts draws 92 and 104
-as survivors, because it replaces a survivor only on its own proof.
+slots, was run once as a bounded check of 20 steps. It failed at step 11
+on the window buffer entries, after 2,983 s, so the make target uses the
+faster fault. The proof of draw 104 at depth 4 also passed there, in 24
+minutes. Neither was repeated with the shared buffer. With the current
+proof files, a copy whose ``buffer_index_next`` follows the current slot
+in place of the next one was run once as the fault task. It failed at
+step 3 on the index register, after 168 s. That is a failure of the
+invariant, not yet of an output, and the copy is not a make target. The
+mutant check still counts draws 92 and 104 as survivors, because it
+replaces a survivor only on its own proof.
 
 On commit 1fa68dd, with the noisy case made at 8.0 dB (5 bit errors in three
 frames), the same check caught only 23 of 30. Three survivors in the

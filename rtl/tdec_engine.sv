@@ -1,5 +1,5 @@
 // ===========================================================================
-// tdec_engine.sv : one engine with its inner and outer SISO
+// tdec_engine.sv : one engine, its two SISOs and their window buffer
 // ===========================================================================
 
 module tdec_engine
@@ -48,6 +48,19 @@ module tdec_engine
     assign inner_start = pass_start & ~pass_outer;
     assign outer_start = pass_start & pass_outer;
 
+    // The outer half's next state also selects the buffer index register
+    logic outer_active_next;
+
+    always_comb begin
+        if (outer_start) begin
+            outer_active_next = 1'b1;
+        end else if (outer_done) begin
+            outer_active_next = 1'b0;
+        end else begin
+            outer_active_next = outer_active;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             inner_active <= 1'b0;
@@ -58,11 +71,7 @@ module tdec_engine
             end else if (inner_done) begin
                 inner_active <= 1'b0;
             end
-            if (outer_start) begin
-                outer_active <= 1'b1;
-            end else if (outer_done) begin
-                outer_active <= 1'b0;
-            end
+            outer_active <= outer_active_next;
         end
     end
 
@@ -90,6 +99,68 @@ module tdec_engine
     );
 
     // -----------------------------------------------------------------------
+    // Window buffer
+    // -----------------------------------------------------------------------
+
+    // Both SISOs share one buffer, because an engine runs one half at a time
+    // and every pass writes each entry before it reads it. The buffer runs
+    // on the engine clock, so a write goes in whenever the selected half
+    // asks for it.
+    logic                         inner_buffer_write;
+    logic                         inner_buffer_read;
+    logic [3:0]                   inner_buffer_index;
+    logic [3:0]                   inner_buffer_index_next;
+    logic [INNER_ENTRY_BITS-1:0]  inner_buffer_write_data;
+    logic                         outer_buffer_write;
+    logic                         outer_buffer_read;
+    logic [3:0]                   outer_buffer_index;
+    logic [3:0]                   outer_buffer_index_next;
+    logic [OUTER_ENTRY_BITS-1:0]  outer_buffer_write_data;
+    logic                         buffer_write;
+    logic [3:0]                   buffer_index;
+    logic [WINDOW_ENTRY_BITS-1:0] buffer_write_data;
+    logic [WINDOW_ENTRY_BITS-1:0] buffer_read_data;
+
+    // The bits above the outer entry take the inner data in an outer pass
+    // too, which saves their select. The outer SISO never reads them.
+    always_comb begin
+        buffer_write_data = WINDOW_ENTRY_BITS'(inner_buffer_write_data);
+        if (outer_active) begin
+            buffer_write                            = outer_buffer_write;
+            buffer_write_data[OUTER_ENTRY_BITS-1:0] = outer_buffer_write_data;
+        end else begin
+            buffer_write = inner_buffer_write;
+        end
+    end
+
+    // The index is registered here a cycle ahead, so that the read mux
+    // starts at a flop and not at the select between the halves. An outer
+    // half selected for the next cycle always has its clock running in this
+    // one, and a stopped inner half has a next index equal to its index, so
+    // the register always holds the selected half's index.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_index <= '0;
+        end else if (outer_active_next) begin
+            buffer_index <= outer_buffer_index_next;
+        end else begin
+            buffer_index <= inner_buffer_index_next;
+        end
+    end
+
+    tdec_window_buffer #(
+        .WIDTH (WINDOW_ENTRY_BITS)
+    ) u_window_buffer (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .write_enable (buffer_write),
+        .write_index  (buffer_index),
+        .write_data   (buffer_write_data),
+        .read_index   (buffer_index),
+        .read_data    (buffer_read_data)
+    );
+
+    // -----------------------------------------------------------------------
     // Inner SISO
     // -----------------------------------------------------------------------
 
@@ -105,27 +176,33 @@ module tdec_engine
     tdec_inner_siso #(
         .NUM_ENGINES (NUM_ENGINES)
     ) u_inner_siso (
-        .clk              (inner_clk),
-        .rst_n            (rst_n),
-        .scan_en          (scan_en),
-        .pass_start       (inner_start),
-        .pass_first       (pass_first),
-        .pass_set         (pass_sub_block[0]),
-        .init_alpha       (init_alpha),
-        .init_beta_end    (init_beta_end),
-        .in_valid         (in_valid & ~pass_outer),
-        .in_sym0          (in_sym0),
-        .in_sym1          (in_sym1),
-        .in_apriori       (in_apriori),
-        .out_valid        (inner_out_valid),
-        .out_step         (inner_out_step),
-        .out_extrinsic    (inner_out_extrinsic),
-        .out_decision     (inner_out_decision),
-        .alpha_end_valid  (inner_alpha_end_valid),
-        .alpha_end        (inner_alpha_end),
-        .beta_start_valid (inner_beta_start_valid),
-        .beta_start       (inner_beta_start),
-        .pass_done        (inner_done)
+        .clk               (inner_clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .pass_start        (inner_start),
+        .pass_first        (pass_first),
+        .pass_set          (pass_sub_block[0]),
+        .init_alpha        (init_alpha),
+        .init_beta_end     (init_beta_end),
+        .in_valid          (in_valid & ~pass_outer),
+        .in_sym0           (in_sym0),
+        .in_sym1           (in_sym1),
+        .in_apriori        (in_apriori),
+        .out_valid         (inner_out_valid),
+        .out_step          (inner_out_step),
+        .out_extrinsic     (inner_out_extrinsic),
+        .out_decision      (inner_out_decision),
+        .alpha_end_valid   (inner_alpha_end_valid),
+        .alpha_end         (inner_alpha_end),
+        .beta_start_valid  (inner_beta_start_valid),
+        .beta_start        (inner_beta_start),
+        .pass_done         (inner_done),
+        .buffer_write      (inner_buffer_write),
+        .buffer_read       (inner_buffer_read),
+        .buffer_index      (inner_buffer_index),
+        .buffer_index_next (inner_buffer_index_next),
+        .buffer_write_data (inner_buffer_write_data),
+        .buffer_read_data  (buffer_read_data[INNER_ENTRY_BITS-1:0])
     );
 
     // -----------------------------------------------------------------------
@@ -144,26 +221,32 @@ module tdec_engine
     tdec_outer_siso #(
         .NUM_ENGINES (NUM_ENGINES)
     ) u_outer_siso (
-        .clk              (outer_clk),
-        .rst_n            (rst_n),
-        .scan_en          (scan_en),
-        .pass_start       (outer_start),
-        .pass_first       (pass_first),
-        .pass_last        (pass_last),
-        .pass_sub_block   (pass_sub_block),
-        .init_alpha       (init_alpha[OUTER_VECTOR_BITS-1:0]),
-        .init_beta_end    (init_beta_end[OUTER_VECTOR_BITS-1:0]),
-        .in_valid         (in_valid & pass_outer),
-        .in_apriori       (in_apriori),
-        .out_valid        (outer_out_valid),
-        .out_step         (outer_out_step),
-        .out_extrinsic    (outer_out_extrinsic),
-        .out_decision     (outer_out_decision),
-        .alpha_end_valid  (outer_alpha_end_valid),
-        .alpha_end        (outer_alpha_end),
-        .beta_start_valid (outer_beta_start_valid),
-        .beta_start       (outer_beta_start),
-        .pass_done        (outer_done)
+        .clk               (outer_clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .pass_start        (outer_start),
+        .pass_first        (pass_first),
+        .pass_last         (pass_last),
+        .pass_sub_block    (pass_sub_block),
+        .init_alpha        (init_alpha[OUTER_VECTOR_BITS-1:0]),
+        .init_beta_end     (init_beta_end[OUTER_VECTOR_BITS-1:0]),
+        .in_valid          (in_valid & pass_outer),
+        .in_apriori        (in_apriori),
+        .out_valid         (outer_out_valid),
+        .out_step          (outer_out_step),
+        .out_extrinsic     (outer_out_extrinsic),
+        .out_decision      (outer_out_decision),
+        .alpha_end_valid   (outer_alpha_end_valid),
+        .alpha_end         (outer_alpha_end),
+        .beta_start_valid  (outer_beta_start_valid),
+        .beta_start        (outer_beta_start),
+        .pass_done         (outer_done),
+        .buffer_write      (outer_buffer_write),
+        .buffer_read       (outer_buffer_read),
+        .buffer_index      (outer_buffer_index),
+        .buffer_index_next (outer_buffer_index_next),
+        .buffer_write_data (outer_buffer_write_data),
+        .buffer_read_data  (buffer_read_data[OUTER_ENTRY_BITS-1:0])
     );
 
     // -----------------------------------------------------------------------
@@ -188,6 +271,42 @@ module tdec_engine
             out_decision  = inner_out_decision;
             alpha_end     = inner_alpha_end;
             beta_start    = inner_beta_start;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Window buffer checks
+    // -----------------------------------------------------------------------
+
+    logic inner_buffer_access;
+    logic outer_buffer_access;
+
+    assign inner_buffer_access = inner_buffer_write || inner_buffer_read;
+    assign outer_buffer_access = outer_buffer_write || outer_buffer_read;
+
+    // The select follows outer_active, so an access by the half that is not
+    // selected would be lost even when the other half is idle
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(inner_buffer_access && outer_buffer_access))
+                else $error("window buffer used by both SISOs in one cycle");
+            assert (outer_active ? !inner_buffer_access : !outer_buffer_access)
+                else $error("window buffer used by the SISO that is not selected");
+        end
+    end
+
+    // Registered index against the selected half's own, in every cycle out
+    // of reset, so that the first access of a pass and the gaps between
+    // passes are covered as well as the accesses
+    logic [3:0] selected_buffer_index;
+
+    assign selected_buffer_index = outer_active ? outer_buffer_index : inner_buffer_index;
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (buffer_index == selected_buffer_index)
+                else $error("window buffer index %0d, selected SISO expects %0d",
+                            buffer_index, selected_buffer_index);
         end
     end
 

@@ -27,7 +27,13 @@ module tdec_inner_siso
     output logic [STATE_VECTOR_BITS-1:0] alpha_end,
     output logic                         beta_start_valid,
     output logic [STATE_VECTOR_BITS-1:0] beta_start,
-    output logic                         pass_done
+    output logic                         pass_done,
+    output logic                         buffer_write,
+    output logic                         buffer_read,
+    output logic [3:0]                   buffer_index,
+    output logic [3:0]                   buffer_index_next,
+    output logic [INNER_ENTRY_BITS-1:0]  buffer_write_data,
+    input  logic [INNER_ENTRY_BITS-1:0]  buffer_read_data
 );
 
     localparam int SETS = SUB_BLOCKS / NUM_ENGINES;
@@ -42,9 +48,6 @@ module tdec_inner_siso
     localparam int RELATIVE_BITS = STATE_METRIC_BITS - 1;
 
     typedef logic [INNER_STATES-1:1][RELATIVE_BITS-1:0] relative_vector_t;
-
-    localparam int ENTRY_BITS = (INNER_STATES - 1) * RELATIVE_BITS + INNER_STATES * SUBSET_METRIC_BITS
-                              + INNER_STATES * INDEX_BITS + 4 * EXTRINSIC_BITS;
 
     // -----------------------------------------------------------------------
     // Pass sequencing
@@ -65,7 +68,7 @@ module tdec_inner_siso
 
     logic       running;
     logic [8:0] slot;
-    logic [3:0] window_index;
+    logic [8:0] slot_next;
     logic       first_half;
     logic       store_set;
 
@@ -74,23 +77,28 @@ module tdec_inner_siso
         return position[3:0] ^ {4{position[4]}};
     endfunction
 
+    always_comb begin
+        if (pass_start) begin
+            slot_next = FIRST_SLOT;
+        end else if (running && !pass_done) begin
+            slot_next = slot + 9'd1;
+        end else begin
+            slot_next = slot;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running      <= 1'b0;
-            slot         <= '0;
-            window_index <= '0;
-            first_half   <= 1'b0;
+            running    <= 1'b0;
+            slot       <= '0;
+            first_half <= 1'b0;
         end else begin
+            slot <= slot_next;
             if (pass_start) begin
-                running      <= 1'b1;
-                slot         <= FIRST_SLOT;
-                window_index <= entry_of(FIRST_SLOT[4:0]);
-                first_half   <= pass_first;
+                running    <= 1'b1;
+                first_half <= pass_first;
             end else if (pass_done) begin
                 running <= 1'b0;
-            end else if (running) begin
-                slot         <= slot + 9'd1;
-                window_index <= entry_of(slot[4:0] + 5'd1);
             end
         end
     end
@@ -230,9 +238,7 @@ module tdec_inner_siso
     // The outputs depend only on differences of path costs, so alpha is kept
     // relative to state 0. Its spread stays within 221, the bound derived in
     // the specification's Outer SISO section, so nine bits hold it exactly.
-    relative_vector_t      write_alpha;
-    logic [ENTRY_BITS-1:0] write_entry;
-    logic [ENTRY_BITS-1:0] read_entry;
+    relative_vector_t write_alpha;
 
     always_comb begin
         for (int s = 1; s < INNER_STATES; s++) begin
@@ -240,19 +246,14 @@ module tdec_inner_siso
         end
     end
 
-    assign write_entry = {write_alpha, forward_subset_metric, forward_best_index, forward_apriori};
-
-    tdec_window_buffer #(
-        .WIDTH (ENTRY_BITS)
-    ) u_window_buffer (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .write_enable (forward_slot),
-        .write_index  (window_index),
-        .write_data   (write_entry),
-        .read_index   (window_index),
-        .read_data    (read_entry)
-    );
+    // The buffer sits in the engine, shared with the outer SISO, and takes
+    // its index from an engine register loaded with buffer_index_next. The
+    // read flag and buffer_index only feed the engine's checks.
+    assign buffer_write      = forward_slot;
+    assign buffer_read       = running && (slot >= FIRST_READ_SLOT) && (slot <= LAST_READ_SLOT);
+    assign buffer_index      = entry_of(slot[4:0]);
+    assign buffer_index_next = entry_of(slot_next[4:0]);
+    assign buffer_write_data = {write_alpha, forward_subset_metric, forward_best_index, forward_apriori};
 
     // -----------------------------------------------------------------------
     // Backward recursion
@@ -263,7 +264,7 @@ module tdec_inner_siso
     index_vector_t    read_best_index;
     apriori_vector_t  read_apriori;
 
-    assign {read_alpha, read_subset_metric, read_best_index, read_apriori} = read_entry;
+    assign {read_alpha, read_subset_metric, read_best_index, read_apriori} = buffer_read_data;
 
     branch_vector_t   backward_branch;
     relative_vector_t output_relative_alpha;

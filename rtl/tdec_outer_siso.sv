@@ -28,7 +28,14 @@ module tdec_outer_siso #(
     output logic [39:0] alpha_end,
     output logic        beta_start_valid,
     output logic [39:0] beta_start,
-    output logic        pass_done
+    output logic        pass_done,
+
+    output logic                                  buffer_write,
+    output logic                                  buffer_read,
+    output logic [3:0]                            buffer_index,
+    output logic [3:0]                            buffer_index_next,
+    output logic [tdec_pkg::OUTER_ENTRY_BITS-1:0] buffer_write_data,
+    input  logic [tdec_pkg::OUTER_ENTRY_BITS-1:0] buffer_read_data
 );
 
     // =======================================================================
@@ -188,28 +195,40 @@ module tdec_outer_siso #(
     // p = 16w+16+j.
     logic       running;
     logic [8:0] position;
-    logic [3:0] buffer_index;
+    logic [8:0] position_next;
     logic       read_active;
     logic       window_first_read;
+
+    always_comb begin
+        if (in_valid && !running) begin
+            position_next = '0;
+        end else if (running) begin
+            position_next = position + 9'd1;
+        end else begin
+            position_next = position;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running  <= 1'b0;
             position <= '0;
-        end else if (in_valid && !running) begin
-            running  <= 1'b1;
-            position <= '0;
-        end else if (running) begin
-            position <= position + 9'd1;
-            if (position == LAST_POSITION) begin
+        end else begin
+            position <= position_next;
+            if (in_valid && !running) begin
+                running <= 1'b1;
+            end else if (running && (position == LAST_POSITION)) begin
                 running <= 1'b0;
             end
         end
     end
 
     // Odd windows are written downwards, so a write and the backward read
-    // of the window before it use one index in every cycle
+    // of the window before it use one index in every cycle. The engine
+    // registers buffer_index_next for the buffer, and buffer_index only
+    // feeds its checks.
     assign buffer_index      = position[3:0] ^ {4{position[4]}};
+    assign buffer_index_next = position_next[3:0] ^ {4{position_next[4]}};
     assign read_active       = running && (position[8:4] != 5'd0);
     assign window_first_read = read_active && (position[3:0] == 4'd0);
 
@@ -266,19 +285,10 @@ module tdec_outer_siso #(
     // Window buffer
     // =======================================================================
 
-    logic [STEP_BITS+VECTOR_BITS-1:0] buffer_read_data;
-
-    tdec_window_buffer #(
-        .WIDTH (STEP_BITS + VECTOR_BITS)
-    ) u_window_buffer (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .write_enable (step_valid),
-        .write_index  (buffer_index),
-        .write_data   ({step_apriori, alpha}),
-        .read_index   (buffer_index),
-        .read_data    (buffer_read_data)
-    );
+    // The buffer sits in the engine, shared with the inner SISO
+    assign buffer_write      = step_valid;
+    assign buffer_read       = read_active;
+    assign buffer_write_data = {step_apriori, alpha};
 
     // =======================================================================
     // Backward recursion

@@ -30,4 +30,12 @@ package tdec_pkg;
 
     localparam int STATE_VECTOR_BITS = INNER_STATES * STATE_METRIC_BITS;
 
+    // Window buffer entries
+    localparam int INNER_ENTRY_BITS  = (INNER_STATES - 1) * (STATE_METRIC_BITS - 1)
+                                     + INNER_STATES * SUBSET_METRIC_BITS
+                                     + INNER_STATES * INDEX_BITS + 4 * EXTRINSIC_BITS;
+    localparam int OUTER_ENTRY_BITS  = OUTER_STATES * (EXTRINSIC_BITS + STATE_METRIC_BITS);
+    localparam int WINDOW_ENTRY_BITS = (INNER_ENTRY_BITS > OUTER_ENTRY_BITS) ? INNER_ENTRY_BITS
+                                                                             : OUTER_ENTRY_BITS;
+
 endpackage

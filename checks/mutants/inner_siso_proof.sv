@@ -20,9 +20,15 @@ module inner_siso_proof
 );
 
     // -----------------------------------------------------------------------
-    // Both designs on the same inputs
+    // Both copies on the same inputs
     // -----------------------------------------------------------------------
 
+    // Each copy is the inner SISO with the engine's window buffer and buffer
+    // index register. Only the inner half runs here, so the engine's select
+    // is fixed to the inner half, and all three share one free clock. In the
+    // engine the buffer and the index register run on the ungated clock, but
+    // an edge that the inner clock gate holds back finds the inner half
+    // idle, with no write and a next index equal to its index.
     logic                         original_out_valid;
     logic [7:0]                   original_out_step;
     logic [31:0]                  original_out_extrinsic;
@@ -32,6 +38,11 @@ module inner_siso_proof
     logic                         original_beta_start_valid;
     logic [STATE_VECTOR_BITS-1:0] original_beta_start;
     logic                         original_pass_done;
+    logic                         original_buffer_write;
+    logic [3:0]                   original_buffer_index_next;
+    logic [INNER_ENTRY_BITS-1:0]  original_buffer_write_data;
+    logic [3:0]                   original_buffer_index;
+    logic [WINDOW_ENTRY_BITS-1:0] original_buffer_read_data;
 
     logic                         mutant_out_valid;
     logic [7:0]                   mutant_out_step;
@@ -42,59 +53,116 @@ module inner_siso_proof
     logic                         mutant_beta_start_valid;
     logic [STATE_VECTOR_BITS-1:0] mutant_beta_start;
     logic                         mutant_pass_done;
+    logic                         mutant_buffer_write;
+    logic [3:0]                   mutant_buffer_index_next;
+    logic [INNER_ENTRY_BITS-1:0]  mutant_buffer_write_data;
+    logic [3:0]                   mutant_buffer_index;
+    logic [WINDOW_ENTRY_BITS-1:0] mutant_buffer_read_data;
 
-    // The clock is a free input, so that any pattern of edges is covered,
-    // including those that the engine's clock gate lets through
+    // Original
     tdec_inner_siso #(
         .NUM_ENGINES (4)
     ) original (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .scan_en          (scan_en),
-        .pass_start       (pass_start),
-        .pass_first       (pass_first),
-        .pass_set         (pass_set),
-        .init_alpha       (init_alpha),
-        .init_beta_end    (init_beta_end),
-        .in_valid         (in_valid),
-        .in_sym0          (in_sym0),
-        .in_sym1          (in_sym1),
-        .in_apriori       (in_apriori),
-        .out_valid        (original_out_valid),
-        .out_step         (original_out_step),
-        .out_extrinsic    (original_out_extrinsic),
-        .out_decision     (original_out_decision),
-        .alpha_end_valid  (original_alpha_end_valid),
-        .alpha_end        (original_alpha_end),
-        .beta_start_valid (original_beta_start_valid),
-        .beta_start       (original_beta_start),
-        .pass_done        (original_pass_done)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .pass_start        (pass_start),
+        .pass_first        (pass_first),
+        .pass_set          (pass_set),
+        .init_alpha        (init_alpha),
+        .init_beta_end     (init_beta_end),
+        .in_valid          (in_valid),
+        .in_sym0           (in_sym0),
+        .in_sym1           (in_sym1),
+        .in_apriori        (in_apriori),
+        .out_valid         (original_out_valid),
+        .out_step          (original_out_step),
+        .out_extrinsic     (original_out_extrinsic),
+        .out_decision      (original_out_decision),
+        .alpha_end_valid   (original_alpha_end_valid),
+        .alpha_end         (original_alpha_end),
+        .beta_start_valid  (original_beta_start_valid),
+        .beta_start        (original_beta_start),
+        .pass_done         (original_pass_done),
+        .buffer_write      (original_buffer_write),
+        .buffer_read       (),
+        .buffer_index      (),
+        .buffer_index_next (original_buffer_index_next),
+        .buffer_write_data (original_buffer_write_data),
+        .buffer_read_data  (original_buffer_read_data[INNER_ENTRY_BITS-1:0])
     );
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            original_buffer_index <= '0;
+        end else begin
+            original_buffer_index <= original_buffer_index_next;
+        end
+    end
+
+    tdec_window_buffer #(
+        .WIDTH (WINDOW_ENTRY_BITS)
+    ) original_buffer (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .write_enable (original_buffer_write),
+        .write_index  (original_buffer_index),
+        .write_data   (WINDOW_ENTRY_BITS'(original_buffer_write_data)),
+        .read_index   (original_buffer_index),
+        .read_data    (original_buffer_read_data)
+    );
+
+    // Mutant
     tdec_inner_siso_mutant #(
         .NUM_ENGINES (4)
     ) mutant (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .scan_en          (scan_en),
-        .pass_start       (pass_start),
-        .pass_first       (pass_first),
-        .pass_set         (pass_set),
-        .init_alpha       (init_alpha),
-        .init_beta_end    (init_beta_end),
-        .in_valid         (in_valid),
-        .in_sym0          (in_sym0),
-        .in_sym1          (in_sym1),
-        .in_apriori       (in_apriori),
-        .out_valid        (mutant_out_valid),
-        .out_step         (mutant_out_step),
-        .out_extrinsic    (mutant_out_extrinsic),
-        .out_decision     (mutant_out_decision),
-        .alpha_end_valid  (mutant_alpha_end_valid),
-        .alpha_end        (mutant_alpha_end),
-        .beta_start_valid (mutant_beta_start_valid),
-        .beta_start       (mutant_beta_start),
-        .pass_done        (mutant_pass_done)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .pass_start        (pass_start),
+        .pass_first        (pass_first),
+        .pass_set          (pass_set),
+        .init_alpha        (init_alpha),
+        .init_beta_end     (init_beta_end),
+        .in_valid          (in_valid),
+        .in_sym0           (in_sym0),
+        .in_sym1           (in_sym1),
+        .in_apriori        (in_apriori),
+        .out_valid         (mutant_out_valid),
+        .out_step          (mutant_out_step),
+        .out_extrinsic     (mutant_out_extrinsic),
+        .out_decision      (mutant_out_decision),
+        .alpha_end_valid   (mutant_alpha_end_valid),
+        .alpha_end         (mutant_alpha_end),
+        .beta_start_valid  (mutant_beta_start_valid),
+        .beta_start        (mutant_beta_start),
+        .pass_done         (mutant_pass_done),
+        .buffer_write      (mutant_buffer_write),
+        .buffer_read       (),
+        .buffer_index      (),
+        .buffer_index_next (mutant_buffer_index_next),
+        .buffer_write_data (mutant_buffer_write_data),
+        .buffer_read_data  (mutant_buffer_read_data[INNER_ENTRY_BITS-1:0])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mutant_buffer_index <= '0;
+        end else begin
+            mutant_buffer_index <= mutant_buffer_index_next;
+        end
+    end
+
+    tdec_window_buffer #(
+        .WIDTH (WINDOW_ENTRY_BITS)
+    ) mutant_buffer (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .write_enable (mutant_buffer_write),
+        .write_index  (mutant_buffer_index),
+        .write_data   (WINDOW_ENTRY_BITS'(mutant_buffer_write_data)),
+        .read_index   (mutant_buffer_index),
+        .read_data    (mutant_buffer_read_data)
     );
 
     // -----------------------------------------------------------------------
@@ -113,7 +181,8 @@ module inner_siso_proof
     logic stage_3_same;
     logic result_same;
 
-    assign control_same = `SAME(running) && `SAME(slot) && `SAME(window_index) && `SAME(first_half);
+    assign control_same = `SAME(running) && `SAME(slot) && `SAME(first_half)
+                       && (mutant_buffer_index == original_buffer_index);
 
     assign flags_same = `SAME(out_valid) && `SAME(out_step) && `SAME(alpha_end_valid)
                      && `SAME(beta_start_valid) && `SAME(pass_done);
@@ -144,7 +213,7 @@ module inner_siso_proof
     logic [15:1] boundary_same;
 
     for (genvar entry = 0; entry < 16; entry++) begin : g_entry
-        assign entry_same[entry] = `SAME(u_window_buffer.g_entry[entry].entry);
+        assign entry_same[entry] = (mutant_buffer.g_entry[entry].entry == original_buffer.g_entry[entry].entry);
     end
 
     for (genvar window = 1; window < 16; window++) begin : g_window
@@ -163,8 +232,8 @@ module inner_siso_proof
 
     // Both copies start in reset, with equal but arbitrary values in the
     // registers that have no reset. A power-up state without a reset is not
-    // covered: a window index that disagrees with the slot lets the mutant's
-    // extra writes reach a read.
+    // covered, because an index register that disagrees with the slot lets
+    // the mutant's extra writes reach a read.
     logic first = 1'b1;
 
     always_ff @(posedge clk) begin
@@ -223,7 +292,7 @@ module inner_siso_proof
 
     always_comb begin
         assert (control_same);
-        assert (original.window_index == (slot[3:0] ^ {4{slot[4]}}));
+        assert (original_buffer_index == (slot[3:0] ^ {4{slot[4]}}));
         assert (flags_same);
         assert (forward_same);
         assert (&boundary_same);
