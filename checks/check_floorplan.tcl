@@ -99,7 +99,8 @@ set base_area [expr {$cell_area - $added_area}]
 set utilization [expr {$base_area / $free_core}]
 verdict "utilization" [expr {abs($utilization - $target_utilization_spec) <= 0.015}] \
     [format "A = %.0f um2 over %.0f um2 is %.1f%%, %.1f%% with %.0f um2 that layout added" \
-        $base_area $free_core [expr {100 * $utilization}] [expr {100 * $cell_area / $free_core}] $added_area]
+        $base_area $free_core [expr {100 * $utilization}] [expr {100 * $cell_area / $free_core}] $added_area] \
+    floorplan-utilization
 
 # ---------------------------------------------------------------------------
 # Keep-out

@@ -32,6 +32,14 @@ set mouth_depth          40.0
 # open one (*) takes the height left over as a strip of logic
 set lane_channel_heights {40.0 40.0 * 40.0 40.0}
 
+# Soft blockages keep cells out of the channels along the rows, which then
+# carry only the macros' pin wires and the buses to the engine region
+set block_pin_channels   1
+
+# Soft blockage stripes across the strip, two thirds of its width blocked
+set strip_stripe_width   20.0
+set strip_stripe_pitch   30.0
+
 # A top edge this far above a multiple of the grid step routed cleanly
 set macro_grid_step      6.9
 set macro_grid_offset    0.8

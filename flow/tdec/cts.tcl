@@ -228,6 +228,7 @@ write_worst_paths   $reports/cts_worst_paths.txt 15
 report_cts -out_file $reports/cts_tree.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/cts_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/cts_hold_paths.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $reports/cts_hold_paths_slow.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 
 set summary [open $reports/cts_summary.txt w]

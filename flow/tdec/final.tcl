@@ -55,6 +55,7 @@ write_worst_paths   $reports/final_worst_paths.txt 15
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/final_hold_paths.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $reports/final_hold_paths_slow.txt
 
 # Limit violations are counted by kind and corner from the violator lists
 set electrical [open $reports/final_electrical.txt w]

@@ -241,6 +241,18 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# The macros' LEF leaves parts of their inner met3 unobstructed, where the
+# router would run wires over the array. Each macro gets a met3 obstruction
+# inside its pins' reach, which is under 1.1 um.
+set macro_inset [expr {round(2.2 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [$tech findLayer met3] \
+        [expr {[$box xMin] + $macro_inset}] [expr {[$box yMin] + $macro_inset}] \
+        [expr {[$box xMax] - $macro_inset}] [expr {[$box yMax] - $macro_inset}]
+}
+
 puts $report ""
 puts $report [format "%-36s %-6s %10s %10s %10s %10s" Macro Orient x0 y0 x1 y1]
 foreach key [lsort [array names macro]] {
@@ -294,6 +306,37 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         set blockage [odb::dbBlockage_create $block [expr {round($gap_x * $dbu)}] [expr {round($y0 * $dbu)}] \
                           [expr {round(($gap_x + $channel_column) * $dbu)}] [expr {round($y1 * $dbu)}]]
         $blockage setSoft
+    }
+}
+
+# The lane and edge channels carry the macros' pin wires along the rows.
+# Cells that the placer spreads into them take those tracks and wire back
+# to the engine region, so each channel but the open strip gets a soft
+# blockage over the macro columns when the configuration asks for it.
+if {$block_pin_channels} {
+    for {set channel 0} {$channel <= $lane_count} {incr channel} {
+        if {$channel == $open_channel} continue
+        set y1 [expr {$channel == 0 ? $core_height : $row_bottom([expr {$channel - 1}])}]
+        set y0 [expr {$channel == $lane_count ? 0.0 : $row_top($channel)}]
+        set blockage [odb::dbBlockage_create $block [expr {round($column_x([lindex $lane_columns 0]) * $dbu)}] \
+                          [expr {round($y0 * $dbu)}] [expr {round($engine_x * $dbu)}] [expr {round($y1 * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
+# The strip holds the engine logic that the engine region cannot, and its
+# wires run along the strip to the engine region. Soft blockage stripes
+# across part of its width hold its cell density down, so that those wires
+# find tracks among the cells.
+if {$strip_stripe_width > 0.0 && $open_channel > 0 && $open_channel < $lane_count} {
+    set strip_y0 $row_top($open_channel)
+    set strip_y1 $row_bottom([expr {$open_channel - 1}])
+    set x [expr {$column_x([lindex $lane_columns 0]) + $strip_stripe_pitch - $strip_stripe_width}]
+    while {$x + $strip_stripe_width < $engine_x} {
+        set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($strip_y0 * $dbu)}] \
+                          [expr {round(($x + $strip_stripe_width) * $dbu)}] [expr {round($strip_y1 * $dbu)}]]
+        $blockage setSoft
+        set x [expr {$x + $strip_stripe_pitch}]
     }
 }
 

@@ -57,3 +57,4 @@ write_clock_report  $reports/groute_clocks.txt {core_clk hclk} {slow fast}
 write_worst_paths   $reports/groute_worst_paths.txt 15
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/groute_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/groute_hold_paths.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $reports/groute_hold_paths_slow.txt
