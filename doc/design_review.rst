@@ -15,7 +15,10 @@ arrangement of rows in pairs replaced that of the plan (run R48). Each
 finding that held is listed below with its failing case, its severity, the
 fix taken into the specification, and the test or run that covers it.
 Findings DR-1 to DR-8 come from the first review, R2-1 to R2-5 from the
-second and R3-1 to R3-5 from the review of the floorplan.
+second and R3-1 to R3-5 from the review of the floorplan. R4-1 to R4-3 come
+from the review of the window buffer shared by the two SISOs of an engine
+and of the floorplan that keeps the pin channels free and thins the strip
+(runs R54 to R72).
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +191,31 @@ second and R3-1 to R3-5 from the review of the floorplan.
      - Open, tried together with R3-3 in R52: each chain's ports below
        the middle of its share of the south edge, in chain order.
      - Floorplan check (pin sides) and the scan chain report.
+   * - R4-1
+     - The shared buffer's read path misses setup on the thinned strip:
+       at R68's global route, engine 1's buffer index to
+       ``backward_branch`` misses by 1.685 ns (0.99 ns of clock skew,
+       entries up to 1,890 um from the index), and in R70 engine 2's
+       index to the outer SISO's ``back_difference`` by 2.635 ns.
+     - High
+     - Open. Fencing each engine's buffer beside its lane (R71, R72)
+       tripled the overflow and missed placement timing on the same
+       path, and was not kept.
+     - Routed timing of R73 and ``signoff/pending`` (routed-setup).
+   * - R4-2
+     - The trial table gave hold at the fast corner only, while R70's
+       global route misses by 1.599 ns at the slow corner against 0.818 ns
+       at the fast one, and no slow-corner hold path was written.
+     - Medium
+     - The run tables take the worse corner, and the clock tree, global
+       route and final stages write hold paths at both corners.
+     - ``runs/r54_channel_and_strip_density.rst``, the stage reports.
+   * - R4-3
+     - The front-end channel holds engine logic about 1,900 um from its
+       engine (engine 2's subset tree in R68, its window buffer entries in
+       R70) and stands at 71.9 to 80.1% in the final revision, over the
+       70% budget. The strip's soft stripes are counted as free area, so
+       the check reads the strip at 24.8% where its open part is 44.3%.
+     - Medium
+     - Open, with the region budget (floorplan-regions).
+     - Floorplan check, region verdict.

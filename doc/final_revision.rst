@@ -220,7 +220,10 @@ stage measured 3,433 cycles.
 --------
 
 The base and the final revision were synthesized by the project's
-synthesis script with the same settings. The results are listed below.
+synthesis script with the same settings, on the RTL before the two SISOs
+of an engine came to share one window buffer (commit f38a244). The patch
+applies to the present RTL unchanged, where its growth was not measured
+again. The results are listed below.
 Areas are standard-cell areas without the SRAMs. The scan column swaps
 every flip-flop for its scan twin, as the floorplan derivation of the
 specification does.

@@ -18,19 +18,22 @@ height that the rows leave over opens one strip of logic, 273 um high,
 between lanes 1 and 2. East of the rows lies the engine region, which holds
 the engines' recursions, window buffers, boundary stores and outer SISOs,
 the crossbar, frame control and the register block; the strip joins it
-and takes the engine logic that the region cannot hold. The decoded-bit
-memory stands at the east edge, centred on the strip. The keep-out for the
-modem's monitor takes the southeast corner. The picture below shows the
-density of placed cells of run R48, macros in dark red. It and the
-congestion picture of section 7 are made by ``make pictures`` from the
-placed DEF.
+and takes the engine logic that the region cannot hold. The channels along
+the rows are kept free of cells for the macros' buses, and blockage
+stripes over two thirds of the strip's width hold its cell density down.
+The decoded-bit memory stands at the east edge, centred on the strip. The
+keep-out for the modem's monitor takes the southeast corner. The picture
+below shows the density of placed cells of run R73, macros in dark red. It
+and the congestion picture of section 7 are made by ``make pictures`` from
+the placed DEF.
 
 .. image:: pictures/tdec_placement.png
 
 The floorplan is a script (``flow/tdec/floorplan.tcl``) that finds every
 macro and pin by query and derives every position from the macros' LEF
 and the settings of ``flow/tdec/config.tcl``. The figures below are those
-of run R48 on the complete RTL, unless another run is named. Section 10
+of run R73 on the RTL with one window buffer an engine, unless another run
+is named. Section 10
 gives the routing trials that chose this arrangement over the first one of
 equal lane channels (runs up to R28).
 
@@ -61,6 +64,13 @@ of the free core, against the plan's 56% for 8% more cells; its cells grew
 by 13.3% and its area by 5.7%. The outline is frozen in the configuration.
 The floorplan stage still derives the outline from the netlist it is given
 and reports both, so a change of A shows without moving the macros.
+
+After the freeze the two SISOs of each engine came to share one window
+buffer, because the layout did not route (section 10). That took 4,096
+flip-flops out of the netlist, and A is now 1,208,434 um2, 46.9% of the
+frozen free core (46.7% by the floorplan check's count) against the
+specification's starting 52%. The outline stays frozen, and the miss
+stands in ``signoff/pending``.
 
 3 Macros
 ========
@@ -120,10 +130,8 @@ top edge. All macros are FIRM.
 ------------
 
 Every channel between two macros, and from a macro to the core edge or the
-keep-out, is at least 40 um, since every edge carries pins. Wider pin
-channels were tried and routed worse (section 10): the placer fills any
-channel with engine logic whose wires then run the length of the channel
-to the engine region. The channels of R48 are given below.
+keep-out, is at least 40 um, since every edge carries pins. The channels
+are given below.
 
 =========================== ========== ==========
 Channel                     Width um   Least um
@@ -144,6 +152,23 @@ The gaps between columns carry the facing read and write pins of their
 macros. Soft placement blockages cover each gap and 40 um of its mouth into
 the channels above and below, so the gaps keep their tracks for those
 pins. A halo of 4 um around every macro holds no row.
+
+Soft placement blockages cover the four channels along the rows (north
+edge, lanes 0 and 1, lanes 2 and 3, south edge) from the west column to
+the engine region. The placer would otherwise fill them with engine logic
+whose wires run the length of the channel to the engine region and take
+the tracks of the macros' read and write buses (runs R54 to R62). The
+strip between lanes 1 and 2 carries soft blockage stripes 20 um wide at a
+pitch of 30 um, which leave a third of its width to cells. Without them
+the placer spread the engines' window buffers over the whole strip, and
+their wires back to the engine region held most of the overflow (runs
+R64 to R70). The front-end channel and the gaps' mouths keep the
+blockages of their own.
+
+The macros' LEF leaves parts of each array's inner met3 unobstructed, and
+the router of R50 ran wires there that LVS found on the arrays' own met3.
+Every macro therefore carries a met3 obstruction 2.2 um inside its edges,
+beyond its pins' reach of 1.06 um.
 
 4 Pins
 ======
@@ -218,7 +243,9 @@ Top and capture registers      537       11,088
 Total                          101,743   1,339,149
 ============================== ========= ============
 
-One engine is 0.298 mm2, 22% of A, against the plan's 0.20 mm2.
+One engine is 0.298 mm2, 22% of A, against the plan's 0.20 mm2. The
+shared window buffer (commit f38a244) takes the outer window buffers out,
+4,096 flip-flops, and leaves A at 1,208,434 um2 (R73).
 
 7.2 Budget
 ----------
@@ -240,35 +267,35 @@ The utilization of each region is the area of the netlist's cells in it,
 after scan replacement and with the sizes that repair chose, over its
 area less macros and keep-out. The final revision adds 8% of A to the
 subset trees where they stand. Each lane's channel is the one north of
-its row; lane 2's is the strip. The regions of R48 are given below; Placed
+its row; lane 2's is the strip. The regions of R73 are given below; Layout
 counts every cell, repair buffers and trees included.
 
 ==================== ========== ========= ========= =========
-Region               Free um2   Placed    Base      Final
+Region               Free um2   Layout    Base      Final
 ==================== ========== ========= ========= =========
-Front-end channel    84,906     44.7%     37.9%     60.8%
-South channel        89,675     59.7%     52.4%     53.4%
-Lane 0 channel       84,552     51.1%     45.2%     77.1%
-Lane 0 engine        364,088    67.3%     61.8%     61.8%
-Lane 1 channel       88,135     40.1%     32.3%     42.2%
-Lane 1 engine        334,546    65.3%     59.5%     59.5%
-Lane 2 channel       526,689    58.8%     52.1%     55.3%
-Lane 2 engine        385,911    63.9%     57.6%     57.6%
-Lane 3 channel       88,135     41.4%     35.8%     62.2%
-Lane 3 engine        362,376    67.3%     61.7%     61.7%
-Gaps, each           16,670     under 6%  under 1%  under 1%
+Front-end channel    84,906     68.2%     59.7%     71.9%
+South channel        89,675     1.9%      0.4%      0.4%
+Lane 0 channel       84,552     2.7%      0.4%      0.6%
+Lane 0 engine        364,088    77.7%     72.3%     77.9%
+Lane 1 channel       88,135     3.4%      1.1%      1.1%
+Lane 1 engine        334,546    77.3%     71.2%     71.2%
+Lane 2 channel       526,689    24.8%     20.3%     29.4%
+Lane 2 engine        385,911    76.8%     69.9%     70.1%
+Lane 3 channel       88,135     3.5%      0.6%      0.6%
+Lane 3 engine        362,376    77.9%     72.0%     72.3%
+Gaps, each           16,670     under 4%  under 1%  under 1%
 ==================== ========== ========= ========= =========
 
-The channel north of lane 0 misses the 70% budget in the final revision
-by the check's model, which puts the growth of lane 0's subset tree in that
-40 um channel (finding R3-3). The final revision's own netlist, placed on
-this floorplan (R51), holds every region at 62.3% of netlist cells and
-67.8% at most with repair buffers and trees, so the miss stands in
-``signoff/pending`` as the model's and not the placement's.
+The engine regions miss the 70% budget of the plan, because the free
+channels and the thinned strip move the engine logic into them (finding
+R4-3). The budget was set for routing, and these regions route: their
+wires are short, while the same logic spread along the strip did not
+(section 10). The strip's free area counts its blocked stripes, so its
+open third stands at about 74% of cell area. The miss stands in
+``signoff/pending``.
 
 The congestion picture below estimates routing demand from the placed pins
-of R48. The channels and the strip are the most crowded, as the router's
-forecast also shows (section 10).
+of R73.
 
 .. image:: pictures/tdec_congestion.png
 
@@ -277,15 +304,15 @@ forecast also shows (section 10).
 
 Every flip-flop is swapped for its scan twin after the floorplan. After the
 first global placement 32 chains are stitched by location: chains 0 to 30
-hold the 31,362 flip-flops of ``core_clk`` and chain 31 the 104 of
+hold the 27,266 flip-flops of ``core_clk`` and chain 31 the 104 of
 ``hclk``. Each domain is cut into vertical stripes of equal count, one a
 chain, which climbs the west half of its stripe and comes back down the
 east half, so both its ends lie near the scan pins. Chains of one domain
-differ by at most one flip-flop (1,011 to 1,012 in R21). A synchronizer's
+differ by at most one flip-flop (879 to 880 in R73). A synchronizer's
 second stage follows its first stage in the chain, so the first stage feeds
 nothing else, and no chain ends on a first stage.
 
-``scan_en`` reaches every scan flip-flop and clock gate, 31,722 pins,
+``scan_en`` reaches every scan flip-flop and clock gate, 27,562 pins,
 through its own tree of ``buf_8`` cells, groups of at most 16 by place. The
 nets that reach 64 or more set or clear pins get trees of the same kind.
 
@@ -320,24 +347,25 @@ R21 the check failed on exactly these two items and passed the other 23.
 10 Routability
 ==============
 
-The layout tool forecasts at placement whether detailed routing will
-succeed, from a first routing pass of a copy of the placed design. The
-forecasts of the first arrangement, with four equal lane channels of about
-104 um, and of the present one are given below (runs R23 and R48).
+Routability is judged by the global route after the clock tree, with the
+flow's layer adjustments, and then by the router itself. The layout tool's
+forecast at placement, which judged the trials up to R53, ranks blocked
+channels the wrong way round (``runs/r54_channel_and_strip_density.rst``).
+The steps from the first arrangement to the present one are given below.
 
-=============================== =============== ===============
-Figure                          R23             R48
-=============================== =============== ===============
-Violations of a first pass      142,717         107,210
-Share of the die over capacity  18%             17%
-Tracks short over 115%          36,473          24,281
-=============================== =============== ===============
+================================= ========== ============ ================
+Run                               Overflow   Router       Violations where
+================================= ========== ============ ================
+R50, rows in pairs, channels open 108,946    80,379       channels, strip
+R58, channels blocked             87,975     62,670       strip
+R70, shared buffer, strip thinned 29,735     543 (pass 16) none dominant
+R73, R70 by the committed flow    29,735     @R73DRC@     @R73WHERE@
+================================= ========== ============ ================
 
-Neither routes. The violations lie in the channels between and around the
-macro rows and hardly at all in the engine region. The placer fills every
-channel with engine logic, because the engine region and the strip cannot
-hold it at the 68% density that the region budget allows, and that logic
-wires back to its engine through the channels. Wider channels only take
-more of it (R43, R44, R49), and blocking them pushes it further away (R37
-to R39). The floorplan cannot cure this, and the engine logic must become
-smaller; ``runs/r29_compact_rows.rst`` gives every trial.
+The channels along the rows route once no cell stands in them. The strip
+routes once two thirds of its width are closed to cells, because the
+placer then keeps the engine logic in the engine region, where its wires
+are short, instead of spreading it along the 1,926 um of the strip. The
+engine region routes at 77% of cell area. Trials that held an engine or
+the window buffers in regions of their own routed worse (R59, R60, R71,
+R72).

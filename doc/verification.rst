@@ -468,10 +468,10 @@ high.
 Each proof was also seen to fail on a copy that is not equivalent. The
 fault targets pass only when the proof job ends in a counterexample, not
 in an error or an undecided induction. The four targets were run on the
-RTL in which the two SISOs of an engine share one window buffer, from a
-make file that includes ``checks/mutants/mutants.mk``, with the results
-below (elapsed time as SymbiYosys reports it). The two inner SISO targets
-ran side by side.
+RTL in which the two SISOs of an engine share one window buffer (commit
+f38a244), from a make file that includes ``checks/mutants/mutants.mk``,
+with the results below (elapsed time as SymbiYosys reports it). The two
+inner SISO targets ran side by side.
 
 ===================================== ================================= ====== =======
 Target                                Copy                              Result Time

@@ -14,22 +14,22 @@ lane floorplan at full size, with scan flip-flops, clock gates, 5% OCV and
 0.28 ns of setup uncertainty at ss_100C_1v60, ideal clocks and placement
 parasitics. Runs R01 to R10 used working copies of the RTL before its first
 complete drop. R11 to R21 used the complete drop (31,466 flip-flops), and
-R22 the same RTL with the final revision's patch. No run was routed, so no             n/a    
+R22 the same RTL with the final revision's patch. No run was routed, so no
 run has a router DRC count. Overflow is the global router's count of
 missing tracks, with congestion allowed. Hold is read with ideal clocks and
 is left to repair after clock tree synthesis.
 
-R24 to R26 start from the placed database of R23 and go through the clock              n/a    
+R24 to R26 start from the placed database of R23 and go through the clock
 tree stage, with propagated clocks and timing repair at ss_100C_1v60 and
 ff_n40C_1v95. Their hold figure is the worse of the two corners, and the
 global route of R25 is timed with the router's estimates.
 
-R27 measures the overflow of the placed database with the layer adjustments            n/a    
+R27 measures the overflow of the placed database with the layer adjustments
 of the global route stage. The placed database of R23 gives 83,728 tracks
 that way, so R27's figure does not compare with the earlier placed rows.
-R28 moves the extrinsic banks and is judged by the same measure.                       n/a    
+R28 moves the extrinsic banks and is judged by the same measure.
 
-R29 to R49 are judged by the layout tool's routability forecast at                     n/a    
+R29 to R49 are judged by the layout tool's routability forecast at
 placement, whose figures stand in ``r29_compact_rows.rst``; the overflow
 column gives the adjusted global route of the placement report where its
 log was kept. R29 to R47 and R49 ran in scratch copies of the flow and were not
@@ -39,6 +39,15 @@ R50 takes R48 through the clock tree, both routes, final timing and the
 GDS merge; DRC is the router's count when it rested, and its timing uses
 parasitics from the global routes, because extraction stopped on the
 shorts. R51 to R53 are placement trials judged like R29 to R49.
+
+R54 to R72 are trials in scratch copies of the committed flow, judged by
+the global route after the clock tree (``r54_channel_and_strip_density.rst``);
+their setup and hold figures are the global route's, hold the worse of the
+slow and the fast corner, and their area is the placed cell area with
+repair buffers. R58 and R70 went on through the detailed route, and their
+DRC figure is the router's count when it rested (R58). R70 was stopped in
+its second antenna round, with 20 to 60 violations left in each pass, once
+R73 had begun to repeat it from the committed flow.
 
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
@@ -100,6 +109,25 @@ R50 R48 to GDS: tree, routes, final timing      GDS    -1.839  -248.0 -0.199  10
 R51 Final revision's netlist on R48's floorplan Placed +0.060  0      -0.543  91,706   n/a     1,561,584
 R52 R48 with AHB-Lite and scan pins placed      Placed +0.106  0      -0.590  85,376   n/a     1,489,552
 R53 R52 with one window buffer an engine        Placed -1.363  -67.6  -0.549  93,337   n/a     1,359,202
+R54 R50's netlist, met3 obstruction over SRAMs  Groute -1.877  n/a    -0.637  109,277  n/a     1,486,820
+R55 R54, pin channels blocked, density 0.70     Groute -2.468  n/a    -2.187  97,310   n/a     1,477,374
+R56 R54 with R53's shared window buffer         Groute -2.781  n/a    -0.625  120,880  n/a     1,354,726
+R57 R56, pin channels blocked                   Groute -2.966  n/a    -0.299  110,798  n/a     1,344,378
+R58 R54, pin channels blocked                   Route  -3.315  n/a    -0.136  87,975   62,670  1,474,769
+R59 R58, engine 2 held in the strip             Groute -2.620  n/a    -0.911  98,097   n/a     1,475,783
+R60 R59 with an exclusive region                Groute -3.781  n/a    -3.711  148,839  n/a     1,475,899
+R61 R58 at the placer's seed 7                  Groute -2.948  n/a    -0.268  87,318   n/a     1,475,380
+R62 R54 at the placer's seed 7                  Groute -2.178  n/a    -0.572  96,612   n/a     1,485,854
+R63 R58, clock wires on met2 to met4            Groute -2.183  n/a    -0.753  86,493   n/a     1,474,291
+R64 R58, shared buffer, registered index        Groute -3.714  n/a    -0.765  83,413   n/a     1,339,702
+R65 R64, density 0.75 without swelling          Groute -2.578  n/a    -0.379  67,845   n/a     1,333,911
+R66 R64 at the placer's seed 7                  Groute -2.783  n/a    -1.144  96,171   n/a     1,342,132
+R67 R64, strip stripes of one third             Groute -2.761  n/a    -0.163  73,685   n/a     1,342,624
+R68 R64, strip stripes of one half              Groute -1.984  n/a    -0.468  53,474   n/a     1,334,407
+R69 R68, density 0.75 without swelling          Groute -4.586  n/a    -0.162  36,393   n/a     1,336,413
+R70 R64, strip stripes of two thirds            Route  -2.714  n/a    -1.599  29,735   n/a     1,336,183
+R71 R70, window buffers fenced                  Groute -3.197  n/a    -0.335  92,973   n/a     n/a
+R72 R68, window buffers fenced                  Groute -3.122  n/a    -0.189  100,909  n/a     n/a
 === =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
