@@ -359,7 +359,7 @@ Run                               Overflow   Router       Violations where
 R50, rows in pairs, channels open 108,946    80,379       channels, strip
 R58, channels blocked             87,975     62,670       strip
 R70, shared buffer, strip thinned 29,735     543 (pass 16) none dominant
-R73, R70 by the committed flow    29,735     @R73DRC@     @R73WHERE@
+R73, R70 by the committed flow    29,735     6            pins at the edge
 ================================= ========== ============ ================
 
 The channels along the rows route once no cell stands in them. The strip

@@ -47,7 +47,10 @@ slow and the fast corner, and their area is the placed cell area with
 repair buffers. R58 and R70 went on through the detailed route, and their
 DRC figure is the router's count when it rested (R58). R70 was stopped in
 its second antenna round, with 20 to 60 violations left in each pass, once
-R73 had begun to repeat it from the committed flow.
+R73 had begun to repeat it from the committed flow. R73 takes R70's
+settings from the committed scripts of commit 70e142b to GDS; its timing
+rests on global-route parasitics, because extraction stops on its six
+remaining shorts.
 
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
@@ -128,6 +131,7 @@ R69 R68, density 0.75 without swelling          Groute -4.586  n/a    -0.162  36
 R70 R64, strip stripes of two thirds            Route  -2.714  n/a    -1.599  29,735   n/a     1,336,183
 R71 R70, window buffers fenced                  Groute -3.197  n/a    -0.335  92,973   n/a     n/a
 R72 R68, window buffers fenced                  Groute -3.122  n/a    -0.189  100,909  n/a     n/a
+R73 R70's settings by the committed flow, GDS   GDS    -2.577  -266.6 -0.634  29,735   6       1,336,183
 === =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
