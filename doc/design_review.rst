@@ -150,18 +150,22 @@ and of the floorplan that keeps the pin channels free and thins the strip
        against 129 tracks, and 269 the south channel at x 1,820 against
        192. The plan's own nets fit (91 against 134 between lanes 2 and 3).
      - High
-     - None in the floorplan. The excess is engine logic that the engine
-       region cannot hold; the engine logic must shrink.
-     - Routability forecast and detailed route of R48 and later runs, and
-       ``signoff/pending`` (route-drc) until they route.
+     - Soft blockages keep the channels free of cells, blockage stripes
+       thin the strip, and the two SISOs of an engine share one window
+       buffer (R54 to R73). R73's router ends with 6 violations, all at
+       pin wires on the die's edge.
+     - Global and detailed route of R73, and ``signoff/pending``
+       (routed-drc) until they route clean.
    * - R3-2
      - Engine 3's forward recursion fails setup by 1.816 ns at global
        route, with 28 of its 80 alpha registers in the channel between
        lanes 2 and 3 and core_clk's skew grown from 0.331 ns after the
        clock tree to 1.775 ns around the detours of the congested routes.
      - High
-     - None yet. It follows R3-1, and is tracked with the routed timing.
-     - Global route and routed timing of R50, ``signoff/pending``.
+     - Open. With R3-1 mended the worst paths moved to engine 2's window
+       buffer read (R4-1); R73 misses setup by 2.577 ns on global-route
+       parasitics.
+     - Routed timing of R73, ``signoff/pending`` (routed-setup).
    * - R3-3
      - The final revision's budget fails in the channel north of lane 0
        (77.1%), partly because the AHB-Lite pins stood over the symbol

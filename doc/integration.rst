@@ -46,7 +46,10 @@ SDC             Constraints by mode (func and shift)
 
 ``core_clk`` enters on the west edge and ``hclk`` on the north edge. The
 block's insertion delay of each clock is given in the Liberty view, so the
-chip's clock tree can balance to it. ``core_rst_n`` may be asserted and
+chip's clock tree can balance to it. In run R73 core_clk reached its
+registers 6.0 to 6.7 ns after the port at the slow corner, on placement
+estimates, because the tree crosses the block from the west edge to the
+engine region at the east. ``core_rst_n`` may be asserted and
 released at any time, since the block synchronizes its release.
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
 requires, because the register block uses it directly.
@@ -54,8 +57,10 @@ requires, because the register block uses it directly.
 4 Port budgets
 ==============
 
-The block meets the budgets below at the slow corner with 5% OCV. Budgets
-count from the mean clock arrival at the block's port registers.
+The block is designed to the budgets below at the slow corner with 5% OCV.
+Budgets count from the mean clock arrival at the block's port registers.
+Sign-off has not yet confirmed them on a layout with extracted parasitics
+(README).
 
 =================== ============ ============= ==========================
 Interface           Clock        Input delay   Output delay
@@ -70,8 +75,9 @@ scan_* (shift)      both         10 ns         10 ns
 =======
 
 The met5 straps are the block's power pins, ``VPWR`` and ``VGND``. The
-static drop inside the block is within 3% of the supply at the workload's
-power with 5 mW for each SRAM. A chip grid adds its own drop to this, so
+static drop inside the block is to stay within 3% of the supply at the
+workload's power with 5 mW for each SRAM; sign-off's drop analysis has not
+yet run on an extracted layout. A chip grid adds its own drop to this, so
 its budget must leave room for the block's share.
 
 6 Keep-out

@@ -128,7 +128,43 @@ violations in each pass, and it was stopped in the second of them. R58, with the
 open, rested at 62,670 (best 50,129). The committed flow of R70's settings
 is run R73 (``runs.rst``).
 
-5 Not checked
+5 Whole sign-off run of R73
+===========================
+
+``signoff run signoff/tdec.toml --record`` ran on R73's files with six
+cores in 75 minutes, while CI shared the machine. Its extraction ran, so
+timing, power and drop were judged for the first time. The results are
+given below; ``r73_signoff_excerpt.txt`` keeps every failing item, and
+``signoff.csv`` the recorded figures.
+
+============ ========== ===================================================
+Check        Result     Figure
+============ ========== ===================================================
+routing      Open       6 shorts of edge pins to VSS (routed-drc)
+antenna      Open       3 nets, worst 3,988 against 400 at an SRAM pin
+drc          Open       23 npc.2, 1 m3.7
+lvs          Open       1 short, VSS with hrdata[26] and hrdata[27]
+slack        Open       setup -1.817 ns, hold -1.321 ns at ss, recovery
+                        -0.957 ns at ss, removal -0.910 ns in shift
+clocks       Open       core_clk slew 454 ps at tt on 104 pins
+electrical   Open       scan enable tree slew 6.976 ns at ss, 1,590 pins
+power, ir    Pass       256.7 mW, drop 0.05% with supplies at every pin
+Others       Pass       lock, design, size, structure, bench, coverage,
+                        mutants, gatesim, equiv, rtl, crossings, grid,
+                        placement, macros, goals
+============ ========== ===================================================
+
+The verdict was SIGNOFF FAIL, because eight rows that the pending list
+kept from R50 no longer failed (power, ir, corners, parasitics, sdc,
+constrained, exceptions, record). They were removed after the run, and the
+run was not repeated. The setup miss moved from the window buffer read
+path of the flow's estimate to the symbol capture registers of lane 3,
+whose data cross the die to engine 3's subset tree, and the hold misses
+sit on engine 2's window buffer entries, whose write data come from the
+strip. The drop figure is fed at every met5 pin shape and shows little
+until chip supply points are given.
+
+6 Not checked
 =============
 
 Each trial ran once except where a seed pair is named. The global-route

@@ -191,5 +191,12 @@ The runs that decided something have records of their own:
   report by ``signoff_excerpt.py``.
 * ``r51_trials_after_review.rst``: R51 to R53, the final revision on the
   new floorplan, the pin placement of the floorplan review, and one window
-  buffer shared by the two SISOs of an engine (its RTL change is kept as
-  ``r53_shared_window_buffer.patch``).
+  buffer shared by the two SISOs of an engine (its first RTL change is
+  kept as ``r53_shared_window_buffer.patch``; the RTL took it with a
+  registered index in commit f38a244).
+* ``r54_channel_and_strip_density.rst``: R54 to R73, the pin channels kept
+  free of cells, the strip thinned by blockage stripes, the met3
+  obstruction over the SRAMs, and the first layout that routes to a few
+  violations, with its whole sign-off run in ``r73_signoff_excerpt.txt``
+  (written by ``signoff_excerpt.py``) and the figures it recorded in
+  ``signoff.csv``.

@@ -4,96 +4,105 @@ Mendota-TDEC is the 2x8PSK turbo trellis-coded modulation decoder of a
 line-of-sight radio modem: one flat sky130hd block, `tdec`, clocked at
 108 MHz, with four sliding-window max-log SISO engines, an extrinsic
 crossbar, an AHB-Lite register block on its own 50 MHz clock, 13 SRAM
-macros and about 100,000 standard cells. It decodes a 4,096-bit frame in
+macros and about 94,000 standard cells. It decodes a 4,096-bit frame in
 3,427 core cycles at six iterations, which is 129 Mb/s.
 
-![Placed design of run R48: lane rows of symbol memories and extrinsic banks in two pairs with a strip of logic between them, the engine region east of the banks, the decoded-bit memory at the east edge and the keep-out at the southeast corner](doc/pictures/tdec_placement.png)
+![Placed design of run R73: lane rows of symbol memories and extrinsic banks in two pairs, the channels along the rows free of cells, the strip between the pairs thinned by blockage stripes, the engine region east of the banks, the decoded-bit memory at the east edge and the keep-out at the southeast corner](doc/pictures/tdec_placement.png)
 
 ## Status
 
-The block is **not signed off**, and its layout **does not route**. The
-RTL is frozen at tag `rtl-freeze`: from there on an RTL change needs a
-reason from a report, a review or a failing test. The outline is frozen
-with it: die and core of 2,756.78 x 2,121.60 um (1.299:1), sized from the
-base's A of 1,339,149 um2 at 52%. The base revision has been taken once
-from RTL to GDS at full size (run R50) and through a whole sign-off run.
+The block is **not signed off**. Its layout now routes to **6 router
+violations** (run R73, from 80,379 in R50), but with sign-off's extraction
+it misses setup by 1.817 ns and hold by 1.321 ns at the slow corner. The
+flow's own extraction stops on the six shorts, so its final stage reads
+-2.577 ns on global-route parasitics. The RTL is frozen at tag
+`rtl-freeze`; one change has been made since, with its reason from the
+routing report: the two SISOs of an engine share one window buffer
+(commit f38a244). The outline is frozen: die and core of 2,756.78 x
+2,121.60 um (1.299:1), sized from the base's A of 1,339,149 um2 at 52%.
 
 Closed:
 
-- specification, interface specification, plan review and floorplan
-  review tables
+- specification, interface specification, plan review, floorplan review
+  and the review of the shared window buffer and the new floorplan
 - bit-exact reference model and generated test cases
 - RTL at full size, bit-exact against the model in every testbench run
-  with four engines and with two; frozen
-- testbench of 12 runs; coverage 99.8% of lines and 99.1% of branches;
+  with four engines and with two
+- testbench of 12 runs; coverage 99.8% of lines and 99.4% of branches;
   mutants above their bars, with surviving control mutant 92 proved
   equivalent and 104 proved at its SISO's outputs (verification document)
 - the flow from RTL to GDS by `make`: scan replacement and 32 stitched
-  chains, clock trees, global and detailed routing, fill, final timing and
-  the GDS merge
+  chains, clock trees, global and detailed routing, antenna repair, fill,
+  final timing and the GDS merge
+- a floorplan that routes: pin channels free of cells, the strip thinned,
+  met3 obstructed over the SRAMs (`runs/r54_channel_and_strip_density.rst`)
 - the project's own checks, each seen to fail on a planted fault:
   floorplan and scan targets, clock skew and insertion delay, keep-out and
   routing layers, the routed-database gate, scan shift and four-state
   reset on the routed netlist, and equivalence of the routed netlist
-- the final revision's max-star trial, kept in `eco/`, at 54.9% on the
-  frozen outline with every region under 70% as placed (run R51)
+- the final revision's max-star trial, kept in `eco/`
 
 Open, each in `signoff/pending` with its figure:
 
-- routing: the router rests with 80,379 violations (R50). The engine
-  logic (about 1.3 mm2) does not fit the engine region and strip at the
-  density that routes, so the placer fills the channels between the
-  macros with engine logic whose wires run back to the engines; 98% of the
-  violations lie outside the engine region. Twenty floorplan trials cut
-  the router's forecast by a quarter but none routes
-  (`runs/r29_compact_rows.rst`). The engine logic must shrink: one window
-  buffer for both SISOs of an engine saves 9.6% of A (run R53) and is
-  kept as a patch in `runs/`, not in the frozen RTL
-- timing: setup -1.839 ns and hold -0.199 ns on global-route parasitics
-  (R50), on recursions spilled into the channels and on clock detours;
-  sign-off's extraction of the layout, with its open net, gives no
-  readable SPEF, so its timing, power and IR-drop checks could not run
-- core_clk skew 0.686 ns against the plan's 0.3 ns after the clock tree
-- antennas (954 nets), DRC (33,170) and LVS (506 shorts, 1 open, and
-  wires on met3 over the SRAMs, whose LEF leaves met3 partly open) of the
-  layout that does not route
-- the floorplan check's model of the final revision's growth, which fails
-  the channel north of lane 0 (77.1%) while the final revision's own
-  placement holds it
-- the floorplan review's open findings R3-3 to R3-5 (pin placement and
-  the 40 um channel rule)
+- routing: 6 router violations at pin wires on the die's edge, and 2
+  antenna violations (R73)
+- timing with sign-off's extraction: setup -1.817 ns at ss from a symbol
+  capture register to engine 3's subset tree (356 endpoints), hold
+  -1.321 ns at ss into engine 2's window buffer, recovery -0.957 ns from
+  the core reset synchronizer; the flow's final stage, on global-route
+  parasitics, reads -2.577 ns on engine 2's window buffer read path,
+  whose entries the placer spreads along the strip (design review R4-1)
+- core_clk skew 0.669 ns against the plan's 0.3 ns, with an insertion
+  delay of 6.0 to 6.7 ns at ss
+- base utilization 46.7% of the frozen free core against the
+  specification's starting 52%, since the shared window buffer took
+  131,000 um2 out of A after the outline was frozen
+- the engine regions at 77 to 78% of cell area, over the plan's 70% budget
+  (they route; the budget was set for routing)
+- electrical: slew of the scan enable tree's upper buffers (6.98 ns
+  against 0.75 ns at ss, 1,590 pins over), 9 pins over their capacitance,
+  98 ports meeting logic with no buffer; core_clk slew 454 ps against
+  150 ps at tt on 104 clock pins
+- layout: 24 DRC violations (23 npc.2, 1 m3.7), the LVS short of the edge
+  pins, 3 antenna nets (one at an SRAM address pin)
+- the floorplan review's open findings R3-3 to R3-5 and R4-1, R4-3
 - the final revision's max-star shows no decoding gain in the model, short
   of the expected 0.2 dB (final revision document)
 
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-result. Figures come from the flow of commit 06ceaf0: placement run R48,
-the first pass to GDS R50 and its whole sign-off run (SIGNOFF FAIL,
-`runs/r50_first_routed_pass.rst`), and trial R51 of the final revision.
+result. Layout figures come from run R73, built by the flow of commit
+70e142b (`runs/r54_channel_and_strip_density.rst`); sign-off figures from
+the whole sign-off run on R73 (`runs/r73_signoff_excerpt.txt`, written from
+its report by `runs/signoff_excerpt.py`). That run's verdict was SIGNOFF
+FAIL only because eight rows that the pending list kept from R50 no longer
+failed (power, IR drop, corners, parasitics, constraints, exceptions,
+record); those rows are removed, and every other miss is listed there.
+The run was not repeated with the revised list.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS +0.147 ns placed; -1.839 ns routed, on global-route parasitics | R48, R50 |
-| Hold at ss and ff | no negative slack | -0.199 ns at ff, routed | R50 |
-| core_clk skew at ss | at most 0.3 ns | 0.686 ns after the clock tree (own check) | R50 |
-| Routing | clean, met1 to met4 | 80,379 router violations, 0 unrouted nets | R50 |
+| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -1.817 ns with sign-off's extraction (-2.577 ns in the flow, on global-route parasitics) | sign-off, R73 |
+| Hold at ss and ff | no negative slack | -1.321 ns at ss and -0.563 ns at ff with sign-off's extraction; recovery -0.957 ns at ss | sign-off |
+| core_clk skew at ss | at most 0.3 ns | 0.669 ns (own check, placement estimates); 2.206 ns by sign-off's count | R73, sign-off |
+| Routing | clean, met1 to met4 | 6 router violations, 2 antenna violations, 0 unrouted nets | R73 |
 | Frame time at six iterations | at most 3,700 cycles | 3,427 cycles (FIGURE frame_cycles) | sign-off |
 | Throughput | about 120 Mb/s | 129 Mb/s | bench |
-| Standard cells | about 85,000 | 101,743 after synthesis | R21 |
-| Base utilization | 52% | 51.9% (A = 1,339,149 um2) | R48 |
-| Final revision utilization | about 56% | 54.9% (A = 1,415,595 um2, trial) | R51 |
-| Region utilization, final revision | under 70% | 67.8% highest as placed; 77.1% by the check's model | R51, R48 |
-| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R48 |
-| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R50 |
-| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R48 |
-| Signal layers | met1 to met4 | no signal above met4 | R50 |
-| Scan | full scan, 32 chains, balanced | 31 chains of 1,011 to 1,012, hclk chain of 104; shift passes on the routed netlist | R50 |
-| Equivalence | netlist equal to RTL | proven for synthesis and sign-off's final netlist | sign-off |
+| Standard cells | about 85,000 | 94,375 after synthesis | R73 |
+| Base utilization | 52% | 46.7% of the frozen free core (A = 1,204,956 um2, floorplan check) | R73 |
+| Final revision utilization | about 56% | 54.9% before the shared buffer; not measured since | R51 |
+| Region utilization, final revision | under 70% | engine regions 76.8 to 77.9% as placed | R73 |
+| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R73 |
+| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R73 |
+| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R73 |
+| Signal layers | met1 to met4 | no signal above met4 | R73 |
+| Scan | full scan, 32 chains, balanced | 31 chains of 879 to 880, hclk chain of 104 | R73 |
+| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and for the routed netlist (CI) | sign-off, CI |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% | sign-off |
-| IR drop | 3% per rail | not run: no readable extraction | R50 |
-| DRC, LVS, antennas | clean | 33,170 DRC violations, 506 LVS shorts and 1 open, 954 antenna nets | R50 |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off |
+| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off |
+| DRC, LVS, antennas | clean | 24 DRC (23 npc.2, 1 m3.7), 1 LVS short (the edge pins), 3 antenna nets | sign-off |
 
 ## Building and testing
 
@@ -111,11 +120,12 @@ equivalence of the routed netlist with the RTL, the scan-shift and
 four-state checks on the routed netlist, each own check also on its
 planted fault, and every testbench run again with two engines. A miss of
 an own check that `signoff/pending` lists is reported OPEN. On a clean
-checkout of commit 18d359b it passed in 51 minutes on twelve threads, most
-of them in detailed routing.
+checkout of commit 6b6a8e1 it passed in 89 minutes on twelve threads, most
+of them in detailed routing, while a whole sign-off run shared the
+machine.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
-design in `build/tdec`, in about an hour.
+design in `build/tdec`, in about 75 minutes.
 
 The required tools are the installed `signoff` command, which is the
 project's sign-off, the synthesis, place-and-route, simulation and
