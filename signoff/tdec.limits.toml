@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 170000
+cells = 85000
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -95,3 +95,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 3700
+
+# Outline: the free core holds the base revision's standard-cell area after
+# scan replacement (about 1.21 mm2) at 52%, beside 3.27 mm2 of SRAMs and keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 5620000
