@@ -26,8 +26,8 @@ proc group_by_place {items fanout} {
 }
 
 # The sinks of root are moved onto a tree of buffers, one at the middle of
-# each group, until root drives no more than fanout of them. Tree nets are
-# left alone by later repair. Returns {buffers levels}.
+# each group, until root drives no more than fanout of them. Repair may
+# buffer the long nets of the upper levels later. Returns {buffers levels}.
 proc build_fanout_tree {root sinks master fanout prefix} {
     set block [ord::get_db_block]
     $root setDoNotTouch 0
@@ -60,7 +60,6 @@ proc build_fanout_tree {root sinks master fanout prefix} {
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $buffer setPlacementStatus PLACED
             [$buffer findITerm X] connect $net
-            $net setDoNotTouch 1
             lappend next [list [$buffer findITerm A] $x $y]
             incr index
             incr buffers

@@ -10,11 +10,11 @@ set site_name            unithd
 set row_height           2.72
 set site_width           0.46
 
-# Outline from the measured cell area, frozen from the complete RTL's A of
-# 1,339,149 um2; an empty value lets the outline follow the netlist
+# Outline from the measured cell area; an empty frozen value lets the
+# outline follow the netlist
 set target_utilization   0.52
 set aspect_ratio         1.3
-set frozen_outline       {2756.78 2121.60}
+set frozen_outline       {}
 set keep_out_size        200.0
 
 # Macro channels

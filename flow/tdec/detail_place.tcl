@@ -14,6 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ---------------------------------------------------------------------------
 
+# Every port meets one buffer of its own, ahead of the logic
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

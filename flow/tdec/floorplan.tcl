@@ -348,32 +348,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ---------------------------------------------------------------------------
-# Pins
-# ---------------------------------------------------------------------------
-
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-    return $names
-}
-
-set west_pins  [port_names {sym_* core_clk core_rst_n}]
-set east_pins  [port_names {dec_*}]
-set north_pins [port_names {h* irq}]
-set south_pins [port_names {scan_*}]
-
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-
-set corner [expr {$keep_out_size + $channel_edge}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-           -corner_avoidance $channel_edge \
-           -exclude right:0-$corner \
-           -exclude bottom:[expr {$core_width - $corner}]-$core_width
-
-# ---------------------------------------------------------------------------
 # Lane geometry
 # ---------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# pdn.tcl : power grid with met1 rails, met4 and met5 straps
+# pdn.tcl : power grid and pins clear of its straps
 # ===========================================================================
 
 source flow/tdec/config.tcl
@@ -45,5 +45,59 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_connect -grid macros -layers {met4 met5}
 
 pdngen
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# The pins follow the grid, because a met2 pin on the north or south edge
+# that lands on a met4 strap meets the strap's via stack to the edge row
+# and shorts to it. Every strap is found on the grid and kept clear.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+set strap_clearance 2.0
+
+set strap_spans {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
+            lappend strap_spans [list [$wire xMin] [$wire xMax]]
+        }
+    }
+}
+set strap_spans [lsort -unique $strap_spans]
+if {![llength $strap_spans]} { error "the grid has no met4 strap" }
+
+set strap_excludes {}
+foreach span $strap_spans {
+    lassign $span x0 x1
+    set range [format "%.2f-%.2f" [expr {$x0 / double($dbu) - $strap_clearance}] [expr {$x1 / double($dbu) + $strap_clearance}]]
+    lappend strap_excludes -exclude top:$range -exclude bottom:$range
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+
+set west_pins  [port_names {sym_* core_clk core_rst_n}]
+set east_pins  [port_names {dec_*}]
+set north_pins [port_names {h* irq}]
+set south_pins [port_names {scan_*}]
+
+set_io_pin_constraint -pin_names $west_pins  -region left:*
+set_io_pin_constraint -pin_names $east_pins  -region right:*
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+set corner [expr {$keep_out_size + $channel_edge}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+           -corner_avoidance $channel_edge \
+           -exclude right:0-$corner \
+           -exclude bottom:[expr {$core_width - $corner}]-$core_width \
+           {*}$strap_excludes
 
 source flow/common/save.tcl
