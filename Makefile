@@ -38,9 +38,10 @@ MACRO_LEFS   := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lef)
 FUNC_SDC     := constraints/tdec_func.sdc
 SDC_HELPER   := /opt/signoff/sdc.tcl
 
-# Synthesis leaves out the scan cells, which the layout swaps in, and cells
-# without a scan twin
-SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
+# Synthesis leaves out the scan cells, which the layout swaps in, cells
+# without a scan twin, and and2_0, whose poly implant breaks npc.2 beside
+# some neighbours (all 23 npc.2 markers of R73's sign-off run)
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0 \
                   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
                   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* \
                   sky130_fd_sc_hd__dlxt* sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlrt* \

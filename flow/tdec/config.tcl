@@ -56,7 +56,7 @@ set tap_cell             sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance         14
 set tie_cell             sky130_fd_sc_hd__conb_1
 set tree_buffer_cell     sky130_fd_sc_hd__buf_8
-set flow_dont_use        {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlxt* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlrb*}
+set flow_dont_use        {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlxt* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlrb*}
 
 # ---------------------------------------------------------------------------
 # Pins and routing
