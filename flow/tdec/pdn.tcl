@@ -88,9 +88,18 @@ set east_pins  [port_names {dec_*}]
 set north_pins [port_names {h* irq}]
 set south_pins [port_names {scan_*}]
 
+# The AHB-Lite pins stand over the engine region, where the register block
+# and frame control are placed, and not over the symbol columns, whose
+# north channel would then draw the register block in
+set engine_x 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match *u_dec_mem* [$inst getName]]} continue
+    set engine_x [expr {max($engine_x, [[$inst getBBox] xMax] / double($dbu) + $channel_column)}]
+}
+
 set_io_pin_constraint -pin_names $west_pins  -region left:*
 set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $engine_x]-[format %.2f [expr {$core_width - $channel_edge}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
 set corner [expr {$keep_out_size + $channel_edge}]
