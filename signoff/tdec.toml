@@ -104,6 +104,20 @@ modes  = ["func"]
 reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer and the hclk-side link synchronizer"
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Each SRAM is taken at 5 mW on top of its Liberty power, as the static drop
+# limit of the specification asks. The chip's met5 straps run on through
+# the block, so each supply is fed only at the west and east ends of its
+# own met5 straps.
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+# --- feed points: written by signoff/power_sources.py from the final DEF ---
+# --- end of feed points ---
+
+# ---------------------------------------------------------------------------
 # Ports that the register map leaves unused
 # ---------------------------------------------------------------------------
 
