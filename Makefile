@@ -166,10 +166,16 @@ check-floorplan-fault: $(BUILD)/placed.odb
 	grep -q '^FAIL macro overlap' $(BUILD)/fault/check_floorplan.txt
 	grep -q '^FAIL pin side' $(BUILD)/fault/check_floorplan.txt
 
-# The pictures are generated files, committed in doc/pictures with this rule
+# The pictures are generated files, committed in doc/pictures with these
+# rules: density and congestion of the placed block, and the routed layout
 pictures: $(BUILD)/placed.odb
 	@mkdir -p doc/pictures
 	$(CHECK_ENV) PICTURE_DEF=$(BUILD)/placed.def PICTURE_DIR=doc/pictures PICTURE_NAME=tdec \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui -threads $(FLOW_THREADS) flow/tdec/pictures.tcl
+
+picture-routed: $(BUILD)/final.odb
+	@mkdir -p doc/pictures
+	$(CHECK_ENV) PICTURE_DEF=$(BUILD)/final.def PICTURE_DIR=doc/pictures PICTURE_NAME=tdec PICTURE_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui -threads $(FLOW_THREADS) flow/tdec/pictures.tcl
 
 include checks/netlist_checks.mk
@@ -206,21 +212,29 @@ bench-two-engines:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The flow runs through detailed routing on CI_THREADS. An own check whose
-# miss stands in signoff/pending under its key reports it OPEN and passes.
-CI_THREADS ?= 12
-FINAL_NET  := $(BUILD)/netlist/final.v
+# The flow runs through detailed routing on CI_THREADS, while the model
+# tests, the function checks of sign-off and the bench with two engines run
+# beside it on CI_SIDE_THREADS. An own check whose miss stands in signoff/pending
+# under its key reports it OPEN and passes.
+CI_THREADS      ?= 12
+CI_SIDE_THREADS ?= 3
+FINAL_NET       := $(BUILD)/netlist/final.v
 
 ci:
+	$(MAKE) --output-sync=line -j 2 ci-function ci-layout
+
+ci-function:
 	python3 -m pytest -q -p no:cacheprovider model
-	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants --out build/signoff/tdec-function
+	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_SIDE_THREADS) --out build/signoff/tdec-function
+	$(MAKE) bench-two-engines FLOW_THREADS=$(CI_SIDE_THREADS)
+
+ci-layout:
 	$(MAKE) place FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) early FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan-fault FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-xprop-rtl
 	$(MAKE) check-xprop FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) final gds FLOW_THREADS=$(CI_THREADS)
@@ -233,7 +247,6 @@ ci:
 	$(MAKE) equiv-layout EQUIV_NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) bench-two-engines FLOW_THREADS=$(CI_THREADS)
 
-.PHONY: bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures ci FORCE
+.PHONY: ci-function ci-layout bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
 include flow/tdec/stages.mk

@@ -1,5 +1,5 @@
 # ===========================================================================
-# pictures.tcl : layout and congestion pictures of the placed block
+# pictures.tcl : pictures of the placed or routed block
 # ===========================================================================
 
 read_lef $::env(TECH_LEF)
@@ -16,6 +16,26 @@ set name $::env(PICTURE_NAME)
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
                [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+# ---------------------------------------------------------------------------
+# Routed layout
+# ---------------------------------------------------------------------------
+
+# A routed DEF is drawn as it stands: macros, cells and the signal layers,
+# with the supply straps left out so that the wires show
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+    gui::set_display_controls "*" visible true
+    gui::set_display_controls "Heat Maps/*" visible false
+    gui::set_display_controls "Tracks/*" visible false
+    gui::set_display_controls "Misc/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/met5" visible false
+    gui::set_display_controls "Layers/via4" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -area $area -width 960 $out/${name}_routed.png
+    exit
+}
 
 # ---------------------------------------------------------------------------
 # Placement
