@@ -154,8 +154,8 @@ module tdec
     logic                                          pass_first;
     logic                                          pass_last;
     logic [NUM_ENGINES-1:0][1:0]                   pass_sub_block;
-    logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] init_alpha;
-    logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] init_beta_end;
+    logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] previous_alpha_end;
+    logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] next_beta_start;
     logic                                          in_valid;
     logic                                          extrinsic_read;
     logic [7:0]                                    read_step;
@@ -194,8 +194,8 @@ module tdec
         .pass_first          (pass_first),
         .pass_last           (pass_last),
         .pass_sub_block      (pass_sub_block),
-        .init_alpha          (init_alpha),
-        .init_beta_end       (init_beta_end),
+        .previous_alpha_end  (previous_alpha_end),
+        .next_beta_start     (next_beta_start),
         .in_valid            (in_valid),
         .pass_done           (engine_pass_done[0]),
         .alpha_end_valid     (engine_alpha_end_valid[0]),
@@ -310,29 +310,30 @@ module tdec
         tdec_engine #(
             .NUM_ENGINES (NUM_ENGINES)
         ) u_engine (
-            .clk              (core_clk),
-            .rst_n            (core_reset_n),
-            .scan_en          (scan_en),
-            .pass_start       (pass_start),
-            .pass_outer       (pass_outer),
-            .pass_first       (pass_first),
-            .pass_last        (pass_last),
-            .pass_sub_block   (pass_sub_block[e]),
-            .init_alpha       (init_alpha[e]),
-            .init_beta_end    (init_beta_end[e]),
-            .in_valid         (in_valid),
-            .in_sym0          (symbol_capture_0[pass_sub_block[e]]),
-            .in_sym1          (symbol_capture_1[pass_sub_block[e]]),
-            .in_apriori       (engine_apriori[e]),
-            .out_valid        (engine_out_valid[e]),
-            .out_step         (engine_out_step[e]),
-            .out_extrinsic    (engine_out_extrinsic[e]),
-            .out_decision     (engine_out_decision[e]),
-            .alpha_end_valid  (engine_alpha_end_valid[e]),
-            .alpha_end        (engine_alpha_end[e]),
-            .beta_start_valid (engine_beta_start_valid[e]),
-            .beta_start       (engine_beta_start[e]),
-            .pass_done        (engine_pass_done[e])
+            .clk                (core_clk),
+            .rst_n              (core_reset_n),
+            .scan_en            (scan_en),
+            .scan_mode          (scan_mode),
+            .pass_start         (pass_start),
+            .pass_outer         (pass_outer),
+            .pass_first         (pass_first),
+            .pass_last          (pass_last),
+            .pass_sub_block     (pass_sub_block[e]),
+            .previous_alpha_end (previous_alpha_end[e]),
+            .next_beta_start    (next_beta_start[e]),
+            .in_valid           (in_valid),
+            .in_sym0            (symbol_capture_0[pass_sub_block[e]]),
+            .in_sym1            (symbol_capture_1[pass_sub_block[e]]),
+            .in_apriori         (engine_apriori[e]),
+            .out_valid          (engine_out_valid[e]),
+            .out_step           (engine_out_step[e]),
+            .out_extrinsic      (engine_out_extrinsic[e]),
+            .out_decision       (engine_out_decision[e]),
+            .alpha_end_valid    (engine_alpha_end_valid[e]),
+            .alpha_end          (engine_alpha_end[e]),
+            .beta_start_valid   (engine_beta_start_valid[e]),
+            .beta_start         (engine_beta_start[e]),
+            .pass_done          (engine_pass_done[e])
         );
 
     end

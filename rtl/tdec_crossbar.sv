@@ -107,8 +107,7 @@ module tdec_crossbar #(
     localparam int RETURN_DELAY = 3;
 
     logic [NUM_ENGINES-1:0][1:0]  return_bank [RETURN_DELAY];
-    logic [NUM_ENGINES-1:0][23:0] return_first;
-    logic [NUM_ENGINES-1:0][23:0] return_second;
+    logic [NUM_ENGINES-1:0][23:0] return_data;
 
     always_ff @(posedge clk) begin
         return_bank[0] <= request_bank;
@@ -117,16 +116,16 @@ module tdec_crossbar #(
         end
     end
 
+    // The second register of the return is the engine's own input register
     always_ff @(posedge clk) begin
         for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-            return_first[engine]  <= compress(bank_read_data[return_bank[RETURN_DELAY-1][engine]]);
-            return_second[engine] <= return_first[engine];
+            return_data[engine] <= compress(bank_read_data[return_bank[RETURN_DELAY-1][engine]]);
         end
     end
 
     always_comb begin
         for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-            engine_apriori[engine] = expand(return_second[engine]);
+            engine_apriori[engine] = expand(return_data[engine]);
         end
     end
 
@@ -134,16 +133,11 @@ module tdec_crossbar #(
     // Write-back
     // -----------------------------------------------------------------------
 
-    logic [9:0] write_position;
-
-    tdec_interleaver u_write_interleaver (
-        .step     (engine_step),
-        .position (write_position)
-    );
-
+    // The engine-side registers take the step and the words as they leave
+    // the engines. The address and the banks are formed behind them, on the
+    // way to the bank-side registers.
     logic                         result_valid;
-    logic [7:0]                   result_address;
-    logic [NUM_ENGINES-1:0][1:0]  result_bank;
+    logic [7:0]                   result_step;
     logic [NUM_ENGINES-1:0][23:0] result_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -155,10 +149,28 @@ module tdec_crossbar #(
     end
 
     always_ff @(posedge clk) begin
-        result_address <= pass_outer ? engine_step : write_position[7:0];
+        result_step <= engine_step;
         for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-            result_bank[engine] <= bank_of(pass_outer, write_position[9:8], sub_block[engine]);
             result_data[engine] <= compress(engine_extrinsic[engine]);
+        end
+    end
+
+    logic [9:0]                  write_position;
+    logic [7:0]                  result_address;
+    logic [NUM_ENGINES-1:0][1:0] result_bank;
+
+    tdec_interleaver u_write_interleaver (
+        .step     (result_step),
+        .position (write_position)
+    );
+
+    // pass_outer and sub_block still hold the pass here, because frame
+    // control moves them only after the pass_done that follows the last
+    // out_valid
+    always_comb begin
+        result_address = pass_outer ? result_step : write_position[7:0];
+        for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+            result_bank[engine] = bank_of(pass_outer, write_position[9:8], sub_block[engine]);
         end
     end
 

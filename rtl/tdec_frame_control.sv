@@ -25,8 +25,8 @@ module tdec_frame_control
     output logic                                          pass_first,
     output logic                                          pass_last,
     output logic [NUM_ENGINES-1:0][1:0]                   pass_sub_block,
-    output logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] init_alpha,
-    output logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] init_beta_end,
+    output logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] previous_alpha_end,
+    output logic [NUM_ENGINES-1:0][STATE_VECTOR_BITS-1:0] next_beta_start,
     output logic                                          in_valid,
     input  logic                                          pass_done,
     input  logic                                          alpha_end_valid,
@@ -234,11 +234,13 @@ module tdec_frame_control
     // Read issue
     // -----------------------------------------------------------------------
 
-    // Extrinsic reads leave at once and return through the crossbar six
-    // cycles later. Symbol reads leave four cycles later and return straight
-    // from the lane capture registers, so both meet at in_valid.
-    localparam int SYMBOL_DELAY   = 4;
-    localparam int IN_VALID_DELAY = 6;
+    // Extrinsic reads leave at once and return through the crossbar five
+    // cycles later. Symbol reads leave three cycles later and return straight
+    // from the lane capture registers, so both meet at in_valid. The engines
+    // register all of these once more, so pass_start and in_valid leave here
+    // one cycle before the engines act on them.
+    localparam int SYMBOL_DELAY   = 3;
+    localparam int IN_VALID_DELAY = 5;
 
     logic                      issuing;
     logic [3:0]                lane_used;
@@ -329,35 +331,27 @@ module tdec_frame_control
         end
     end
 
-    // Known start of sub-block 0, zero on a first half, zero beta_256 for
-    // sub-block 3
-    logic [STATE_VECTOR_BITS-1:0] known_start;
-
-    always_comb begin
-        known_start = '0;
-        for (int state_index = 1; state_index < INNER_STATES; state_index++) begin
-            known_start[STATE_METRIC_BITS*state_index +: STATE_METRIC_BITS] = STATE_METRIC_BITS'(KNOWN_START_COST);
-        end
-    end
-
+    // F[q-1] and B[q+1][0] of the last half of the code, zero where the
+    // sub-block has no such neighbour. Each engine forms its start values
+    // behind its input registers, so the iteration count stays out of these
+    // wide paths.
     always_comb begin
         for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-            if (pass_sub_block[engine] == 2'd0) begin
-                init_alpha[engine] = known_start;
-            end else if (pass_first) begin
-                init_alpha[engine] = '0;
-            end else if (pass_outer) begin
-                init_alpha[engine] = STATE_VECTOR_BITS'(outer_alpha[pass_sub_block[engine] - 2'd1]);
-            end else begin
-                init_alpha[engine] = inner_alpha[pass_sub_block[engine] - 2'd1];
+            previous_alpha_end[engine] = '0;
+            next_beta_start[engine]    = '0;
+            if (pass_sub_block[engine] != 2'd0) begin
+                if (pass_outer) begin
+                    previous_alpha_end[engine] = STATE_VECTOR_BITS'(outer_alpha[pass_sub_block[engine] - 2'd1]);
+                end else begin
+                    previous_alpha_end[engine] = inner_alpha[pass_sub_block[engine] - 2'd1];
+                end
             end
-
-            if (pass_sub_block[engine] == 2'd3 || pass_first) begin
-                init_beta_end[engine] = '0;
-            end else if (pass_outer) begin
-                init_beta_end[engine] = STATE_VECTOR_BITS'(outer_beta[pass_sub_block[engine]]);
-            end else begin
-                init_beta_end[engine] = inner_beta[pass_sub_block[engine]];
+            if (pass_sub_block[engine] != 2'd3) begin
+                if (pass_outer) begin
+                    next_beta_start[engine] = STATE_VECTOR_BITS'(outer_beta[pass_sub_block[engine]]);
+                end else begin
+                    next_beta_start[engine] = inner_beta[pass_sub_block[engine]];
+                end
             end
         end
     end

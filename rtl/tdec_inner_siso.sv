@@ -31,7 +31,6 @@ module tdec_inner_siso
     output logic                         buffer_write,
     output logic                         buffer_read,
     output logic [3:0]                   buffer_index,
-    output logic [3:0]                   buffer_index_next,
     output logic [INNER_ENTRY_BITS-1:0]  buffer_write_data,
     input  logic [INNER_ENTRY_BITS-1:0]  buffer_read_data
 );
@@ -63,8 +62,10 @@ module tdec_inner_siso
     localparam logic [8:0] FIRST_READ_SLOT = 9'd16;
     localparam logic [8:0] LAST_READ_SLOT  = 9'd271;
 
-    // A read reaches the output register five slots later
-    localparam logic [8:0] OUTPUT_LATENCY = 9'd5;
+    // Read data of slot j leaves the buffer's read register in slot j + 2,
+    // and reaches the output register seven slots after the read
+    localparam logic [3:0] READ_LATENCY   = 4'd2;
+    localparam logic [8:0] OUTPUT_LATENCY = 9'd5 + 9'(READ_LATENCY);
 
     logic       running;
     logic [8:0] slot;
@@ -89,17 +90,21 @@ module tdec_inner_siso
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running    <= 1'b0;
-            slot       <= '0;
-            first_half <= 1'b0;
+            running <= 1'b0;
+            slot    <= '0;
         end else begin
             slot <= slot_next;
             if (pass_start) begin
-                running    <= 1'b1;
-                first_half <= pass_first;
+                running <= 1'b1;
             end else if (pass_done) begin
                 running <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pass_start) begin
+            first_half <= pass_first;
         end
     end
 
@@ -116,10 +121,11 @@ module tdec_inner_siso
         assign store_set = 1'b0;
     end
 
-    // Slot decodes
+    // Slot decodes. The backward recursion of window w starts with the
+    // data read in slot 16 w + 16, READ_LATENCY slots after that read.
     logic       alpha_load;
     logic       forward_slot;
-    logic       window_start;
+    logic       window_load;
     logic       beta_load;
     logic       last_window_load;
     logic       beta_capture;
@@ -127,11 +133,11 @@ module tdec_inner_siso
 
     assign alpha_load       = running && (slot == ALPHA_LOAD_SLOT);
     assign forward_slot     = running && !slot[8];
-    assign window_start     = (slot[3:0] == 4'd0);
-    assign beta_load        = running && window_start && (slot[8:4] >= 5'd1) && (slot[8:4] <= 5'd16);
+    assign window_load      = (slot[3:0] == READ_LATENCY);
+    assign beta_load        = running && window_load && (slot[8:4] >= 5'd1) && (slot[8:4] <= 5'd16);
     assign last_window_load = slot[8];
-    assign beta_capture     = running && window_start && (slot[8:4] >= 5'd2) && (slot[8:4] <= 5'd17);
-    assign store_write      = running && (slot[3:0] == 4'd1) && (slot[8:4] >= 5'd3) && (slot[8:4] <= 5'd17);
+    assign beta_capture     = running && window_load && (slot[8:4] >= 5'd2) && (slot[8:4] <= 5'd17);
+    assign store_write      = running && (slot[3:0] == READ_LATENCY + 4'd1) && (slot[8:4] >= 5'd3) && (slot[8:4] <= 5'd17);
 
     // Output flags, each set one slot ahead of its register
     logic [8:0] output_slot;
@@ -143,17 +149,20 @@ module tdec_inner_siso
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid        <= 1'b0;
-            out_step         <= '0;
             alpha_end_valid  <= 1'b0;
             beta_start_valid <= 1'b0;
             pass_done        <= 1'b0;
         end else begin
             out_valid        <= running && (output_slot >= FIRST_READ_SLOT) && (output_slot <= LAST_READ_SLOT);
-            out_step         <= {output_number[7:4], ~output_number[3:0]};
             alpha_end_valid  <= running && (slot == LAST_STEP_SLOT);
-            beta_start_valid <= running && (slot == FIRST_READ_SLOT + 9'd16);
+            beta_start_valid <= running && (slot == FIRST_READ_SLOT + 9'd16 + 9'(READ_LATENCY));
             pass_done        <= running && (output_slot == LAST_READ_SLOT + 9'd1);
         end
+    end
+
+    // The step is taken only along with out_valid
+    always_ff @(posedge clk) begin
+        out_step <= {output_number[7:4], ~output_number[3:0]};
     end
 
     // -----------------------------------------------------------------------
@@ -246,13 +255,10 @@ module tdec_inner_siso
         end
     end
 
-    // The buffer sits in the engine, shared with the outer SISO, and takes
-    // its index from an engine register loaded with buffer_index_next. The
-    // read flag and buffer_index only feed the engine's checks.
+    // The buffer sits in the engine, shared with the outer SISO
     assign buffer_write      = forward_slot;
     assign buffer_read       = running && (slot >= FIRST_READ_SLOT) && (slot <= LAST_READ_SLOT);
     assign buffer_index      = entry_of(slot[4:0]);
-    assign buffer_index_next = entry_of(slot_next[4:0]);
     assign buffer_write_data = {write_alpha, forward_subset_metric, forward_best_index, forward_apriori};
 
     // -----------------------------------------------------------------------

@@ -33,7 +33,6 @@ module tdec_outer_siso #(
     output logic                                  buffer_write,
     output logic                                  buffer_read,
     output logic [3:0]                            buffer_index,
-    output logic [3:0]                            buffer_index_next,
     output logic [tdec_pkg::OUTER_ENTRY_BITS-1:0] buffer_write_data,
     input  logic [tdec_pkg::OUTER_ENTRY_BITS-1:0] buffer_read_data
 );
@@ -197,7 +196,6 @@ module tdec_outer_siso #(
     logic [8:0] position;
     logic [8:0] position_next;
     logic       read_active;
-    logic       window_first_read;
 
     always_comb begin
         if (in_valid && !running) begin
@@ -224,13 +222,9 @@ module tdec_outer_siso #(
     end
 
     // Odd windows are written downwards, so a write and the backward read
-    // of the window before it use one index in every cycle. The engine
-    // registers buffer_index_next for the buffer, and buffer_index only
-    // feeds its checks.
-    assign buffer_index      = position[3:0] ^ {4{position[4]}};
-    assign buffer_index_next = position_next[3:0] ^ {4{position_next[4]}};
-    assign read_active       = running && (position[8:4] != 5'd0);
-    assign window_first_read = read_active && (position[3:0] == 4'd0);
+    // of the window before it use one index in every cycle
+    assign buffer_index = position[3:0] ^ {4{position[4]}};
+    assign read_active  = running && (position[8:4] != 5'd0);
 
     // =======================================================================
     // Forward recursion
@@ -294,6 +288,32 @@ module tdec_outer_siso #(
     // Backward recursion
     // =======================================================================
 
+    // The read of position p leaves the buffer's read register at p + 2.
+    // Its flag and step follow it, and the window that it starts is still
+    // the one of position, so the boundary select needs no delay.
+    localparam int READ_LATENCY = 2;
+
+    logic [READ_LATENCY-1:0] fetch_valid;
+    logic [7:0]              fetch_step [READ_LATENCY];
+    logic                    window_first_read;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_valid <= '0;
+        end else begin
+            fetch_valid <= {fetch_valid[READ_LATENCY-2:0], read_active};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetch_step[0] <= {position[7:4] - 4'd1, ~position[3:0]};
+        for (int stage = 1; stage < READ_LATENCY; stage++) begin
+            fetch_step[stage] <= fetch_step[stage-1];
+        end
+    end
+
+    assign window_first_read = fetch_valid[READ_LATENCY-1] && (fetch_step[READ_LATENCY-1][3:0] == 4'd15);
+
     logic                   back_valid;
     logic [7:0]             back_step;
     logic [STEP_BITS-1:0]   back_apriori;
@@ -304,12 +324,12 @@ module tdec_outer_siso #(
         if (!rst_n) begin
             back_valid <= 1'b0;
         end else begin
-            back_valid <= read_active;
+            back_valid <= fetch_valid[READ_LATENCY-1];
         end
     end
 
     always_ff @(posedge clk) begin
-        back_step                  <= {position[7:4] - 4'd1, ~position[3:0]};
+        back_step                  <= fetch_step[READ_LATENCY-1];
         {back_apriori, back_alpha} <= buffer_read_data;
         back_difference[0]         <= apriori_difference(buffer_read_data[VECTOR_BITS +: STEP_BITS], 0);
         back_difference[1]         <= apriori_difference(buffer_read_data[VECTOR_BITS +: STEP_BITS], 1);
