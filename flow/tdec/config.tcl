@@ -10,9 +10,10 @@ set site_name            unithd
 set row_height           2.72
 set site_width           0.46
 
-# Outline from the measured cell area; an empty frozen value lets the
-# outline follow the netlist
+# Outline from the measured cell area, within the die area goal; an empty
+# frozen value lets the outline follow the netlist
 set target_utilization   0.52
+set max_die_area         5620000.0
 set aspect_ratio         1.3
 set frozen_outline       {}
 set keep_out_size        200.0

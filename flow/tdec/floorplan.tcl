@@ -39,6 +39,15 @@ set core_area     [expr {$cell_area / $target_utilization + $macro_area + $keep_
 set derived_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set derived_height [expr {ceil($core_area / $derived_width / $row_height) * $row_height}]
 
+# The die may not pass the area goal, so a larger derived core is cut back
+# to the goal on the site and row grid, and utilization rises instead
+set capped 0
+if {$derived_width * $derived_height > $max_die_area} {
+    set capped 1
+    set derived_width  [expr {floor(sqrt($max_die_area * $aspect_ratio) / $site_width) * $site_width}]
+    set derived_height [expr {floor($max_die_area / $derived_width / $row_height) * $row_height}]
+}
+
 # The outline follows A until the configuration freezes it
 if {[info exists frozen_outline] && [llength $frozen_outline] == 2} {
     lassign $frozen_outline core_width core_height
@@ -52,7 +61,10 @@ puts $report [format "%-34s %12.0f um2" "Cell area A after scan replacement" $ce
 puts $report [format "%-34s %12.0f um2" "SRAM footprints" $macro_area]
 puts $report [format "%-34s %12.0f um2" "Keep-out" $keep_out_area]
 puts $report [format "%-34s %12.0f um2" "Core area A / util + macros" $core_area]
-puts $report [format "%-34s %8.2f x %8.2f um" "Derived core" $derived_width $derived_height]
+puts $report [format "%-34s %8.2f x %8.2f um%s" "Derived core" $derived_width $derived_height \
+                  [expr {$capped ? ", cut back to the die area goal" : ""}]]
+puts $report [format "%-34s %12.1f%%" "Utilization of the derived core" \
+                  [expr {100.0 * $cell_area / ($derived_width * $derived_height - $macro_area - $keep_out_area)}]]
 puts $report [format "%-34s %8.2f x %8.2f um" "Core used" $core_width $core_height]
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" \
