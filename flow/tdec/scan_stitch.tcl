@@ -71,6 +71,8 @@ foreach inst [$block getInsts] {
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
         if {[[$iterm getMTerm] getName] eq "D"} { lappend second [$iterm getInst] }
     }
+    # A one-stage reset retimer has no second stage and links alone
+    if {[llength $second] == 0} continue
     if {[llength $second] != 1} { error "[$inst getName] feeds [llength $second] second stages" }
     dict set follower $inst [lindex $second 0]
 }
