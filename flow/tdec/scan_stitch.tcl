@@ -255,6 +255,9 @@ foreach chain $chains {
 foreach item [lsort -integer -index 1 $wanted] {
     lassign $item name x
     set bterm [$block findBTerm $name]
+
+    # A frozen floorplan fixes the pins, and they stay where they are
+    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "FIRM"} continue
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set base [expr {$track_x0 + round(double($x - $track_x0) / $pitch) * $pitch}]
     set slot {}

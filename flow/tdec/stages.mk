@@ -27,7 +27,7 @@ groute: $(BUILD)/groute.odb
 .PHONY: cts groute
 
 # ---------------------------------------------------------------------------
-# Detailed route, final database and GDS
+# Detailed route, ECO, final database and GDS
 # ---------------------------------------------------------------------------
 
 # An iteration limit for trial routes on a congested placement; empty in
@@ -46,15 +46,21 @@ MACRO_GDS    := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE   ?= python3
 
-$(eval $(call stamp,route,$(BUILD)/groute.odb $(FLOW_CORNERS) flow/tdec/detail_route.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
-$(eval $(call stamp,final,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/tdec/final.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,route,$(BUILD)/groute.odb $(FLOW_CORNERS) flow/common/route_finish.tcl flow/tdec/detail_route.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/clock_report.tcl flow/common/route_finish.tcl flow/tdec/eco.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
+$(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/tdec/final.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/tdec/merge_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN_TOP)))
 
 $(BUILD)/route.odb: $(STAMPS)/route.sum
 	$(call layout_stage,route,flow/tdec/detail_route.tcl,$(BUILD)/groute.odb)
 
+# The ECO round repairs hold, limits and setup on the routed database, or
+# passes it on unchanged where nothing fails
+$(BUILD)/eco.odb: $(STAMPS)/eco.sum
+	$(call layout_stage,eco,flow/tdec/eco.tcl,$(BUILD)/route.odb)
+
 $(BUILD)/final.odb: $(STAMPS)/final.sum
-	$(call layout_stage,final,flow/tdec/final.tcl,$(BUILD)/route.odb)
+	$(call layout_stage,final,flow/tdec/final.tcl,$(BUILD)/eco.odb)
 
 $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -65,10 +71,11 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	cat $(BUILD)/reports/gds_summary.txt
 
 route: $(BUILD)/route.odb
+eco:   $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/netlist/final.v
 gds:   $(BUILD)/final.gds
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 # ---------------------------------------------------------------------------
 # Routed check
@@ -82,15 +89,15 @@ define check_routed
 	  CHECK_DRC_AREA="$(5)" $(call layout,$(4)/check_routed,checks/check_routed.tcl)
 endef
 
-check-routed: $(BUILD)/route.odb
-	$(call check_routed,$(BUILD)/route.def,$(FUNC_SDC),signoff/pending,$(BUILD)/reports)
+check-routed: $(BUILD)/eco.odb
+	$(call check_routed,$(BUILD)/eco.def,$(FUNC_SDC),signoff/pending,$(BUILD)/reports)
 
 # A copy with one planted fault for each gate, and an empty pending list,
 # must fail on every gate. The router's checker looks only at the area of
 # the planted wire, where the keep-out leaves no other metal.
-check-routed-fault: $(BUILD)/route.odb
+check-routed-fault: $(BUILD)/eco.odb
 	@mkdir -p $(ROUTED_FAULT)
-	python3 checks/plant_route_fault.py --def $(BUILD)/route.def --sdc $(FUNC_SDC) --output $(ROUTED_FAULT)
+	python3 checks/plant_route_fault.py --def $(BUILD)/eco.def --sdc $(FUNC_SDC) --output $(ROUTED_FAULT)
 	: > $(ROUTED_FAULT)/pending
 	! $(call check_routed,$(ROUTED_FAULT)/route.def,$(ROUTED_FAULT)/$(notdir $(FUNC_SDC)),$(ROUTED_FAULT)/pending,$(ROUTED_FAULT),$$(cat $(ROUTED_FAULT)/drc_area))
 	grep -q '^     constraint .*planted_no_such_port' $(ROUTED_FAULT)/check_routed.txt

@@ -1,0 +1,319 @@
+# ===========================================================================
+# eco.tcl : hold, limit and setup repair on the routed database
+# ===========================================================================
+
+source flow/tdec/config.tcl
+source flow/common/clock_report.tcl
+source flow/common/route_finish.tcl
+source flow/common/corners.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(FLOW_THREADS)
+
+set_dont_use $flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $::env(FLOW_REPORTS)
+set block   [ord::get_db_block]
+
+# Wall time of each step, for the summary
+set started   [clock seconds]
+set step_time $started
+set steps     {}
+proc step_done {name} {
+    set now [clock seconds]
+    lappend ::steps $name [expr {$now - $::step_time}]
+    set ::step_time $now
+}
+
+# ---------------------------------------------------------------------------
+# Timing procedures
+# ---------------------------------------------------------------------------
+
+# The kit's rules at their maximum go with the slow corner and at their
+# minimum with the fast one. Extraction refuses a layout with shorts, so
+# such a route is timed on estimates from its global routes, as in the final
+# stage. Returns where the parasitics came from.
+proc load_parasitics {spef_prefix} {
+    foreach {corner rules} [list slow $::env(RCX_MAX) fast $::env(RCX_MIN)] {
+        if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+            estimate_parasitics -global_routing
+            return "estimated from the global routes, because extraction stopped ($message, see the log)"
+        }
+        write_spef ${spef_prefix}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${spef_prefix}_$corner.spef
+    }
+    return extracted
+}
+
+proc limit_violations {kind corner} {
+    with_output_to_variable text {report_check_types -$kind -violators -scenes $corner -digits 3}
+    set violations [regexp -all -line {\(VIOLATED\)\s*$} $text]
+    set rows [regexp -all -line {^\S+(\s+-?[0-9.]+){3}} $text]
+    if {$rows != $violations} { error "$kind at $corner: $rows rows against $violations violations" }
+    return $violations
+}
+
+# Slack table of both corners, then the limit violations and the source of
+# the parasitics. Returns the figures as a dictionary.
+proc write_eco_slack {file_name parasitics} {
+    write_slack_summary $file_name {slow fast}
+    set figures [dict create]
+    set out [open $file_name a]
+    puts $out ""
+    puts $out [format "%-16s %-7s %10s" Limit Corner Violations]
+    foreach corner {slow fast} {
+        dict set figures setup_$corner [worst_slack -max -scene $corner]
+        dict set figures hold_$corner  [worst_slack -min -scene $corner]
+        foreach kind {max_slew max_capacitance max_fanout} {
+            set count [limit_violations $kind $corner]
+            dict set figures ${kind}_$corner $count
+            puts $out [format "%-16s %-7s %10d" $kind $corner $count]
+        }
+    }
+    puts $out ""
+    puts $out "Parasitics $parasitics"
+    close $out
+    return $figures
+}
+
+proc write_summary {file_name rows} {
+    set out [open $file_name w]
+    foreach {label value} $rows {
+        puts $out [format "%-30s %s" $label $value]
+    }
+    close $out
+}
+
+# ---------------------------------------------------------------------------
+# Snapshots of the cells
+# ---------------------------------------------------------------------------
+
+# Master, place, orientation and the net of each pin, by instance name
+proc cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $cells
+}
+
+# Sorts the instances into added, resized, moved, rewired and removed, and
+# collects the nets whose pins changed or moved
+proc compare_snapshots {before after} {
+    set changes [dict create added {} resized {} moved {} rewired {} removed {} nets {}]
+    set nets [dict create]
+    dict for {name cell} $after {
+        lassign $cell master place orient pin_nets
+        if {![dict exists $before $name]} {
+            dict lappend changes added $name
+            foreach net $pin_nets { dict set nets $net 1 }
+            continue
+        }
+        lassign [dict get $before $name] old_master old_place old_orient old_nets
+        if {$master ne $old_master} {
+            set kind resized
+        } elseif {$place ne $old_place || $orient ne $old_orient} {
+            set kind moved
+        } elseif {$pin_nets ne $old_nets} {
+            set kind rewired
+        } else {
+            continue
+        }
+        dict lappend changes $kind $name
+        foreach net [concat $pin_nets $old_nets] { dict set nets $net 1 }
+    }
+    dict for {name cell} $before {
+        if {[dict exists $after $name]} continue
+        dict lappend changes removed $name
+        foreach net [lindex $cell 3] { dict set nets $net 1 }
+    }
+    dict unset nets ""
+    dict set changes nets [dict keys $nets]
+    return $changes
+}
+
+# ---------------------------------------------------------------------------
+# Timing before
+# ---------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database is written first.
+# It stands as the stage's result if nothing fails.
+source flow/common/save.tcl
+
+set parasitics_before [load_parasitics $::env(FLOW_OUTPUT)_before]
+set before [write_eco_slack $reports/eco_slack_before.txt $parasitics_before]
+step_done "Timing before"
+
+# Hold is repaired to 0.05 ns, because an ECO round timed on extracted wires
+# has come within 0.05 ns of sign-off's slack on sky130hd. The tree stage's
+# 0.15 ns was for placement estimates. A route with shorts is timed on
+# global-route estimates instead, whose gap to sign-off no margin covers.
+set hold_margin 0.05
+
+set misses {}
+foreach corner {slow fast} {
+    if {[dict get $before setup_$corner] < 0} { lappend misses "setup at $corner" }
+    if {[dict get $before hold_$corner] < $hold_margin} { lappend misses "hold at $corner" }
+    foreach kind {max_slew max_capacitance max_fanout} {
+        if {[dict get $before ${kind}_$corner] > 0} { lappend misses "$kind at $corner" }
+    }
+}
+
+if {![llength $misses]} {
+    file copy -force $reports/eco_slack_before.txt $reports/eco_slack_after.txt
+    write_summary $reports/eco_summary.txt [list \
+        "Round"             "none, nothing fails, database unchanged" \
+        "Parasitics"        $parasitics_before \
+        "Hold margin"       [format "%.3f ns" $hold_margin] \
+        "Wall time"         "[expr {[clock seconds] - $started}] s"]
+    puts "ECO: nothing fails, the database is written unchanged"
+    exit
+}
+puts "ECO round for: [join $misses {, }]"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+set fill_removed [remove_fill $block]
+set cells_before [cell_snapshot $block]
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+
+set changes [compare_snapshots $cells_before [cell_snapshot $block]]
+step_done "Repair"
+
+# ---------------------------------------------------------------------------
+# Legal placement of the changed cells
+# ---------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that the placer moves only the cells that
+# repair added, resized or moved, and the routed wires of the rest stay valid
+set free [dict create]
+foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+    dict set free $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+    lappend locked [list $inst [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+}
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+set shifted {}
+foreach entry $locked {
+    lassign $entry inst place
+    if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
+    $inst setPlacementStatus PLACED
+}
+if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
+step_done "Placement"
+
+# ---------------------------------------------------------------------------
+# Route of the changed nets
+# ---------------------------------------------------------------------------
+
+# A wire that ends on a pin that moved or changed is taken out whole, and the
+# global router then routes that net anew
+set destroyed 0
+foreach name [dict get $changes nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+}
+global_route -end_incremental
+step_done "Global route"
+
+route_pass $reports/eco_drc_first.rpt
+step_done "Detailed route"
+
+set antenna_history [route_antenna_rounds $reports eco]
+step_done "Antenna rounds"
+
+# ---------------------------------------------------------------------------
+# Filler cells, supplies and route after fill
+# ---------------------------------------------------------------------------
+
+place_fill $block
+check_keep_out $block
+connect_supplies $block
+
+route_pass $reports/eco_drc_fill.rpt
+drt::check_drc -output_file $reports/eco_drc.rpt -marker_name eco_final
+step_done "Fill and route"
+
+source flow/common/save.tcl
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set drc_count     [[$block findMarkerCategory eco_final] getMarkerCount]
+set antenna_count [check_antennas -report_file $reports/eco_antennas.txt]
+set unrouted      [unrouted_nets $block]
+
+set parasitics_after [load_parasitics $::env(FLOW_OUTPUT)]
+set after [write_eco_slack $reports/eco_slack_after.txt $parasitics_after]
+step_done "Timing after"
+
+set rows [list \
+    "Round"                  "run for [join $misses {, }]" \
+    "Parasitics before"      $parasitics_before \
+    "Parasitics after"       $parasitics_after \
+    "Hold margin"            [format "%.3f ns" $hold_margin]]
+foreach corner {slow fast} {
+    foreach check {setup hold} {
+        lappend rows "[string totitle $check] WNS $corner" \
+            [format "%8.3f ns before %8.3f ns after" [dict get $before ${check}_$corner] [dict get $after ${check}_$corner]]
+    }
+}
+foreach kind {added resized moved rewired removed} {
+    lappend rows "Cells $kind" [llength [dict get $changes $kind]]
+}
+lappend rows \
+    "Decaps removed for repair" $fill_removed \
+    "Nets with changed pins"    [llength [dict get $changes nets]] \
+    "Wires destroyed"           $destroyed \
+    "Router DRC violations"     $drc_count \
+    "Antenna violations"        $antenna_count \
+    "Antenna rounds"            [join $antenna_history /] \
+    "Unrouted nets"             [llength $unrouted]
+foreach {name seconds} $steps {
+    lappend rows "Wall time, [string tolower $name]" "$seconds s"
+}
+lappend rows "Wall time of the stage" "[expr {[clock seconds] - $started}] s"
+foreach name [lrange $unrouted 0 19] {
+    lappend rows "Unrouted" $name
+}
+write_summary $reports/eco_summary.txt $rows
+
+set changed_cells [open $reports/eco_cells.txt w]
+foreach kind {added resized moved rewired removed} {
+    foreach name [dict get $changes $kind] {
+        puts $changed_cells "$kind $name"
+    }
+}
+close $changed_cells
