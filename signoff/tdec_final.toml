@@ -1,0 +1,44 @@
+# ===========================================================================
+# tdec_final.toml : sign-off configuration of the final revision
+# ===========================================================================
+
+# The configuration runs from the root of the patched copy, which make
+# writes to build/tdec_final/src, because the testbench reads its cases
+# from tests/cases under the root it runs in. Its layout build lies in the
+# copy's build/tdec, and the base build two folders above the copy.
+include = ["signoff/tdec.limits.toml", "signoff/tdec_common.toml"]
+design  = "designs/tdec.json"
+
+# About 110,000 cells: every tool of sign-off gets twice its time-out
+patience = 2
+
+[vars]
+base = "../../tdec"
+
+[files]
+synth = "build/tdec/synth/tdec.v"
+def   = "build/tdec/final.def"
+gds   = "build/tdec/final.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen floorplan
+# ---------------------------------------------------------------------------
+
+# The base's placed DEF, where the stitch stage has put the scan pins at the
+# chains' ends and every other pin stands as the grid stage placed it.
+# Cells, buffers, the clock tree and every wire may change.
+[frozen]
+start = "$base/placed.def"
+keep  = ["pins", "pin_order", "outline"]
+
+# ---------------------------------------------------------------------------
+# Targets of the final revision
+# ---------------------------------------------------------------------------
+
+# The locked goals hold here as well, among them at most 3,700 cycles a
+# frame (FIGURE frame_cycles). The late change adds about 8% to the cells of
+# the base, whose synth_cells stand in runs/signoff.csv (94,375 in R73).
+[[goal]]
+figure = "cell_growth"
+value  = "synth_cells / 94375"
+max    = 1.08
