@@ -72,9 +72,9 @@
       "+test=config",
       "+test=registers",
       "+test=ahb",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=both_resets",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ahb_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=framing"
     ]
   },

@@ -39,7 +39,15 @@ Watchdogs            A cycle limit for each run, and a failure after 40,000
                      ``core_clk`` cycles without a beat or a word
 ==================== ==========================================================
 
-Each run is one plusargs entry. A run prints ``BENCH PASS`` as its last line
+Each run is one plusargs entry. Three runs start the simulation from a
+random state, with ``+verilator+rand+reset+2`` and a seed of their own. A
+simulator applies an asynchronous reset only on a falling edge, and a reset
+synchronizer whose output starts low gives none, so the registers behind the
+clock gates would keep their random start. The bench therefore releases
+``core_rst_n`` for the two edges of its synchronizer at power-up and asserts
+it again before any check begins.
+
+A run prints ``BENCH PASS`` as its last line
 when no check failed, every frame received was delivered and every beat
 offered was accepted. Otherwise it prints ``BENCH FAIL`` lines, each with the
 run, the time, the expected and the observed value, and stops after ten.
@@ -81,7 +89,9 @@ Mendota-TDEC plan review that each run answers.
      -
    * - ``test=noisy``
      - Noisy frames that keep bit errors, then the saturating frames at
-       ITERATIONS 1 and METRIC_SHIFT 5.
+       ITERATIONS 1 and METRIC_SHIFT 5, then the three ``apriori`` frames
+       (7.5 dB, ITERATIONS 5, METRIC_SHIFT 0), whose outer decisions depend
+       on a-priori values of 32 and more.
      -
    * - ``test=iterations``
      - One iteration (ITERATIONS 0) and eight iterations (ITERATIONS 7,
@@ -107,17 +117,20 @@ Mendota-TDEC plan review that each run answers.
        once by a transfer, and 400 random transfers with random IDLE and
        BUSY cycles between them.
      - DR-7
-   * - ``test=core_reset``
-     - ``core_rst_n`` alone, six times: while a frame is decoded, during
-       reception with a CTRL write still crossing, with a word stalled on
-       the output (STATUS.BUSY must read 1 first), one cycle after a frame
-       is delivered, one cycle after a framing error, and with decoding
+   * - ``test=core_reset +verilator+rand+reset+2 +verilator+seed+3``
+     - From a random start. ``core_rst_n`` alone, eight times: while a
+       frame is decoded, during reception with a CTRL write still crossing,
+       with a word stalled on the output (STATUS.BUSY must read 1 first),
+       one cycle after a frame is delivered, one cycle after a framing
+       error, 150 and 450 cycles after the last beat of a one-iteration
+       frame (in its inner and in its outer pass), and with decoding
        enabled during the reset as at boot. Beat 0 of the next frame is
-       offered in the first cycle after the first three releases and the
-       last one, and must be accepted within the restart bound. Both counts
-       must keep their values, and the two events just before a reset must
-       reach FRAME_COUNT, ERROR_COUNT and IRQ_STATUS. For the last reset,
-       ENABLE is cleared and the core left idle for the restart bound.
+       offered in the first cycle after the first three releases, the two
+       in a pass and the last one, and must be accepted within the restart
+       bound. Both counts must keep their values, and the two events just
+       before a reset must reach FRAME_COUNT, ERROR_COUNT and IRQ_STATUS.
+       For the last reset, ENABLE is cleared and the core left idle for the
+       restart bound.
        During the reset STATUS.CORE_RESET must read 1, CTRL is written with
        ENABLE set and the settings of mixed frame 1 (ITERATIONS 1,
        METRIC_SHIFT 3, both unlike the previous settings and the reset
@@ -125,19 +138,29 @@ Mendota-TDEC plan review that each run answers.
        The frame must then be decoded to its expected words, delivered and
        counted, with FRAME_DONE and ``irq`` set.
      - DR-5, R2-1, R2-2
-   * - ``test=ahb_reset``
-     - ``hresetn`` alone while one frame is decoded and the next is half
-       received. A write of IRQ_ENABLE in the first ``hclk`` cycle after the
+   * - ``test=ahb_reset +verilator+rand+reset+2 +verilator+seed+5``
+     - From a random start. ``hresetn`` alone while one frame is decoded
+       and the next is half received. A write of IRQ_ENABLE in the first ``hclk`` cycle after the
        release is read back, CTRL, IRQ_STATUS, ID and ERROR_COUNT are read,
        both begun frames must be delivered and counted from 0, and no beat 0
        may follow. A second ``hresetn`` spans the delivery of a frame, which
        must not be counted, and a read in the first cycle after its release
        must return FRAME_COUNT 0.
      - DR-4, DR-5, R2-2, R2-3
-   * - ``test=both_resets``
-     - Both resets overlapping, in both orders of assertion and of release,
-       with a transfer in the first ``hclk`` cycle after ``hresetn`` rises and
-       beat 0 offered from the core's release.
+   * - ``test=both_resets +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start. Both resets overlapping, in both orders of
+       assertion and of release, with a transfer in the first ``hclk`` cycle
+       after ``hresetn`` rises and beat 0 offered from the core's release.
+       Then the resets with the synchronizers bypassed (``scan_mode`` high,
+       ``scan_en`` low): eight ``hresetn`` pulses, each after a frame and a
+       framing error and after a wait 11 ns longer than the one before, one
+       ``core_rst_n`` while a frame is decoded, and both resets together.
+       After each, CTRL, IRQ_ENABLE, STATUS and the counts must read their
+       reset values, or keep them for the core reset, and a frame must
+       decode. ``scan_mode`` changes only with both resets released for three
+       edges of each clock, and the registers are read and the frames sent
+       with ``scan_mode`` low, except one read of STATUS.CORE_RESET during
+       the core reset.
      - DR-4, DR-5, R2-1
    * - ``test=framing``
      - ``sym_last`` early (beat 499), late (beat 1,023 low and one more beat
@@ -154,8 +177,9 @@ Mendota-TDEC plan review that each run answers.
 ==================
 
 The rules below are checked in every cycle of the clock named, from the
-third edge of each clock on. Both resets fall 0.5 ns after the start, so
-that every asynchronous reset sees an edge before the first check.
+third edge of each clock on. Both resets fall 0.5 ns after the start, and
+``core_rst_n`` is pulsed once more at power-up (section 1), so that every
+asynchronous reset sees an edge before the first check.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +212,10 @@ that every asynchronous reset sees an edge before the first check.
        ``dec_valid``, ``dec_data`` and ``dec_last`` hold while ``dec_valid``
        is high and ``dec_ready`` low.
    * - both
-     - ``scan_out`` is 0. ``scan_in`` carries random values every
-       ``core_clk`` cycle, with ``scan_en`` and ``scan_mode`` low.
+     - ``scan_out`` is 0 while ``scan_mode`` is low. ``scan_in`` carries
+       random values every ``core_clk`` cycle. ``scan_en`` is always low,
+       and ``scan_mode`` is high only in the reset-bypass part of
+       ``test=both_resets``.
    * - hclk
      - While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low, and
        from the second edge of the reset ``hrdata`` and ``irq`` are 0.
@@ -338,12 +364,14 @@ passing.
 
 Coverage did not reach two lines and an ``if`` in ``tdec_crossbar``, an
 ``else`` in ``tdec_inner_siso`` and one arm of a conditional in
-``tdec_reset_sync``. The surviving mutants of that run are listed below
-with what is known of each. The check was run again on the RTL and bench of
+``tdec_reset_sync``. The check was run again on the RTL and bench of
 commit 1677d54 (``--only mutants -j 3``, 706 s) and gave the same figures
-and the same six survivors. A better test was tried for draw 6 only. Draws
-92 and 104 are equivalent mutants, as shown below, and need no further
-test.
+and the same six survivors, draws 6, 7, 22, 92, 99 and 104. In the whole
+sign-off run of R73, on the RTL of commit 17df992, the same six mutants are
+drawn as 7, 8, 22, 91, 101 and 106 (27 of 30 over all modules, 17 of 20 in
+control logic). The table below gives their state after the tests of
+section 6.1, under the numbers of that run. Draws 91 and 106 are the
+equivalent mutants 92 and 104, as shown below, and need no further test.
 
 .. list-table::
    :header-rows: 1
@@ -351,38 +379,39 @@ test.
 
    * - Draw
      - Mutant
-     - Reason it survives
-   * - 6
+     - State
+   * - 7
      - ``tdec_outer_siso``: bit 5 of an a-priori value stuck at 0 in a
        branch cost of the information-bit decision (engine 2)
-     - Changes no decoded word of any case, also not of a copy of the noisy
-       case made at 5.0 dB. An a-priori cost of 32 or more marks the branch
-       as unlikely, so lowering it by 32 rarely moves the minimum.
-   * - 7
+     - Caught by ``test=noisy`` on the ``apriori`` frames (section 6.1)
+   * - 8
      - ``tdec_engine``: ``inner_active`` never reset (engine 1)
-     - The simulator starts the register at its reset value, and it is
-       loaded at every pass start before it is used. Only a random start,
-       which the bench cannot set, would show it.
+     - Survives. No port differs from random starts or after a reset in a
+       pass (section 6.1). The register only opens the inner clock gate,
+       and a stale 1 clocks an idle inner SISO.
    * - 22
      - ``tdec_reset_sync``: the reset input stuck at 1 in the scan bypass of
        the register block's core-side link reset
-     - Only reachable with ``scan_mode`` high, which no run uses
-   * - 92
+     - Caught by ``test=both_resets`` in its reset-bypass part
+   * - 91
      - ``tdec_output_stream``: ``issue`` stuck at 1 as the enable of
        ``read_last`` (control)
-     - Equivalent, proved for the module. A word takes its last flag only
-       along with a captured read, and that read's own issue loaded the
-       flag in both designs.
-   * - 99
+     - Equivalent, proved for the module as draw 92. A word takes its last
+       flag only along with a captured read, and that read's own issue
+       loaded the flag in both designs.
+   * - 101
      - ``tdec_outer_siso``: ``step_valid`` never reset (engine 1, control)
-     - As draw 7: loaded from ``in_valid`` in the first cycle
-   * - 104
+     - Survives. No port differs, as for draw 8. A stale 1 is ignored by
+       the buffer select while the outer half is idle, and the outer clock
+       first runs again at a pass start, which loads ``alpha`` from
+       ``init_alpha`` and ``step_valid`` from ``in_valid``.
+   * - 106
      - ``tdec_inner_siso``: ``slot[8]`` stuck at 0 in the forward slot
        decode (engine 3, control)
-     - Equivalent at the ports. Proved for the inner SISO with the
-       engine's window buffer and index register, whose outputs differ at
-       most in ``out_extrinsic`` and ``out_decision`` while ``out_valid``
-       is low. The step to the ports rests on the RTL.
+     - Equivalent at the ports, proved as draw 104. Proved for the inner
+       SISO with the engine's window buffer and index register, whose
+       outputs differ at most in ``out_extrinsic`` and ``out_decision``
+       while ``out_valid`` is low. The step to the ports rests on the RTL.
 
 Draw 92 loads ``read_last`` from ``issue_word`` in every cycle instead of
 only at an issue. ``flight_last``, ``capture_last`` and the output queue
@@ -515,6 +544,111 @@ the output (run ``test=core_reset``). The counts did not follow the reset
 rules: a read after a core reset returned ERROR_COUNT 0 for 1 (run
 ``test=core_reset``, 30,408 ns), and a frame delivered one cycle before a
 core reset never set FRAME_DONE.
+
+6.1 Tests aimed at the survivors
+--------------------------------
+
+Three kinds of test were added for the survivors of the R73 run: random
+starts with resets in a pass (lost resets), resets with ``scan_mode`` high
+(the reset bypass), and the ``apriori`` case (large a-priori values).
+
+The sign-off command builds the bench with ``--x-initial unique`` and adds
+``+verilator+seed+1`` ahead of a run's plusargs, so a run's own
+``+verilator+rand+reset+2 +verilator+seed+N`` takes effect. Before the
+power-up pulse of section 1, the workload run on the unchanged RTL passed
+from seeds 3, 4 and 6 and failed from seeds 1, 2 and 5 (the engines'
+lockstep assertion at 177 ns), which shows that the seed is honoured.
+The mutant check puts ``+verilator+rand+reset+1`` ahead of the plusargs, so
+the three runs with their own start also start from a random state there.
+The gate-level check appends its starts after the plusargs and keeps them.
+
+The ``apriori`` case was chosen with the reference model. In the last
+outer half of a frame, bit 5 of one pair value's a-priori value was cleared
+in the bit costs of one sub-block, and the changed decisions were counted
+over the 16 such changes. With METRIC_SHIFT 4 and ITERATIONS 7 (one frame
+each at 4.0, 6.0, 8.0 and 11.0 dB) the a-priori values stayed below 32 up
+to 6.0 dB, and from 8.0 dB on they reached 32 only where no decision
+changed. With METRIC_SHIFT 0 or 1 from 7.0 to 8.0 dB, 11 to 30 decisions
+changed in each frame. The three frames at 7.5 dB change at least two
+decisions for every pair value in every sub-block, and at least one when
+bit 2, 3 or 4 is cleared instead.
+``model/test_cases.py`` checks the bit 5 property on the committed case.
+That test was seen to fail on the noisy case (no a-priori value of 32) and
+on the workload case (no changed decision).
+
+Each new test was seen to fail on a copy of the RTL outside the repository
+with the mutation applied by hand, only in the engine or instance that the
+draw names. The copies were built with the options of the sign-off
+command's bench build and run from the project's root, for example
+``bench +verilator+seed+1 +test=noisy +period_ns=9.259``. The results are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Copy
+     - Run
+     - First failure
+   * - Draw 7, bit 5 of pair value 1 cleared in engine 2's branch costs
+     - ``test=noisy``
+     - ``apriori`` frame 0 word 22, expected 9ff7af54, got 9ff7afd5, at
+       159,625 ns, and three more words
+   * - Draw 22, link reset input stuck at 1 in the scan bypass
+     - ``test=both_resets``
+     - IRQ_STATUS read 00000003 after ``hresetn`` in scan mode, expected 0,
+       at 110,528 ns, and again after the next three pulses, where the
+       bench stopped at ten failures
+   * - ``running`` of engine 1's outer SISO never reset (no assertions)
+     - ``test=core_reset`` from a zero start
+     - iter1 frame 1 word 8, expected 65ffc66d, got 5ffc66d6, at
+       181,960 ns, after the reset in the outer pass. The bench before
+       these changes passed all twelve runs on this copy.
+
+Draws 8 and 101 were not caught. Each copy was placed beside the RTL in one
+bench (outside the repository) that drives both with the same inputs and
+compares every output at every falling edge of its clock, with assertions
+off as in the mutant check. The twelve runs from zero, from all ones and
+from three random starts (60 runs for each copy) showed no difference at
+any port. Both mutants change only what an idle half does, as the table
+above says, so they are expected to be equivalent at the ports. No proof
+was written for them.
+
+The checks were run on the RTL of commit 17df992 with the commands below,
+from the project's root.
+
+.. code-block:: sh
+
+   signoff run signoff/tdec.toml --only lock,design,bench,coverage -j 2 --out build/signoff/bench
+   signoff run signoff/tdec.toml --only mutants -j 2 --out build/signoff/mutants
+   python3 -m pytest -q model/test_cases.py
+
+The figures before are those of the same bench and coverage command on
+commit 17df992 unchanged and of the whole sign-off run of R73. They are
+compared below.
+
+=========================== ================== ==================
+Figure                      Before             After
+=========================== ================== ==================
+Bench simulation            4.1 s              7.0 s
+Lines covered               99.785%            99.785%
+Branches covered            99.398%            99.699%
+Mutants caught, all         90.0% (27 of 30)   96.7% (29 of 30)
+Mutants caught, control     85.0% (17 of 20)   85.0% (17 of 20)
+Survivors                   7, 8, 22, 91,      8, 91, 101, 106
+                            101, 106
+=========================== ================== ==================
+
+The mutant check took 876 s and caught draw 7 in ``test=noisy`` and draw
+22 in ``test=both_resets``. Every bench run passed, the longest
+``test=framing`` at 1.9 s. ``test=noisy`` took 0.73 s, ``test=core_reset``
+0.40 s, ``test=ahb_reset`` 0.19 s and ``test=both_resets`` 0.79 s. The
+model tests passed (8 tests, 11 s). The new branch covered is the scan
+bypass of ``tdec_reset_sync``.
+
+The gate-level check, ``make bench-two-engines`` and the four-state
+simulation were not run with the new bench. With two engines both resets
+in a pass fall in the inner pass, because a half then takes twice as long.
 
 7 Checks seen to fail
 =====================

@@ -17,6 +17,11 @@ AMPLITUDE = 20
 MODERATE_ES_N0_DB = 11.0
 LOW_ES_N0_DB = 6.0
 
+# At the decoding threshold with METRIC_SHIFT 0 the extrinsic values reach
+# 32 and more while many decisions are still wrong, so the outer decision
+# depends on the upper bits of its a-priori values.
+THRESHOLD_ES_N0_DB = 7.5
+
 # Clean frames use an amplitude above full scale to saturate the samples.
 SATURATING_AMPLITUDE = 40
 
@@ -33,6 +38,7 @@ CASES = [
     ("iter8",    1400, AMPLITUDE, MODERATE_ES_N0_DB, [(7, 3)] * 2),
     ("mixed",    1500, AMPLITUDE, MODERATE_ES_N0_DB, [(5, 4), (1, 3), (3, 5)]),
     ("clean",    1600, SATURATING_AMPLITUDE, None,   [(1, 5)] * 2),
+    ("apriori",  1700, AMPLITUDE, THRESHOLD_ES_N0_DB, [(5, 0)] * 3),
 ]
 
 

@@ -4,10 +4,13 @@
 
 import shutil
 
-from model import check_cases, gen_cases
-from model.casefiles import case_names, case_path
+import numpy as np
 
-CASES = ["workload", "noisy", "iter1", "iter8", "mixed", "clean"]
+from model import check_cases, decoder, gen_cases
+from model.casefiles import case_names, case_path, read_case
+from model.modular import less, modular_min
+
+CASES = ["workload", "noisy", "iter1", "iter8", "mixed", "clean", "apriori"]
 
 
 def copy_case(name, destination):
@@ -68,3 +71,30 @@ def test_noisy_case_keeps_errors_and_clean_case_saturates():
     samples = [s for f in clean for beat in f["beats"] for s in unpack_beat(beat)]
     assert min(samples) == -32 and max(samples) == 31
     assert all(f["expected"] == f["sent"] for f in clean)
+
+
+def test_apriori_case_decisions_rest_on_bit_5_of_the_apriori_values():
+    # Bit 5 of one pair value's a-priori value is cleared in the outer bit
+    # costs of the last half. Every pair value in every sub-block must then
+    # change at least one decision.
+    changed = np.zeros((decoder.PAIR_VALUES, 4), dtype=int)
+    for case_frame in read_case(gen_cases.CASE_DIRECTORY, "apriori"):
+        last = {}
+
+        def keep_outer(iteration, kind, core, extrinsic, store):
+            if kind == "outer":
+                last["core"] = core
+
+        decoder.decode_frame(case_frame["beats"], case_frame["iterations"], case_frame["shift"],
+                             trace=keep_outer)
+        core = last["core"]
+        assert (core["apriori"] >= 32).any()
+        for x in range(decoder.PAIR_VALUES):
+            apriori = core["apriori"].copy()
+            apriori[:, :, x] &= ~32
+            full = (core["alpha"][:, :, :, None] + apriori[:, :, decoder.OUTER_PAIR]
+                    + core["beta_next"][:, :, decoder.OUTER_NEXT])
+            bit_cost = modular_min(full, "outer bit sums", axis=2)
+            decision = less(bit_cost[:, :, 1], bit_cost[:, :, 0]).astype(np.int64)
+            changed[x] += (decision != core["decision"]).sum(axis=1)
+    assert (changed > 0).all(), changed

@@ -655,7 +655,7 @@ module tdec_tb;
         real now;
         now = $realtime;
         if (hclk_cycle < 2) disable ahb_checker;
-        if (scan_out != 0) fail($sformatf("scan_out is %08x in the functional mode", scan_out));
+        if (!scan_mode && scan_out != 0) fail($sformatf("scan_out is %08x in the functional mode", scan_out));
 
         if (!hresetn) begin
             if (!hreadyout || hresp) fail("hreadyout low or hresp high while hresetn is low");
@@ -1082,7 +1082,7 @@ module tdec_tb;
         else if (core_edges_after_bus_release < 1000) core_edges_after_bus_release++;
         if (core_cycle < 2) disable stream_checker;
 
-        if (scan_out != 0) fail($sformatf("scan_out is %08x in the functional mode", scan_out));
+        if (!scan_mode && scan_out != 0) fail($sformatf("scan_out is %08x in the functional mode", scan_out));
 
         // Nothing is transferred in reset or in the synchronizer's two cycles
         if (!core_rst_n || core_edges_after_release <= 2) begin
@@ -1166,6 +1166,15 @@ module tdec_tb;
     task automatic bus_reset_release();
         bus_release = 1;
         while (!hresetn) @(posedge hclk);
+    endtask
+
+    // scan_mode moves only with both resets released and their synchronizers
+    // full, so that no reset output changes with it
+    task automatic set_scan_mode(input logic value);
+        repeat (3) @(posedge core_clk);
+        repeat (3) @(posedge hclk);
+        #(HCLK_PERIOD * 0.25);
+        scan_mode = value;
     endtask
 
     task automatic start_block();
@@ -1349,16 +1358,22 @@ module tdec_tb;
         int count;
         int clean_first;
         int clean_count;
+        int apriori_first;
+        int apriori_count;
         load_case("noisy", first, count);
         load_case("clean", clean_first, clean_count);
-        watchdog_cycles = 12000 + (count + clean_count) * 9000;
+        load_case("apriori", apriori_first, apriori_count);
+        watchdog_cycles = 12000 + (count + clean_count + apriori_count) * 9000;
         start_block();
         poll_registers = 1;
         enable_decoding(first);
         for (int frame = 0; frame < count; frame++) push_frame(first + frame);
         for (int frame = 0; frame < clean_count; frame++) push_frame(clean_first + frame);
-        wait_delivered(count + clean_count);
-        expect_counts(2'b01, "after noisy and clean frames");
+
+        // Frames whose outer decisions rest on a-priori values of 32 and more
+        for (int frame = 0; frame < apriori_count; frame++) push_frame(apriori_first + frame);
+        wait_delivered(count + clean_count + apriori_count);
+        expect_counts(2'b01, "after noisy, clean and large a-priori frames");
     endtask
 
     task automatic test_iterations();
@@ -1644,6 +1659,7 @@ module tdec_tb;
         int enabled;
         int delivered;
         int errors;
+        int received;
         load_case("iter1", first, count);
         load_case("mixed", mixed_first, mixed_count);
         watchdog_cycles = 60000;
@@ -1727,6 +1743,28 @@ module tdec_tb;
         wait_core(30);
         core_reset_release();
         expect_counts(2'b10, "a framing error just before a core reset");
+        clear_irq_status();
+
+        // Core resets in the inner and in the outer pass of a one-iteration
+        // frame (about 40 to 330 and 330 to 610 cycles after its last beat),
+        // so that a register that the reset misses is left mid-pass
+        delivered = frames_delivered;
+        push_frame(first + count - 1);
+        for (int point = 0; point < 2; point++) begin
+            received = frames_received;
+            wait_received(received + 1);
+            wait_core(point == 0 ? 150 : 450);
+            if (frames_delivered != delivered || word_index != 0) begin
+                fail("bench sequence error: a word was delivered before the reset in the pass");
+            end
+            core_reset_assert();
+            push_frame(point == 0 ? first : first + count - 1);
+            wait_core(30);
+            core_reset_release();
+            expect_resume(point == 0 ? "reset in an inner pass" : "reset in an outer pass");
+        end
+        wait_delivered(delivered + 1);
+        expect_counts(2'b01, "after the resets in a pass");
         clear_irq_status();
 
         // Decoding enabled while the core is in reset, as at boot
@@ -1842,6 +1880,7 @@ module tdec_tb;
         longint beats_before;
         longint received_at;
         int decode_cycles;
+        int delivered;
         load_case("iter1", first, count);
         watchdog_cycles = 60000;
         start_block();
@@ -1920,6 +1959,69 @@ module tdec_tb;
         reg_write(CTRL_OFFSET, ctrl_value(frame_config[first], 1'b1));
         wait_delivered(3);
         expect_counts(2'b01, "after the last frame");
+        clear_irq_status();
+
+        // Resets with the synchronizers bypassed (scan_mode high, scan_en
+        // low). Traffic runs in the functional mode before each reset, and
+        // the registers are read there after it. The wait before each
+        // hresetn differs, so that it meets the status handshake in
+        // different phases.
+        for (int pulse = 0; pulse < 8; pulse++) begin
+            delivered = frames_delivered;
+            enable_decoding(first);
+            wait_ns(crossing_ns);
+            push_junk(1, 1'b1);
+            push_frame(first);
+            wait_delivered(delivered + 1);
+            expect_counts(2'b11, "before hresetn in scan mode");
+            set_scan_mode(1'b1);
+            wait_ns(pulse * 11.0);
+            bus_reset_assert();
+            repeat (2 + pulse) @(posedge hclk);
+            bus_reset_release();
+            wait_ns(settle_ns);
+            set_scan_mode(1'b0);
+            expect_reg(CTRL_OFFSET, CTRL_RESET, "CTRL after hresetn in scan mode");
+            expect_reg(IRQ_ENABLE_OFFSET, 0, "IRQ_ENABLE after hresetn in scan mode");
+            expect_reg(STATUS_OFFSET, 0, "STATUS after hresetn in scan mode");
+            expect_counts(2'b00, "after hresetn in scan mode");
+        end
+
+        // core_rst_n in scan mode while a frame is decoded
+        delivered = frames_delivered;
+        enable_decoding(first);
+        push_frame(first + count - 1);
+        wait_received(frames_received + 1);
+        set_scan_mode(1'b1);
+        core_reset_assert();
+        push_frame(first);
+        wait_core(30);
+        expect_bits(STATUS_OFFSET, 32'h1, 32'h1, "STATUS.CORE_RESET during a core reset in scan mode");
+        core_reset_release();
+        set_scan_mode(1'b0);
+        expect_resume("core reset in scan mode");
+        wait_delivered(delivered + 1);
+        expect_counts(2'b01, "after a core reset in scan mode");
+        clear_irq_status();
+
+        // Both resets in scan mode, which start the block as from power-up
+        set_scan_mode(1'b1);
+        core_reset_assert();
+        bus_reset_assert();
+        repeat (3) @(posedge hclk);
+        bus_reset_release();
+        wait_core(4);
+        core_reset_release();
+        set_scan_mode(1'b0);
+        wait_ns(settle_ns);
+        expect_reg(CTRL_OFFSET, CTRL_RESET, "CTRL after both resets in scan mode");
+        expect_reg(STATUS_OFFSET, 0, "STATUS after both resets in scan mode");
+        expect_counts(2'b00, "after both resets in scan mode");
+        delivered = frames_delivered;
+        enable_decoding(first);
+        push_frame(first);
+        wait_delivered(delivered + 1);
+        expect_counts(2'b01, "after a frame that followed both resets in scan mode");
     endtask
 
     // =======================================================================
@@ -2010,7 +2112,7 @@ module tdec_tb;
         hsize      = 3'd2;
         hwdata     = 32'b0;
         scan_en    = 1'b0;
-        scan_mode  = 1'b0;
+        scan_mode  = 1'b1;
         scan_in    = 32'b0;
         count_value[0][0] = 0;
         count_value[1][0] = 0;
@@ -2029,7 +2131,16 @@ module tdec_tb;
         hresetn    = 1'b0;
         last_core_assert_ns = $realtime;
         last_bus_assert_ns  = $realtime;
-        #0.5;
+        #0.2;
+
+        // Power-up: scan_mode is high while both resets fall, so that every
+        // reset stage passes the fall straight on. A simulator applies an
+        // asynchronous reset only on a falling edge, and a stage that starts
+        // low from a random state would give none to the registers behind
+        // it, some of which sit behind closed clock gates. scan_mode then
+        // falls with the resets still low, and every stage holds its reset.
+        scan_mode = 1'b0;
+        #0.3;
         $display("test=%s: core_clk period %0.3f ns, hclk period %0.3f ns", test_name, core_period, HCLK_PERIOD);
         case (test_name)
             "workload":    test_workload();
