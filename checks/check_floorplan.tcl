@@ -362,6 +362,17 @@ puts $report ""
 verdict "region utilization" [expr {[llength $full] == 0}] "[llength $full] regions at or over [expr {round(100 * $region_limit_spec)}]% in the final revision [lrange $full 0 3]" \
     floorplan-regions
 
+
+# A first stage with a second stage behind it is a synchronizer. A one-stage
+# reset retimer, whose input is already on its clock, has none.
+proc is_synchronizer_stage {inst} {
+    if {![is_first_stage $inst]} { return 0 }
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} { return 1 }
+    }
+    return 0
+}
+
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
@@ -487,7 +498,7 @@ for {set chain 0} {$chain < $chain_count_spec} {incr chain} {
         dict set visited $inst $chain
         incr length
         lappend domains [clock_root [$inst findITerm CLK]]
-        if {$previous ne "" && [is_first_stage $previous]} {
+        if {$previous ne "" && [is_synchronizer_stage $previous]} {
             if {[[$inst findITerm D] getNet] ne [[$previous findITerm Q] getNet]} {
                 lappend chain_faults "chain $chain leaves [$previous getName] to another flip-flop"
             }
@@ -496,7 +507,7 @@ for {set chain 0} {$chain < $chain_count_spec} {incr chain} {
         set net [[$inst findITerm Q] getNet]
     }
     if {$ending ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at '$ending'" }
-    if {$previous ne "" && [is_first_stage $previous]} {
+    if {$previous ne "" && [is_synchronizer_stage $previous]} {
         lappend chain_faults "chain $chain ends on the first stage [$previous getName]"
     }
     set domains [lsort -unique $domains]
