@@ -274,10 +274,15 @@ foreach {check side key} {setup max routed-setup hold min routed-hold} {
 # Verdict
 # ---------------------------------------------------------------------------
 
-# A row of the project's own under which nothing fails must leave the list
+# A row of the project's own under which nothing fails is noted, as in the
+# other own checks, and a row that no check here reads fails
 dict for {key state} $pending {
     if {![string match routed-* $key]} continue
-    if {$state eq "met"} { verdict "pending row" 0 "$key is listed, but its check passes" }
+    if {$state eq "met"} {
+        set note [format "NOTE %-24s %s is listed, but its check passes" "pending row" $key]
+        puts $note
+        puts $report $note
+    }
     if {$state eq "unused"} { verdict "pending row" 0 "$key is listed, but no check here has that key" }
 }
 
