@@ -132,6 +132,11 @@ R70 R64, strip stripes of two thirds            Route  -2.714  n/a    -1.599  29
 R71 R70, window buffers fenced                  Groute -3.197  n/a    -0.335  92,973   n/a     n/a
 R72 R68, window buffers fenced                  Groute -3.122  n/a    -0.189  100,909  n/a     n/a
 R73 R70's settings by the committed flow, GDS   GDS    -2.577  -266.6 -0.634  29,735   6       1,336,183
+R76 R73's flow, outline of the area goal       Route  -2.574  n/a    n/a     33,341   1,763   n/a
+R77 R76 at an aspect of 1.34                    Groute n/a     n/a    n/a     25,464   n/a     n/a
+R78 R74's RTL, outline cut to the area goal     Groute -2.515  n/a    -0.728  77,705   n/a     1,267,786
+R79 R78 on R73's outline                        Groute -2.138  -225.1 -1.240  24,687   n/a     1,268,001
+R80 R78 on the 52% outline, 5.71 mm2            Groute -1.364  -105.6 -0.430  31,968   n/a     1,268,001
 === =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -200,3 +205,8 @@ The runs that decided something have records of their own:
   violations, with its whole sign-off run in ``r73_signoff_excerpt.txt``
   (written by ``signoff_excerpt.py``) and the figures it recorded in
   ``signoff.csv``.
+* ``r74_registered_hops.rst``: the RTL of R74, with the long hops
+  registered and a reset stage in each engine.
+* ``r79_outline_and_clock.rst``: R76 to R81, the outline trials at the
+  die area goal, the return to R73's outline, and the clock trials with
+  copied clock gates and an east clock pin.

@@ -11,11 +11,14 @@ set row_height           2.72
 set site_width           0.46
 
 # Outline from the measured cell area, within the die area goal; an empty
-# frozen value lets the outline follow the netlist
+# frozen value lets the outline follow the netlist. The outline stays at
+# R73's, because the three floorplans tried at the goal's area (R76 to R78)
+# did not route, while this one reached 22,883 tracks of global-route
+# overflow with the registered hops (R79, runs/r79_outline_and_clock.rst).
 set target_utilization   0.52
 set max_die_area         5620000.0
 set aspect_ratio         1.3
-set frozen_outline       {}
+set frozen_outline       {2756.78 2121.60}
 set keep_out_size        200.0
 
 # Macro channels
