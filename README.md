@@ -5,21 +5,26 @@ line-of-sight radio modem: one flat sky130hd block, `tdec`, clocked at
 108 MHz, with four sliding-window max-log SISO engines, an extrinsic
 crossbar, an AHB-Lite register block on its own 50 MHz clock, 13 SRAM
 macros and about 94,000 standard cells. It decodes a 4,096-bit frame in
-3,427 core cycles at six iterations, which is 129 Mb/s.
+3,451 core cycles at six iterations, which is 128 Mb/s.
 
 ![Placed design of run R73: lane rows of symbol memories and extrinsic banks in two pairs, the channels along the rows free of cells, the strip between the pairs thinned by blockage stripes, the engine region east of the banks, the decoded-bit memory at the east edge and the keep-out at the southeast corner](doc/pictures/tdec_placement.png)
 
 ## Status
 
-The block is **not signed off**. Its layout now routes to **6 router
-violations** (run R73, from 80,379 in R50), but with sign-off's extraction
-it misses setup by 1.817 ns and hold by 1.321 ns at the slow corner. The
-flow's own extraction stops on the six shorts, so its final stage reads
--2.577 ns on global-route parasitics. The RTL is frozen at tag
-`rtl-freeze`; one change has been made since, with its reason from the
-routing report: the two SISOs of an engine share one window buffer
-(commit f38a244). The outline is frozen: die and core of 2,756.78 x
-2,121.60 um (1.299:1), sized from the base's A of 1,339,149 um2 at 52%.
+The block is **not signed off**. The RTL of commit dd527c7 (R74) registers
+the long hops across the floorplan and gives each engine its own reset
+stage; a frame now takes 3,451 cycles. With it, the layout was judged at
+global route only (R79, `runs/r79_outline_and_clock.rst`): 24,687 tracks of
+overflow, setup -2.138 ns and hold -1.240 ns at ss on global-route
+parasitics, and a core_clk spread of 2.742 ns. It has not been routed in
+detail, and no whole sign-off run has been made on it. The routed and
+sign-off figures further down are still those of R73 (RTL before R74).
+
+The outline stays at R73's die and core of 2,756.78 x 2,121.60 um. The
+three outlines tried at the die area goal of 5,620,000 um2 (R76 to R78)
+did not route. On R73's outline the base's A of 1,256,329 um2 gives 48.7%
+against the specification's starting 52%. Both misses are listed in
+`signoff/pending`.
 
 Closed:
 
@@ -28,9 +33,10 @@ Closed:
 - bit-exact reference model and generated test cases
 - RTL at full size, bit-exact against the model in every testbench run
   with four engines and with two
-- testbench of 12 runs; coverage 99.8% of lines and 99.4% of branches;
-  mutants above their bars, with surviving control mutant 92 proved
-  equivalent and 104 proved at its SISO's outputs (verification document)
+- testbench of 12 runs, three of them from a random start state with
+  resets in a pass and through the reset bypass in scan mode; coverage
+  passes; mutants 30 of 30 and 18 of 20 on the R74 RTL (survivors 91 and
+  104, verification document)
 - the flow from RTL to GDS by `make`: scan replacement and 32 stitched
   chains, clock trees, global and detailed routing, antenna repair, fill,
   final timing and the GDS merge
@@ -87,8 +93,8 @@ The run was not repeated with the revised list.
 | Hold at ss and ff | no negative slack | -1.321 ns at ss and -0.563 ns at ff with sign-off's extraction; recovery -0.957 ns at ss | sign-off |
 | core_clk skew at ss | at most 0.3 ns | 0.669 ns (own check, placement estimates); 2.206 ns by sign-off's count | R73, sign-off |
 | Routing | clean, met1 to met4 | 6 router violations, 2 antenna violations, 0 unrouted nets | R73 |
-| Frame time at six iterations | at most 3,700 cycles | 3,427 cycles (FIGURE frame_cycles) | sign-off |
-| Throughput | about 120 Mb/s | 129 Mb/s | bench |
+| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles, R74 RTL) | signoff run --only bench, commit d8c3af0 |
+| Throughput | about 120 Mb/s | 128 Mb/s | bench, commit d8c3af0 |
 | Standard cells | about 85,000 | 94,375 after synthesis | R73 |
 | Base utilization | 52% | 46.7% of the frozen free core (A = 1,204,956 um2, floorplan check) | R73 |
 | Final revision utilization | about 56% | 54.9% before the shared buffer; not measured since | R51 |
@@ -99,7 +105,7 @@ The run was not repeated with the revised list.
 | Signal layers | met1 to met4 | no signal above met4 | R73 |
 | Scan | full scan, 32 chains, balanced | 31 chains of 879 to 880, hclk chain of 104 | R73 |
 | Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and for the routed netlist (CI) | sign-off, CI |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 on the R74 RTL | signoff run --only mutants, commit d8c3af0 |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off |
 | IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off |
 | DRC, LVS, antennas | clean | 24 DRC (23 npc.2, 1 m3.7), 1 LVS short (the edge pins), 3 antenna nets | sign-off |
