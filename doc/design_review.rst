@@ -223,3 +223,81 @@ and of the floorplan that keeps the pin channels free and thins the strip
      - Medium
      - Open, with the region budget (floorplan-regions).
      - Floorplan check, region verdict.
+   * - R5-1
+     - core_clk of R73 has 7.03 ns of insertion at ss for a 9.259 ns
+       period and 2.206 ns of skew by sign-off, with hold -1.321 ns at ss
+       and 454 ps of slew at tt on 104 capture registers.
+     - High
+     - Open. The cause is found (R79): 200 clock gates gate registers
+       spread over the die, and the builder pads every branch to the
+       widest gated subtree. Copied gates and an east clock pin reached
+       0.266 ns at the tree stage and 1.028 to 1.369 ns at global route,
+       but the equivalence check gave no answer on copied gates, so the
+       flow keeps the builder's tree.
+     - ``runs/r79_outline_and_clock.rst``, clock-skew in
+       ``signoff/pending``.
+   * - R5-2
+     - Hops across the floorplan are not registered: symbol capture to
+       engine 3's subset tree misses by 1.817 ns, engine 2's window
+       buffer read by 2.577 ns.
+     - High
+     - The RTL registers the engine inputs, the window buffer access and
+       read and the crossbar write (R74, commit dd527c7). The frame takes
+       3,451 cycles. Routed timing on it is not measured yet.
+     - ``runs/r74_registered_hops.rst``, bench, coverage and mutants on
+       commit d8c3af0.
+   * - R5-3
+     - The outline gives 46.7% against the specification's 52%, and
+       about 1 mm2 of free core holds almost no cells.
+     - High
+     - Open. The three outlines at the die area goal (R76 to R78) did
+       not route, so R73's outline stays at 48.7% with the R74 RTL.
+     - ``runs/r79_outline_and_clock.rst``, floorplan-utilization and
+       tdec:goals:die_area_um2 in ``signoff/pending``.
+   * - R5-4
+     - Reset and scan enable distribution: recovery -0.957 ns at ss,
+       removal -0.910 ns in shift, 6.976 ns of slew on the scan enable
+       tree, 1,311 fF on a reset tree buffer and 98 ports with no buffer.
+     - Medium
+     - Partly done. Each engine has a local reset stage (R74), the scan
+       enable and reset trees are repairable, and the ports get buffers
+       (commit b9684cc). Removal in shift is not repaired, and none of it
+       is measured on a routed layout yet.
+     - Sign-off's slack and electrical checks, not yet run on R79.
+   * - R5-5
+     - Six north and south pins stand on the supply straps' via stacks
+       (6 router shorts and the LVS short), an SRAM address net breaks
+       the antenna ratio, and 23 npc.2 markers have no known cause.
+     - Medium
+     - Pins are placed clear of every met4 strap by query (commit
+       b9684cc), and and2_0, at whose edge all 23 npc.2 markers stood, is
+       left out of synthesis and repair (commit 318c000). Not yet checked
+       on a routed layout.
+     - Sign-off's routing, drc and lvs checks, not yet run on R79.
+   * - R5-6
+     - Many trials changed only the placer's seed or density and were
+       judged on one draw.
+     - Medium
+     - Every trial since R74 changes one cause read from the paths,
+       the congestion or the clock trace, and no seed was changed.
+     - ``runs/r79_outline_and_clock.rst``.
+   * - R5-7
+     - Mutant survivors 6, 7, 22 and 99 have no better test.
+     - Medium
+     - Runs from a random start state with resets in a pass, resets
+       through the bypass with scan_mode high, and a case of large
+       a-priori values were added (commit d8c3af0). On the R74 RTL the
+       draw catches 30 of 30 and 18 of 20; survivors 91 and 104 remain.
+     - ``signoff run --only mutants``, verification document.
+   * - R5-8
+     - The documents name the RTL freeze by a tag that the repository
+       does not hold.
+     - Low
+     - The freeze is named by its commit.
+     - README and documents.
+   * - R5-9
+     - The README's picture is a placement density map.
+     - Low
+     - Open. ``make picture-routed`` draws the routed layout from the
+       final DEF, but no layout with the R74 RTL has been routed yet.
+     - ``flow/tdec/pictures.tcl``.
