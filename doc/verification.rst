@@ -646,9 +646,19 @@ The mutant check took 876 s and caught draw 7 in ``test=noisy`` and draw
 model tests passed (8 tests, 11 s). The new branch covered is the scan
 bypass of ``tdec_reset_sync``.
 
-The gate-level check, ``make bench-two-engines`` and the four-state
-simulation were not run with the new bench. With two engines both resets
-in a pass fall in the inner pass, because a half then takes twice as long.
+On the RTL with the registered hops (R74) the engines leave reset one
+cycle after the rest of the core through their own reset stage. A stage
+that starts low from a random state gives its registers no falling edge in
+simulation, so the bench now holds scan_mode high while both resets fall
+at power-up, and every reset stage passes the fall on. With that, bench
+and coverage pass on commit d8c3af0, the frame takes 3,451 cycles, and the
+mutant check (375 s) catches 30 of 30 over all modules and 18 of 20 in
+control logic, with survivors 91 and 104 and one control draw proved
+equivalent. The draws differ from those above because the RTL changed.
+``make bench-two-engines`` passes every run on the same commit. The
+gate-level check and the four-state simulation were not run with the new
+bench. With two engines both resets in a pass fall in the inner pass,
+because a half then takes twice as long.
 
 7 Checks seen to fail
 =====================
