@@ -37,8 +37,9 @@ keep  = ["pins", "pin_order", "outline"]
 
 # The locked goals hold here as well, among them at most 3,700 cycles a
 # frame (FIGURE frame_cycles). The late change adds about 8% to the cells of
-# the base, whose synth_cells stand in runs/signoff.csv (94,375 in R73).
+# the base, whose synthesis gives 98,919 cells for the RTL of R74 (94,375
+# in R73, before the long hops were registered).
 [[goal]]
 figure = "cell_growth"
-value  = "synth_cells / 94375"
+value  = "synth_cells / 98919"
 max    = 1.08
