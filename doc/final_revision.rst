@@ -121,11 +121,11 @@ Es/N0 (dB)   lambda  C(0)   C(1)   C(2)   C(3)
 3.2 Choice
 ----------
 
-In the model the information bits are wrong in 40% of the frames at
-7.0 dB and in 5% at 7.2 dB. From 7.5 dB up the uncoded bits set the error
-rate, and every subset rule gave the same errors at 7.5 and 8.0 dB. The
-table is chosen for 7.0 to 8.0 dB. C(0) and C(1) round
-to 1 over the whole range, C(2) rounds to 1 only below 7.5 dB, and C(3)
+In the base model the information bits are wrong in 37% of the frames at
+7.0 dB and in 6.1% at 7.2 dB (section 5). From 7.5 dB up the uncoded bits
+set the error rate, and every subset rule gave the same errors at 7.5 and
+8.0 dB. The table is chosen for 7.0 to 8.0 dB. C(0) and C(1) round to 1
+over the whole range, C(2) rounds to 1 only below 7.5 dB, and C(3)
 rounds to 0. C(2) is left at 0, because the clamp keeps the correction off
 a subset whose least pair sum is 0 or 1, which is usually the subset that
 was sent, so every further table entry lowers its competitors alone. The
@@ -160,21 +160,133 @@ Es/N0  Subset rule             Bit errors  Information  Frames with
 
 The counts of the three 70-frame parts of each set differ from each other
 by more than the rules differ, and the sign of the difference changes
-between 7.0 and 7.1 dB, so the runs resolve no gain. In the base
-model the information-bit error rate falls by more than an order of
-magnitude between 7.0 and 7.2 dB (1.6e-2 over the 7.0 dB frames, 4.6e-4 over
-40 frames from seed 50,000 at 7.2 dB), so a gain of 0.2 dB would show as a
-count far below the base's. The measured gain is therefore far less than
+between 7.0 and 7.1 dB, so the runs resolve no gain. In the base model
+the information-bit error rate falls by more than an order of magnitude
+between 7.0 and 7.2 dB (1.9e-2 to 1.2e-3 in section 5), so a gain of
+0.2 dB would show as a count far below the base's. The measured gain is therefore far less than
 the 0.2 dB that the late change expects, and it does not depend on the
 clamp. The max-star acts only inside the subset tree, where the point
 pairs of a subset lie at a squared distance of at least 4 Es, while the
 recursions stay max-log, and the 4-bit metrics give one unit of about half a natural-log
 unit at the waterfall.
 
-5 Hardware
+5 Decoding gain
+===============
+
+5.1 Error rates
+---------------
+
+The gain was measured with the reference model by ``python3 -m model.ber``
+on 2,800 frames at each of seven Es/N0 values from 7.0 to 7.4 dB, with
+amplitude 20, ITERATIONS 5, METRIC_SHIFT 4 and seed 1. Every noisy frame
+is decoded by both revisions, so the two error rates of a point come from
+the same frames. Only the 1,024 information bits of a frame are counted.
+The bit error rate intervals are 95% bootstrap intervals over frames, in
+which the same frames are drawn for both revisions, and the frame error
+rate intervals are 95% Wilson intervals. The decoding took 35.4 minutes
+on 3 processes. The figures of this section come from that run and stand
+in ``doc/ber_base_final.csv``, which names the command in its first line.
+
+The information-bit error rates are listed below.
+
+====== ======= ===================== ======= =====================
+Es/N0  Base    Base interval         Final   Final interval
+(dB)   BER                           BER
+====== ======= ===================== ======= =====================
+7.00   1.90e-2 1.75e-2 to 2.06e-2    1.83e-2 1.68e-2 to 1.99e-2
+7.10   5.51e-3 4.72e-3 to 6.32e-3    5.67e-3 4.88e-3 to 6.49e-3
+7.20   1.23e-3 9.28e-4 to 1.55e-3    1.32e-3 9.86e-4 to 1.67e-3
+7.25   5.07e-4 3.29e-4 to 7.20e-4    5.91e-4 3.83e-4 to 8.41e-4
+7.30   2.88e-4 1.55e-4 to 4.44e-4    2.23e-4 1.06e-4 to 3.59e-4
+7.35   1.05e-4 3.59e-5 to 1.90e-4    7.46e-5 2.58e-5 to 1.38e-4
+7.40   2.58e-5 6.63e-6 to 5.23e-5    3.17e-5 6.98e-6 to 6.63e-5
+====== ======= ===================== ======= =====================
+
+The frames with information-bit errors are counted below. The last two
+columns count the frames that one revision decodes without error and the
+other does not.
+
+====== ========== ========== ========== ==========
+Es/N0  Base       Final      Base alone Final alone
+(dB)   FER        FER        wrong      wrong
+====== ========== ========== ========== ==========
+7.00   36.5%      36.0%      118        103
+7.10   17.3%      16.0%      93         57
+7.20   6.07%      6.00%      45         43
+7.25   3.14%      3.29%      27         31
+7.30   1.64%      1.50%      15         11
+7.35   0.68%      0.68%      6          6
+7.40   0.50%      0.39%      4          1
+====== ========== ========== ========== ==========
+
+5.2 Gain
+--------
+
+The Es/N0 at which a revision reaches a target error rate is interpolated
+linearly in the logarithm of the rate between the last point at or above
+the target and the next point. The gain is the base's value less the
+final revision's, and its interval is the 95% percentile interval of the
+same calculation over 4,000 resamples of the frames, drawn alike for both
+revisions. The results are listed below.
+
+============ ========= ===================== ==========================
+Target       Gain (dB) Interval (dB)         Resamples without crossing
+============ ========= ===================== ==========================
+BER 1e-3     -0.006    -0.016 to 0.002       0
+BER 1e-4     0.015     -0.008 to 0.039       2, left out
+FER 1e-1     0.004     -0.002 to 0.011       0
+============ ========= ===================== ==========================
+
+The max-star gains 0.015 dB at a BER of 1e-4, with an interval of -0.008
+to 0.039 dB. Every interval contains zero and ends below 0.04 dB, so the
+run resolves no gain and excludes the 0.2 dB that the late change expects.
+The largest paired difference is at 7.1 dB, where the final revision
+fails 57 frames that the base decodes and the base fails 93 that the final
+revision decodes. The frames that the final revision still fails carry
+more bit errors (36 a frame against the base's 33), so the BER is
+unchanged, and the gain at a frame error rate of 1e-1 is 0.004 dB. The
+interval at 1e-4 rests on 19 failed frames of each revision at 7.35 dB.
+
+5.3 Correction table check
+--------------------------
+
+The specification defines the subset metric of the base alone, as the
+least pair sum (section Inner step quantities). The max-star is defined
+by section 2 of this document and the log-sum that it approximates by
+section 3.1, where one metric unit is worth lambda = Es/N0 / 10 natural-log
+units at METRIC_SHIFT 4 and amplitude 20. The model's rule and the RTL
+patch both apply a correction of one when the operands are at most one
+apart and clamp the result at zero, as section 2.1 states. ``python3 -m
+model.ber --table-check`` evaluates the exact correction ln(1 +
+exp(-lambda d)) / lambda at the points of the run, and the results at
+three of them are listed below.
+
+============ ======= ====== ====== ====== ======
+Es/N0 (dB)   lambda  C(0)   C(1)   C(2)   C(3)
+============ ======= ====== ====== ====== ======
+7.0          0.50    1.38   0.95   0.62   0.40
+7.2          0.53    1.32   0.89   0.57   0.36
+7.4          0.55    1.26   0.83   0.52   0.32
+Rounded              1      1      1      0
+Table                1      1      0      0
+============ ======= ====== ====== ====== ======
+
+C(0), C(1) and C(3) are the exact correction rounded to the nearest
+integer at every point of the waterfall. C(2) is rounded short. The table
+holds 0 where the exact value is 0.52 to 0.62 units, which rounds to 1.
+This is the choice of section 3.2, and it is the table that the RTL and the
+model implement. The same command compares S[c] less the least S of the
+step with the exact log-sum of the same pair sums, over the first four
+frames of each point. The mean absolute error falls from 0.37 units in
+the base to 0.19 units in the final revision at 7.0 dB, and from 0.31 to
+0.14 units at 7.4 dB. The max-star therefore halves the error of the
+subset metrics at this scale, but the decoded information bits do not
+show it, for the reasons given in section 4.
+
+6 Hardware
 ==========
 
-5.1 Subset tree
+6.1 Subset tree
 ---------------
 
 The tree keeps its two register stages. The first holds the pair sums and
@@ -200,7 +312,7 @@ Clock period   Base tree       Final tree      Final tree
 
 A third stage is therefore not needed for 108 MHz.
 
-5.2 Schedule
+6.2 Schedule
 ------------
 
 The frame time is unchanged. The top-level testbench measured a largest
@@ -216,7 +328,7 @@ cycles with four engines (6 at six iterations) and by twice that with two
 engines, which run every inner half in two passes. A trial with a third
 stage measured 3,433 cycles.
 
-5.3 Size
+6.3 Size
 --------
 
 The base and the final revision were synthesized by the project's
@@ -256,7 +368,7 @@ because the max-star adds many small gates, while the area grows by
 the final revision at 55.2%. Each lane carries its engine's growth of
 about 0.019 mm2 in its channel, next to the read pins.
 
-6 Verification
+7 Verification
 ==============
 
 The checks below were run on the final revision. The expected words of
@@ -275,9 +387,11 @@ Top-level testbench, all eleven    Pass, bit-exact, with the workload and
 tests                              noisy cases replaced by 7.0 dB frames on
                                    which the two revisions decode differently
 Base RTL against those cases       Fails with word mismatches
+Paired error rates against the     Gain 0.015 dB at BER 1e-4, interval
+base (section 5)                   -0.008 to 0.039 dB
 ================================== ==========================================
 
 Layout, sign-off timing with parasitics, equivalence checking, coverage,
 mutants and gate-level simulation have not been run on the final revision.
-The decoding margin rests on 420 frames at two Es/N0 values and one
-amplitude.
+The decoding gain rests on the paired run of section 5, at one amplitude,
+ITERATIONS 5 and METRIC_SHIFT 4.

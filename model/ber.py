@@ -262,7 +262,8 @@ def subset_error(seed, point, frames):
         first = np.array([word_metrics(w[0]) for w in words])
         second = np.array([word_metrics(w[1]) for w in words])
         sums = pair_sums(first, second).astype(float)
-        exact = -np.log(np.exp(-scale * sums).sum(axis=-1)) / scale
+        least = sums.min(axis=-1, keepdims=True)
+        exact = least[..., 0] - np.log(np.exp(-scale * (sums - least)).sum(axis=-1)) / scale
         exact -= exact.min(axis=-1, keepdims=True)
         for name, rule in RULES.items():
             subset, _ = rule(first, second)

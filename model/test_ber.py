@@ -179,6 +179,19 @@ def test_ideal_correction():
     assert ber.ideal_correction(2, 7.0) == pytest.approx(math.log(1 + math.exp(-1.0024)) / 0.5012, abs=1e-3)
 
 
+def test_subset_error_of_the_minimum_vanishes_at_a_steep_scale(monkeypatch):
+    # With a very large lambda the exact log-sum is the least pair sum
+    monkeypatch.setattr(ber, "metric_scale", lambda *arguments: 1e4)
+    error = ber.subset_error(9, 7.0, 1)
+    assert error["base"] == pytest.approx(0.0, abs=1e-3)
+    assert error["final"] > 0.05
+
+
+def test_subset_error_at_the_model_scale():
+    error = ber.subset_error(9, 7.0, 1)
+    assert 0.1 < error["final"] < error["base"] < 0.6
+
+
 def test_table_entries_follow_the_model():
     rows = ber.table_check([7.0])
     entries = rows[0][2]
