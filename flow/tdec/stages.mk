@@ -99,7 +99,7 @@ check-routed-fault: $(BUILD)/eco.odb
 	@mkdir -p $(ROUTED_FAULT)
 	python3 checks/plant_route_fault.py --def $(BUILD)/eco.def --sdc $(FUNC_SDC) --output $(ROUTED_FAULT)
 	: > $(ROUTED_FAULT)/pending
-	! $(call check_routed,$(ROUTED_FAULT)/route.def,$(ROUTED_FAULT)/$(notdir $(FUNC_SDC)),$(ROUTED_FAULT)/pending,$(ROUTED_FAULT),$$(cat $(ROUTED_FAULT)/drc_area))
+	! $(call check_routed,$(ROUTED_FAULT)/$(notdir $(BUILD)/eco.def),$(ROUTED_FAULT)/$(notdir $(FUNC_SDC)),$(ROUTED_FAULT)/pending,$(ROUTED_FAULT),$$(cat $(ROUTED_FAULT)/drc_area))
 	grep -q '^     constraint .*planted_no_such_port' $(ROUTED_FAULT)/check_routed.txt
 	grep -q '^     unconstrained sym_ready$$' $(ROUTED_FAULT)/check_routed.txt
 	grep -q '^     macro .*u_sym_mem_1.u_sram:off-grid$$' $(ROUTED_FAULT)/check_routed.txt
