@@ -5,7 +5,9 @@
 """Writes a copy of a layout netlist with the named output ports turned into
 internal wires and the instances of physical-only cells (taps, fill, decaps)
 left out, so that the equivalence checker sees the ports and cells of the
-reference."""
+reference. Copies of a clock gate that the clock tree made beside its
+registers are folded back into the gate they copy, once their clock, enable
+and test enable are shown to come from the same nets through buffers."""
 
 import argparse
 import re
@@ -13,6 +15,8 @@ import sys
 from collections import Counter
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+")
 
 
 def fail(message):
@@ -25,6 +29,90 @@ def cell_patterns(globs):
     return "|".join(words) if words else r"(?!)"
 
 
+def pins(connections):
+    """Pin name to net of one instance"""
+    return {pin: net for pin, net in PIN.findall(connections)}
+
+
+def flat_name(name):
+    """An instance name as the clock tree writes it into a copy's name"""
+    return re.sub(r"[\[\].]", "_", name.lstrip("\\").strip())
+
+
+def merge_gate_copies(text, gate_cells):
+    """Fold each copy of a clock gate into its original"""
+    gate = cell_patterns(gate_cells)
+    instances = list(INSTANCE.finditer(text))
+
+    # Buffer chains, output net to input net
+    source = {}
+    for instance in instances:
+        if BUFFER.fullmatch(instance.group(1)):
+            connection = pins(instance.group(3))
+            source[connection["X"]] = connection["A"]
+
+    def root(net):
+        seen = set()
+        while net in source:
+            if net in seen:
+                fail(f"buffer loop at {net}")
+            seen.add(net)
+            net = source[net]
+        return net
+
+    gates = {}
+    for instance in instances:
+        if re.fullmatch(gate, instance.group(1)):
+            gates[instance.group(2).strip()] = instance
+    originals = {flat_name(name): name for name in gates if not name.startswith("clone_")}
+    if len(originals) != len(set(originals)):
+        fail("two clock gates flatten to one name")
+
+    # Each copy against its original. A copy's clock may come from a copy of
+    # the gate above it, so the copies' clock nets are mapped onto their
+    # originals' before the inputs are compared.
+    copies = {}
+    renamed = {}
+    for name, instance in gates.items():
+        match = re.fullmatch(r"clone_\d+_(\w+)", name)
+        if not match:
+            continue
+        original = originals.get(match.group(1))
+        if original is None:
+            fail(f"copy {name} has no original")
+        copies[name] = original
+        renamed[pins(instance.group(3))["GCLK"]] = pins(gates[original].group(3))["GCLK"]
+
+    def canonical(net):
+        return renamed.get(root(net), root(net))
+
+    removed = set()
+    for name, original in copies.items():
+        copy_pins = pins(gates[name].group(3))
+        original_pins = pins(gates[original].group(3))
+        for pin in sorted(set(copy_pins) | set(original_pins)):
+            if pin == "GCLK":
+                continue
+            if canonical(copy_pins.get(pin, "")) != canonical(original_pins.get(pin, "")):
+                fail(f"copy {name} pin {pin} does not come from the net of {original}")
+        removed.add(gates[name].start())
+
+    # Copies out, their clock nets onto the original's
+    pieces = []
+    position = 0
+    for instance in instances:
+        if instance.start() not in removed:
+            continue
+        pieces.append(text[position:instance.start()])
+        position = instance.end()
+    pieces.append(text[position:])
+    text = "".join(pieces)
+    if renamed:
+        net = re.compile(r"(?<=\()\s*(" + "|".join(re.escape(name) for name in renamed) + r")\s*(?=\))")
+        text = net.sub(lambda match: renamed[match.group(1)], text)
+    return text, len(removed)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -32,6 +120,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-cells", nargs="+", default=[])
+    parser.add_argument("--merge-gate-copies", nargs="+", default=[], metavar="CELL")
     arguments = parser.parse_args()
 
     text = open(arguments.source).read()
@@ -73,6 +162,11 @@ def main():
     pieces.append(text[position:])
     text = "".join(pieces)
 
+    # Clock gate copies
+    merged = 0
+    if arguments.merge_gate_copies:
+        text, merged = merge_gate_copies(text, arguments.merge_gate_copies)
+
     # A physical-only cell written in any other form is refused
     leftover = re.search(r"^\s*(" + physical + r")\s", text, re.M)
     if leftover:
@@ -81,6 +175,8 @@ def main():
     open(arguments.target, "w").write(text)
     for port in arguments.remove_port:
         print(f"equiv_netlist: port {port} taken off")
+    if arguments.merge_gate_copies:
+        print(f"equiv_netlist: {merged:7d} clock gate copies folded into their originals")
     for cell, count in sorted(dropped.items()):
         print(f"equiv_netlist: {count:7d} {cell} left out")
 

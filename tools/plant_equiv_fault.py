@@ -3,7 +3,7 @@
 # plant_equiv_fault.py : netlist copy with one datapath gate input inverted
 # ===========================================================================
 """Writes a copy of a netlist in which one input of a datapath gate is
-inverted, by swapping the gate for its twin with an inverting input. The
+inverted, or in which one clock gate copy takes its enable from another net, by swapping the gate for its twin with an inverting input. The
 gate is the one that drives, through buffers only, the first output port bit
 or flip-flop data input, by name, that starts with the given prefix and has
 such a driver. The equivalence check must find the copy different."""
@@ -31,6 +31,22 @@ def fail(message):
     sys.exit(f"plant_equiv_fault: {message}")
 
 
+def plant_gate_copy(text, target):
+    """The first copy of a clock gate gets a net other than its original's"""
+    for instance in INSTANCE.finditer(text):
+        name = instance.group(2).strip()
+        if not (instance.group(1).startswith("sky130_fd_sc_hd__sdlclkp_") and name.startswith("clone_")):
+            continue
+        pins = {pin.group(1): pin for pin in PIN.finditer(instance.group(3))}
+        gate = pins["GATE"]
+        start = instance.start(3) + gate.start()
+        end = instance.start(3) + gate.end()
+        open(target, "w").write(text[:start] + f".GATE({pins['SCE'].group(2).strip()})" + text[end:])
+        print(f"plant_equiv_fault: {name} enable taken from its test enable")
+        return
+    fail("no clock gate copy in the netlist")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -38,9 +54,15 @@ def main():
     sink = parser.add_mutually_exclusive_group(required=True)
     sink.add_argument("--register", help="prefix of a flip-flop's instance name")
     sink.add_argument("--port", help="prefix of an output port bit, such as dec_data[")
+    sink.add_argument("--gate-copy", action="store_true",
+                      help="give the first clock gate copy its test enable as its enable")
     arguments = parser.parse_args()
 
     text = open(arguments.source).read()
+
+    if arguments.gate_copy:
+        plant_gate_copy(text, arguments.target)
+        return
 
     drivers = {}
     sinks = []

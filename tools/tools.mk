@@ -135,10 +135,13 @@ define layout_inputs
 endef
 
 # Taps and fill have no pins and the slow Liberty lacks the tap, so the copy
-# leaves them out.
-# layout_netlist OUTPUT: copy of the layout netlist for the checker
-layout_netlist = python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(1) --top $(DESIGN_TOP) \
-                   --drop-cells $(foreach cell,$(PHYSICAL_CELLS),'$(cell)')
+# leaves them out. The clock tree copies clock gates beside their registers,
+# and the checker pairs no copy, so the copy folds each back into its
+# original after tracing its inputs to the original's nets.
+# layout_netlist OUTPUT [NETLIST]: copy of the layout netlist for the checker
+layout_netlist = python3 tools/equiv_netlist.py $(or $(2),$(EQUIV_NETLIST)) $(1) --top $(DESIGN_TOP) \
+                   --drop-cells $(foreach cell,$(PHYSICAL_CELLS),'$(cell)') \
+                   --merge-gate-copies 'sky130_fd_sc_hd__sdlclkp_*'
 
 # equiv_run FOLDER: the checker on FOLDER/job.yaml, with its verdict echoed
 equiv_run = ( ( cd "$$(realpath $(1))" && exec eqcheck --config job.yaml > eqcheck.log 2>&1 ); status=$$?; \
@@ -159,4 +162,12 @@ equiv-layout-fault: $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN_TOP).v
 	$(call equiv_run,$(EQUIV_FAULT_DIR)); [ $$? -eq 1 ]
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_FAULT_DIR)/eqcheck.log
 
-.PHONY: equiv-layout equiv-layout-fault
+# A clock gate copy whose enable comes from another net must be refused
+equiv-merge-fault: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_FAULT_DIR)
+	python3 tools/plant_equiv_fault.py $(EQUIV_NETLIST) $(EQUIV_FAULT_DIR)/gate_copy.v --gate-copy
+	! $(call layout_netlist,$(EQUIV_FAULT_DIR)/gate_copy_merged.v,$(EQUIV_FAULT_DIR)/gate_copy.v) > $(EQUIV_FAULT_DIR)/gate_copy.log 2>&1 \
+	  || { cat $(EQUIV_FAULT_DIR)/gate_copy.log; exit 1; }
+	grep -q 'pin GATE does not come from the net of' $(EQUIV_FAULT_DIR)/gate_copy.log
+
+.PHONY: equiv-layout equiv-layout-fault equiv-merge-fault
