@@ -48,11 +48,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # The trees get no non-default rule here, because timing repair on ruled
 # clock nets stops (ODB-0445). The trunks get theirs after repair.
-clock_tree_synthesis \
-    -root_buf $clock_root_cell \
-    -buf_list $clock_buffer_cells \
-    -max_skew $clock_max_skew \
-    -apply_ndr none
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_tree.tcl]} {
+    source $::env(FLOW_HOOKS)/clock_tree.tcl
+} else {
+    clock_tree_synthesis \
+        -root_buf $clock_root_cell \
+        -buf_list $clock_buffer_cells \
+        -apply_ndr none
+}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

@@ -8,7 +8,7 @@ export FAST_LIB
 FLOW_CORNERS := flow/common/corners.tcl flow/common/save.tcl flow/tdec/config.tcl tools/tools.mk \
                 $(FUNC_SDC) $(SDC_HELPER) $(PLATFORM_RC) $(SLOW_LIB) $(FAST_LIB) $(RUNTIME_LIBS) $(MACRO_LEFS)
 
-$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_CORNERS) flow/common/paths.tcl flow/common/clock_report.tcl flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/cts.tcl tools/hooks/clock_balance.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_CORNERS) flow/common/paths.tcl flow/common/clock_report.tcl flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/cts.tcl tools/hooks/clock_tree.tcl tools/hooks/clock_balance.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,groute,$(BUILD)/cts.odb $(FLOW_CORNERS) flow/common/paths.tcl flow/common/clock_report.tcl flow/tdec/global_route.tcl,$(FLOW_THREADS)))
 
 # ---------------------------------------------------------------------------
