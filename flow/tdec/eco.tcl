@@ -149,6 +149,11 @@ proc compare_snapshots {before after} {
 # It stands as the stage's result if nothing fails.
 source flow/common/save.tcl
 
+set drc_category [$block findMarkerCategory route_final]
+if {$drc_category eq "NULL"} { error "the routed database holds no router check (route_final)" }
+set drc_before     [$drc_category getMarkerCount]
+set antenna_before [check_antennas -report_file $reports/eco_antennas_before.txt]
+
 set parasitics_before [load_parasitics $::env(FLOW_OUTPUT)_before]
 set before [write_eco_slack $reports/eco_slack_before.txt $parasitics_before]
 step_done "Timing before"
@@ -265,22 +270,36 @@ route_pass $reports/eco_drc_fill.rpt
 drt::check_drc -output_file $reports/eco_drc.rpt -marker_name eco_final
 step_done "Fill and route"
 
-source flow/common/save.tcl
+set drc_count     [[$block findMarkerCategory eco_final] getMarkerCount]
+set antenna_count [check_antennas -report_file $reports/eco_antennas.txt]
+set unrouted      [unrouted_nets $block]
+
+# The round stands only where it routes as cleanly as the database it
+# started from. Otherwise the routed database written above stays the
+# stage's result: R82's round gained 0.44 ns of setup but left 562 router
+# violations, whose shorts stop extraction.
+set accepted [expr {$drc_count <= $drc_before && $antenna_count <= $antenna_before && ![llength $unrouted]}]
+if {$accepted} {
+    source flow/common/save.tcl
+}
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
-set drc_count     [[$block findMarkerCategory eco_final] getMarkerCount]
-set antenna_count [check_antennas -report_file $reports/eco_antennas.txt]
-set unrouted      [unrouted_nets $block]
-
 set parasitics_after [load_parasitics $::env(FLOW_OUTPUT)]
 set after [write_eco_slack $reports/eco_slack_after.txt $parasitics_after]
+if {!$accepted} {
+    set out [open $reports/eco_slack_after.txt a]
+    puts $out "Round rejected, the stage's database is timed in eco_slack_before.txt"
+    close $out
+}
 step_done "Timing after"
 
 set rows [list \
     "Round"                  "run for [join $misses {, }]" \
+    "Result"                 [expr {$accepted ? "kept" : "rejected, the routed database is written unchanged"}] \
+    "Router DRC, antennas"   "$drc_before and $antenna_before before" \
     "Parasitics before"      $parasitics_before \
     "Parasitics after"       $parasitics_after \
     "Hold margin"            [format "%.3f ns" $hold_margin]]
