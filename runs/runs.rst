@@ -146,21 +146,21 @@ region.
 ====== ======================================================= ==========================
 Run    Check                                                   Highest region
 ====== ======================================================= ==========================
-R09    24 passed, region budget failed                         72.2% lane 0 channel    n/a    
-R10    25 passed (gap regions not yet checked)                 68.0%                   n/a    
-R11    24 passed, region budget failed                         71.5% lane 3 gap 0      n/a    
-R12    24 passed, region budget failed                         72.0% lane 0 engine     n/a    
-R14    22 passed, region budget and chain trace failed         71.9% lane 0 engine     n/a    
-R15    24 passed, region budget failed                         77.3% lane 3 engine     n/a    
-R16    24 passed, region budget failed                         72.6% lane 0 engine     n/a    
-R17    24 passed, region budget failed                         70.8% lane 3 engine     n/a    
-R18    24 passed, region budget failed                         70.0% lane 3 engine     n/a    
-R20    25 passed                                               68.0% lane 0 channel    n/a    
-R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel    n/a    
-R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, ba n/a    se
-R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel    n/a    
-R27    25 passed                                               67.6% lane 0 channel    n/a    
-R28    25 passed                                               68.4% lane 0 channel    n/a    
+R09    24 passed, region budget failed                         72.2% lane 0 channel
+R10    25 passed (gap regions not yet checked)                 68.0%
+R11    24 passed, region budget failed                         71.5% lane 3 gap 0
+R12    24 passed, region budget failed                         72.0% lane 0 engine
+R14    22 passed, region budget and chain trace failed         71.9% lane 0 engine
+R15    24 passed, region budget failed                         77.3% lane 3 engine
+R16    24 passed, region budget failed                         72.6% lane 0 engine
+R17    24 passed, region budget failed                         70.8% lane 3 engine
+R18    24 passed, region budget failed                         70.0% lane 3 engine
+R20    25 passed                                               68.0% lane 0 channel
+R21    25 passed; early sign-off PARTIAL with nothing failed   68.0% lane 0 channel
+R22    23 passed; utilization 54.6% and the FE channel fail    64.4% lane 0 engine, base
+R23    25 passed; scan-shift and four-state checks passed      68.0% lane 0 channel
+R27    25 passed                                               67.6% lane 0 channel
+R28    25 passed                                               68.4% lane 0 channel
 ====== ======================================================= ==========================
 
 R14's chain failure was a fault of the check, which did not yet follow the
