@@ -252,3 +252,4 @@ ci-layout:
 .PHONY: ci-function ci-layout bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
 include flow/tdec/stages.mk
 include eco/final/final.mk
+include flow/tdec/views.mk

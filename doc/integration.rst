@@ -9,58 +9,153 @@ Mendota-TDEC integration notes
 1 Block
 =======
 
-``tdec`` is delivered as a hard macro for sky130hd with signals on met1 to
-met4 and its power grid on met5. It has two clocks, ``core_clk`` at
-108 MHz and ``hclk`` at 50 MHz, which are asynchronous to each other, and
-two resets. The interface specification gives the port behaviour, and the
-floorplan document gives the outline and pin positions.
+``tdec`` is delivered as a hard macro for sky130hd. It is flat, with the 13
+SRAMs as its only macros, signals on met1 to met4 and its supply pins on
+met5. It has two clocks, ``core_clk`` at 108 MHz and ``hclk`` at 50 MHz,
+which are asynchronous to each other, and two resets. The interface
+specification gives the behaviour at the ports.
 
-The block is flat: it has one level, ``tdec``, with the 13 SRAMs as its
-only macros and no hardened partition inside. Sign-off therefore times
-the whole design at that one level, with the SRAMs' own timing views, and
-no flat timing across a hierarchy is needed inside the block. The outline
-is frozen at 2,756.78 x 2,121.60 um (die and core alike).
+The block is **not signed off**. The views described here are built from
+the best routed database at the time of writing, that of run R82 (the
+flow of commit 15c4dc9 from a clean checkout, with the ECO stage's guard
+of commit dd513cf). Its ECO round left 562 router violations and was
+rejected, so the final database is the route stage's, with no router
+violation, 16 antenna violations and no unrouted net. The views were made
+by ``make views`` on that database, called the views run below. Every
+figure in these notes comes from the views run unless another run is
+named. Its misses stand in ``signoff/pending`` and in section 11.
+A chip that takes these views
+before sign-off must expect the timing model, the parasitics and the
+abstract to change.
 
-2 Hand-off views
-================
+2 Outline and keep-out
+======================
 
-Each revision is to be delivered as the views below, built by ``make
-handoff`` from a clean checkout. That target is not written yet; the GDS,
-DEF and netlist of the base come from ``make gds final`` today.
+The outline is a rectangle of 2,756.78 x 2,121.60 um, with its origin at
+the lower left corner and the core equal to the die. The 200 um square at
+the southeast corner (x 2,556.78 to 2,756.78 um, y 0 to 200 um) is the
+keep-out for the modem's process and temperature monitor. Inside the
+block it holds no cell, no signal wire and no supply strap, and it carries
+a hard placement blockage and routing obstructions on met1 to met5.
 
-=============== ============================================================
-View            Contents
-=============== ============================================================
-GDS             Layout with pin shapes on the label and pin datatypes
-LEF             Abstract: outline, pins, met1 to met4 obstructions, met5
-                power pins
-Liberty         Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-                each written in a session of its own
-Netlist         Final Verilog netlist with scan and clock trees
-SPEF            Extracted parasitics at each corner
-SDC             Constraints by mode (func and shift)
-=============== ============================================================
+The abstract obstructs every layer that the block uses, from the wells to
+met5, over the whole outline except the keep-out, which it leaves open on
+every layer so that the chip can place the monitor there and route to it.
+The abstract's outline is still the full rectangle, so a chip placer that
+checks macro overlap must be told that the monitor may stand in that
+square.
 
-3 Clocks and resets
-===================
+3 Pins
+======
 
-``core_clk`` enters on the west edge and ``hclk`` on the north edge. The
-block's insertion delay of each clock is given in the Liberty view, so the
-chip's clock tree can balance to it. In run R73 core_clk reached its
-registers 6.0 to 6.7 ns after the port at the slow corner, on placement
-estimates, because the tree crosses the block from the west edge to the
-engine region at the east. ``core_rst_n`` may be asserted and
-released at any time, since the block synchronizes its release.
-``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
-requires, because the register block uses it directly.
+Signal pins lie on met3 along the west and east edges and on met2 along
+the north and south edges, each 0.8 x 0.3 um on met3 and 0.14 x 0.485 um
+on met2. No pin lies within 240 um of the keep-out's corner. The table is
+generated from the routed DEF by ``doc/pin_table.py`` (``make
+pin-table``).
 
-4 Port budgets
-==============
+.. include:: integration_pins.rst
 
-The block is designed to the budgets below at the slow corner with 5% OCV.
-Budgets count from the mean clock arrival at the block's port registers.
-Sign-off has not yet confirmed them on a layout with extracted parasitics
-(README).
+4 Power
+=======
+
+4.1 Supply straps
+-----------------
+
+The supply pins are ``VDD`` and ``VSS``, the met5 straps of the block's
+grid: horizontal, 1.6 um wide, and 27.2 um apart within each net, with
+``VDD`` and ``VSS`` alternating. Every strap reaches both the west and
+the east edge, except those below y = 200 um, which stop at the keep-out's
+west edge. The grid carries the supply down to the met1 rails through met4
+straps and to each SRAM's met4 ring (``vccd1``, ``vssd1``). The pins also
+hold the ends of the met1 rails at the west and east edges, which the chip
+need not connect.
+
+met5 is the kit's top metal, so the chip cannot cross the block above it.
+The chip feeds the block by continuing each strap in met5 of the same
+width on the same track beyond the west and east edges, and the straps
+below the keep-out from the west only. This is the feeding that the
+sign-off configuration assumes (``signoff/power_sources.py`` writes one
+feed point at each strap end that meets an edge).
+
+4.2 Drop and power
+------------------
+
+The specification's limit is a static drop of 3% per rail, with 5 mW for
+each SRAM. The block's share of that limit at chip level is for the chip
+to set, since the chip's own drop adds to it. The whole sign-off run of
+R73 gave 0.96 mV (0.05%) with a feed at every met5 pin shape. The drop
+with feeds at the strap ends alone has not been run, and neither has any
+drop analysis on the present database.
+
+The power at the testbench's sustained workload, from the whole sign-off
+run of R73, is given below. R73 predates the RTL of R74 and the present
+clock tree, so the figure is open for the present database.
+
+======================== ==========
+Part                     Power mW
+======================== ==========
+Total                    256.7
+SRAMs                    133.7
+Clock network            28.8
+Leakage                  0.2
+======================== ==========
+
+The SRAMs' share rests on their typical Liberty view and is an estimate.
+
+5 Clocks
+========
+
+``core_clk`` enters on the west edge and ``hclk`` on the north edge. Each
+clock has its own tree inside the block, and the chip's trees balance to
+the block's insertion delay, which the timing models carry as clock tree
+paths on the clock pins. The SRAM clock pins hang on the ``core_clk`` tree
+beside the registers.
+
+The arrival of each clock at the block's flip-flops, from the clock pin,
+is given below for each corner of the views run. Mean, minimum and maximum
+are taken over the flip-flops, skew is their spread, and the SRAM columns
+give the earliest and latest SRAM clock pin against the flip-flops' mean.
+
+============ ============ ========== ====== ======= ====== ======= =========== ===========
+Clock        Corner       Flip-flops Min ns Mean ns Max ns Skew ns SRAM min ns SRAM max ns
+============ ============ ========== ====== ======= ====== ======= =========== ===========
+``core_clk`` ss_100C_1v60 29,400     6.912  7.326   7.739  0.826   -0.369      0.413
+``hclk``     ss_100C_1v60 104        0.718  0.723   0.728  0.010   -           -
+``core_clk`` tt_025C_1v80 29,400     3.743  3.935   4.162  0.418   -0.132      0.230
+``hclk``     tt_025C_1v80 104        0.406  0.408   0.411  0.005   -           -
+``core_clk`` ff_n40C_1v95 29,400     2.420  2.548   2.708  0.288   -0.057      0.172
+``hclk``     ff_n40C_1v95 104        0.278  0.279   0.281  0.003   -           -
+============ ============ ========== ====== ======= ====== ======= =========== ===========
+
+The plan's skew target for ``core_clk`` is 0.3 ns at the slow corner.
+The views run measured 0.826 ns, so the target is missed, and the
+miss stands in ``signoff/pending`` (clock-skew).
+
+6 Resets
+========
+
+``core_rst_n`` is asynchronous and active low. It may be asserted and
+released at any time, because the block releases the core through a
+reset synchronizer on ``core_clk``, two cycles after the pin rises.
+``scan_mode`` bypasses the synchronizer. The constraints bound the path
+from the pin to the synchronizers to one core period and check no hold
+on it.
+
+``hresetn`` must be asserted asynchronously and released synchronously to
+``hclk``, as AHB-Lite requires, because the register block takes it
+directly. Its release is timed as recovery and removal against ``hclk``
+with the AHB-Lite budget of 10 ns, and a transfer in the first ``hclk``
+cycle after the release is accepted. What a reset of each domain alone
+does is given in the interface specification (section 5).
+
+7 Port budgets and boundary timing
+==================================
+
+The block is built to the budgets below at the slow corner with 5% OCV.
+Each budget counts from the mean clock arrival at the block's registers
+of its clock (section 5), so a chip register on the same clock meets it
+when the chip's tree is balanced to that mean.
 
 =================== ============ ============= ==========================
 Interface           Clock        Input delay   Output delay
@@ -68,20 +163,198 @@ Interface           Clock        Input delay   Output delay
 sym_*               core_clk     3.7 ns        3.7 ns
 dec_*               core_clk     4.2 ns        4.2 ns
 h*, irq             hclk         10 ns         10 ns
+hresetn             hclk         10 ns
 scan_* (shift)      both         10 ns         10 ns
+scan_* (func)       both         1 ns          1 ns
 =================== ============ ============= ==========================
 
-5 Power
-=======
+The worst slack of the paths that start or end at each interface, with
+those budgets and the views run's parasitics, is given below in ns. A
+dash marks an interface with no timed path in the mode (``scan_out`` is
+held low in the functional mode).
 
-The met5 straps are the block's power pins, ``VPWR`` and ``VGND``. The
-static drop inside the block is to stay within 3% of the supply at the
-workload's power with 5 mW for each SRAM; sign-off's drop analysis has not
-yet run on an extracted layout. A chip grid adds its own drop to this, so
-its budget must leave room for the block's share.
+Setup slack, and recovery for the resets, is given first.
 
-6 Keep-out
-==========
+=================== ======= ======= ======= ========
+Interface           func ss func tt func ff shift ss
+=================== ======= ======= ======= ========
+Symbol inputs       -0.512  2.298   3.414   23.871
+Symbol ready        2.449   3.686   4.245   26.890
+Decoded-bit ready   -0.143  2.311   3.242   24.729
+Decoded-bit outputs 1.176   2.777   3.469   26.117
+AHB-Lite inputs     7.268   8.519   8.993   27.226
+AHB-Lite outputs    6.683   8.170   8.778   26.683
+hresetn             6.963   8.006   8.423   26.212
+core_rst_n          2.236   5.510   6.809   17.065
+Scan inputs         4.588   6.339   6.941   26.123
+Scan outputs        -       -       -       22.004
+=================== ======= ======= ======= ========
 
-The 200 um square at the southeast corner holds no cells and no wires on
-any layer. It is reserved for the modem's process and temperature monitor.
+Hold slack, and removal for the resets, is given below.
+
+=================== ======= ======= ======= ========
+Interface           func ss func tt func ff shift ss
+=================== ======= ======= ======= ========
+Symbol inputs       0.229   -0.078  -0.135  0.503
+Symbol ready        1.305   0.740   0.475   1.305
+Decoded-bit ready   0.562   0.155   0.061   0.583
+Decoded-bit outputs 0.691   0.422   0.248   0.691
+AHB-Lite inputs     0.613   0.272   0.141   0.636
+AHB-Lite outputs    0.987   0.474   0.277   0.987
+hresetn             0.451   0.242   0.146   0.545
+core_rst_n          -       -       -       2.220
+Scan inputs         0.654   0.203   0.131   0.672
+Scan outputs        -       -       -       0.692
+=================== ======= ======= ======= ========
+
+8 Scan
+======
+
+The block holds 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on
+the south edge, with ``scan_en`` and ``scan_mode`` beside them. In the
+shift mode both are high and both clocks shift at up to 25 MHz (40 ns).
+The chains in the views run are given below.
+
+============ ========== ============== ==========================================
+Chains       Clock      Flip-flops     Ports
+============ ========== ============== ==========================================
+0 to 30      core_clk   948 or 949     ``scan_in[30:0]``, ``scan_out[30:0]``
+31           hclk       104            ``scan_in[31]``, ``scan_out[31]``
+============ ========== ============== ==========================================
+
+No chain crosses between the clocks, so the tester may shift the two
+domains with unrelated clocks. ``scan_out`` is low in the functional mode,
+and ``scan_mode`` drives the core's reset from ``core_rst_n`` directly.
+The shift-mode timing at the slow corner is given in section 7.
+
+9 Revisions
+===========
+
+Both revisions are delivered. The base is for the first radios, and the
+final revision, which replaces each subset minimum with a max-star, is
+for the approved long-hop profile (final revision document). Their
+outline, pins and SRAM positions are the same: the final revision starts
+from the base's placed DEF, and ``make compare-def`` checks that the two
+routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
+(3,427 cycles at six iterations) and constraints are the same. The final
+revision has about 15% more cells, all in the engines' subset trees, so
+its timing model, parasitics and netlist differ from the base's.
+
+The final revision has not been laid out. ``make views-final`` builds its
+views from its own routed database in the same way once ``make
+final-revision`` has made it, and it has not been run.
+
+10 Views
+========
+
+10.1 Contents
+-------------
+
+The views of a revision are built by ``make views`` into
+``build/tdec/handoff`` (``make views-final`` for the final revision) and
+are never committed. They are listed below.
+
+=============================== ===================================================
+File                            Contents
+=============================== ===================================================
+``tdec.gds``                    Layout, with the SRAM and cell layouts merged in
+                                and the pin shapes on the drawing datatype as well
+``tdec.lef``                    Abstract: outline, pins, supply pins on met5 and
+                                obstructions with the keep-out open
+``tdec.v``                      Netlist without supplies, taps, fill and decaps
+``tdec_pg.v``                   Netlist with supplies and every cell, for LVS
+``tdec_ss_100C_1v60.lib``       Timing model, slow corner
+``tdec_tt_025C_1v80.lib``       Timing model, typical corner
+``tdec_ff_n40C_1v95.lib``       Timing model, fast corner
+``tdec_CORNER.spef``            Parasitics at each of the three corners
+``tdec_func.sdc``               Constraints of the functional mode
+``tdec_shift.sdc``              Constraints of the shift mode
+``manifest.txt``                Size and checksum of each view
+=============================== ===================================================
+
+10.2 How each view is made
+--------------------------
+
+Every view comes from the routed database of the ECO stage as the final
+stage writes it (``final.odb``, ``final.def``, ``final.gds``), and each
+is made in a layout session of its own, as below.
+
+* The GDS is the flow's merged GDS, copied.
+* The abstract and both netlists come from one session on the database.
+  The abstract obstructs each layer in use over the whole die, and the
+  keep-out is then cut out of every obstruction.
+* Each corner has a session of its own, because with several corners
+  loaded the fast model would take the slow corner's clock-to-output and
+  hide hold misses at the chip. The session reads the corner's cell
+  Liberty (ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95) and the SRAMs'
+  typical view, extracts with the kit's rules at their maximum, nominal
+  or minimum, writes the SPEF, reads it back and writes the timing model.
+* The timing models are of the functional mode. They are written from a
+  copy of its constraints without the ``set_driving_cell`` lines, which
+  name a cell of the slow library, since the model is characterized over
+  input transition and load. They keep the block's 5% OCV derates (10% on
+  the SRAMs), so a chip that applies its own OCV to the block's arcs
+  counts it twice.
+* Each mode's constraints are read on the slow corner's parasitics and
+  written out by the timer, with the port budgets' reference registers
+  resolved, so the SDC views stand without the sign-off helper that the
+  repository's constraints source.
+
+In the views run every corner was extracted with the kit's rules without
+a layout fault, so the extraction hook that keeps faults was not needed.
+Each session records how its parasitics were made in
+``views_CORNER_parasitics.txt`` beside its clock, slack and boundary
+reports in ``build/tdec/reports``.
+
+``make check-views`` holds the views to the routed DEF: every view
+present and not empty, the GDS's top cell, the abstract's pins and size
+against the DEF's pins and die, its obstructions clear of the keep-out,
+each timing model's corner, cell and pins, each SPEF's ports, each
+netlist's top module ports and each SDC's clocks and mode. ``make
+check-views-fault`` runs the check on a copy of the abstract without the
+pin ``dec_valid`` and passes only when the check fails on the abstract's
+pins and on nothing else.
+
+10.3 Estimates
+--------------
+
+The SRAMs have a typical Liberty view only, which stands in at every
+corner under a 10% derate. Every figure that passes through an SRAM is
+therefore an estimate: the timing models' arcs and checks that reach the
+SRAMs, the SRAM clock pins' arrival in section 5, every slack on a path
+that starts or ends at an SRAM, and the SRAMs' share of the power.
+
+11 Open items
+=============
+
+The slack that the views run measured inside the block and at its ports
+is summarized below for each mode and corner, on its extracted parasitics.
+
+===== ============ ============ ============ =========== ===========
+Mode  Corner       Setup WNS ns Setup TNS ns Hold WNS ns Hold TNS ns
+===== ============ ============ ============ =========== ===========
+func  ss_100C_1v60 -1.260       -17.857      -0.111      -0.222
+func  tt_025C_1v80 2.096        0.000        -0.078      -0.376
+func  ff_n40C_1v95 2.689        0.000        -0.135      -0.870
+shift ss_100C_1v60 16.151       0.000        -0.111      -0.222
+===== ============ ============ ============ =========== ===========
+
+The open items that bear on integration are listed below.
+
+====================================== =====================================================
+Item                                   State
+====================================== =====================================================
+Sign-off                               No whole sign-off run on the views run's database;
+                                       the last was on R73
+ECO round                              Rejected for its 562 router violations, so no setup
+                                       or hold repair on the routed database is included
+Setup at ss_100C_1v60                  Missed inside the block and at the symbol inputs
+                                       and ``dec_ready`` (section 7)
+Hold                                   Missed at every corner, and at the symbol inputs at
+                                       tt_025C_1v80 and ff_n40C_1v95 (section 7)
+``core_clk`` skew                      Over the plan's 0.3 ns (section 5)
+Antennas                               16 violations after the route stage
+DRC, LVS, drop and power               Not run on this database
+Timing model of the shift mode         Not written; the models are of the functional mode
+Final revision                         Not laid out; ``make views-final`` not run
+====================================== =====================================================

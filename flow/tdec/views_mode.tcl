@@ -1,0 +1,32 @@
+# ===========================================================================
+# views_mode.tcl : constraints of one mode on the routed block
+# ===========================================================================
+
+source flow/common/clock_report.tcl
+source flow/tdec/views_boundary.tcl
+
+# The helper of the constraints puts each port budget against a register
+# nearest the mean clock arrival, so the mode is read on the slow corner's
+# parasitics and written out with those reference pins resolved.
+set corner $::env(VIEW_CORNER)
+define_corners $corner
+read_db $::env(FLOW_INPUT_DB)
+read_liberty -corner $corner $::env(VIEW_CELL_LIB)
+foreach view $::env(RUNTIME_LIBS) {
+    read_liberty -corner $corner $view
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(FLOW_THREADS)
+read_spef -corner $corner $::env(VIEW_SPEF)
+
+set mode    $::env(VIEW_MODE)
+set reports $::env(VIEW_REPORTS)
+
+write_sdc -digits 4 $::env(VIEW_OUTPUT)/tdec_$mode.sdc
+
+write_slack_summary $reports/views_${mode}_${corner}_slack.txt [list $corner]
+write_clock_report  $reports/views_${mode}_${corner}_clocks.txt {core_clk hclk} [list $corner]
+write_boundary_report $reports/views_${mode}_${corner}_boundary.txt
