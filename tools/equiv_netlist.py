@@ -49,7 +49,8 @@ def merge_gate_copies(text, gate_cells):
     for instance in instances:
         if BUFFER.fullmatch(instance.group(1)):
             connection = pins(instance.group(3))
-            source[connection["X"]] = connection["A"]
+            if "X" in connection and "A" in connection:
+                source[connection["X"]] = connection["A"]
 
     def root(net):
         seen = set()
