@@ -228,13 +228,17 @@ and of the floorplan that keeps the pin channels free and thins the strip
        period and 2.206 ns of skew by sign-off, with hold -1.321 ns at ss
        and 454 ps of slew at tt on 104 capture registers.
      - High
-     - Open. The cause is found (R79): 200 clock gates gate registers
-       spread over the die, and the builder pads every branch to the
-       widest gated subtree. Copied gates and an east clock pin reached
-       0.266 ns at the tree stage and 1.028 to 1.369 ns at global route,
-       but the equivalence check gave no answer on copied gates, so the
-       flow keeps the builder's tree.
-     - ``runs/r79_outline_and_clock.rst``, clock-skew in
+     - Partly done. The cause is found (R79): 200 clock gates gate
+       registers spread over the die, and the builder padded every branch
+       to the widest gated subtree. The tree stage now copies the gates
+       beside their registers, and the layout netlist's equivalence proof
+       folds the copies into their originals after tracing their inputs
+       (R82). Routed, core_clk has a mean insertion of 7.54 ns and a
+       spread of 0.826 ns at ss by the flow (0.516 ns by the own check),
+       against 2.742 ns on R79's global routes. The plan's 0.3 ns is not
+       met: the global routes take the tree's long nets round the
+       congestion.
+     - ``runs/r82_gate_copies_and_routing.rst``, clock-skew in
        ``signoff/pending``.
    * - R5-2
      - Hops across the floorplan are not registered: symbol capture to
@@ -243,9 +247,12 @@ and of the floorplan that keeps the pin channels free and thins the strip
      - High
      - The RTL registers the engine inputs, the window buffer access and
        read and the crossbar write (R74, commit dd527c7). The frame takes
-       3,451 cycles. Routed timing on it is not measured yet.
-     - ``runs/r74_registered_hops.rst``, bench, coverage and mutants on
-       commit d8c3af0.
+       3,451 cycles. Routed (R82), the symbol capture paths meet timing,
+       and the worst setup path is engine 2's window buffer write from
+       the inner SISO's alpha (-1.088 ns at ss by sign-off, 55
+       endpoints).
+     - ``runs/r74_registered_hops.rst``, ``runs/r82_signoff_excerpt.txt``,
+       tdec:slack in ``signoff/pending``.
    * - R5-3
      - The outline gives 46.7% against the specification's 52%, and
        about 1 mm2 of free core holds almost no cells.
@@ -261,9 +268,12 @@ and of the floorplan that keeps the pin channels free and thins the strip
      - Medium
      - Partly done. Each engine has a local reset stage (R74), the scan
        enable and reset trees are repairable, and the ports get buffers
-       (commit b9684cc). Removal in shift is not repaired, and none of it
-       is measured on a routed layout yet.
-     - Sign-off's slack and electrical checks, not yet run on R79.
+       (commit b9684cc). On R82 sign-off finds no recovery or removal
+       miss in either mode. The scan enable tree still breaks the slew
+       limit (3,304 pins over at ss with the scan output gates), so its
+       tree and the scan output drivers need stronger buffers.
+     - Sign-off's slack and electrical checks on R82, tdec:electrical in
+       ``signoff/pending``.
    * - R5-5
      - Six north and south pins stand on the supply straps' via stacks
        (6 router shorts and the LVS short), an SRAM address net breaks
@@ -271,9 +281,10 @@ and of the floorplan that keeps the pin channels free and thins the strip
      - Medium
      - Pins are placed clear of every met4 strap by query (commit
        b9684cc), and and2_0, at whose edge all 23 npc.2 markers stood, is
-       left out of synthesis and repair (commit 318c000). Not yet checked
-       on a routed layout.
-     - Sign-off's routing, drc and lvs checks, not yet run on R79.
+       left out of synthesis and repair (commit 318c000). On R82 the
+       router, the kit's DRC deck and LVS are clean. 18 antenna nets
+       remain, the worst two on symbol inputs at the west edge.
+     - Sign-off's routing, drc, lvs and antenna checks on R82.
    * - R5-6
      - Many trials changed only the placer's seed or density and were
        judged on one draw.
@@ -298,6 +309,6 @@ and of the floorplan that keeps the pin channels free and thins the strip
    * - R5-9
      - The README's picture is a placement density map.
      - Low
-     - Open. ``make picture-routed`` draws the routed layout from the
-       final DEF, but no layout with the R74 RTL has been routed yet.
-     - ``flow/tdec/pictures.tcl``.
+     - Done. The README shows R82's routed layout, drawn from its final
+       DEF by ``make picture-routed``.
+     - ``flow/tdec/pictures.tcl``, ``doc/pictures/tdec_routed.png``.

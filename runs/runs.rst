@@ -137,6 +137,10 @@ R77 R76 at an aspect of 1.34                    Groute n/a     n/a    n/a     25
 R78 R74's RTL, outline cut to the area goal     Groute -2.515  n/a    -0.728  77,705   n/a     1,267,786
 R79 R78 on R73's outline                        Groute -2.138  -225.1 -1.240  24,687   n/a     1,268,001
 R80 R78 on the 52% outline, 5.71 mm2            Groute -1.364  -105.6 -0.430  31,968   n/a     1,268,001
+R81 R79, gate copies, core_clk pin on the east  Groute -1.362  n/a    n/a     26,642   n/a     1,268,001
+R82 R79 with gate copies by the flow, routed    Route  -1.260  -18.3  -0.111  22,883   0       1,268,001
+R84 R82, west column beside lanes 1 and 2       Route  -1.664  -59.8  +0.011  12,310   0       1,268,001
+R85 Final revision on R82's floorplan           Groute -1.358  -97.5  -0.405  20,846   n/a     n/a
 === =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -210,3 +214,8 @@ The runs that decided something have records of their own:
 * ``r79_outline_and_clock.rst``: R76 to R81, the outline trials at the
   die area goal, the return to R73's outline, and the clock trials with
   copied clock gates and an east clock pin.
+* ``r82_gate_copies_and_routing.rst``: R82 to R85, clock gate copies in
+  the flow with the equivalence fold, the first routes of the R74 RTL,
+  the ECO stage's guard, the west column trial and the first final
+  revision layout, with R82's whole sign-off run in
+  ``r82_signoff_excerpt.txt``.

@@ -4,27 +4,24 @@ Mendota-TDEC is the 2x8PSK turbo trellis-coded modulation decoder of a
 line-of-sight radio modem: one flat sky130hd block, `tdec`, clocked at
 108 MHz, with four sliding-window max-log SISO engines, an extrinsic
 crossbar, an AHB-Lite register block on its own 50 MHz clock, 13 SRAM
-macros and about 94,000 standard cells. It decodes a 4,096-bit frame in
-3,451 core cycles at six iterations, which is 128 Mb/s.
+macros and about 99,000 standard cells after synthesis. It decodes a
+4,096-bit frame in 3,451 core cycles at six iterations, which is 128 Mb/s.
 
-![Placed design of run R73: lane rows of symbol memories and extrinsic banks in two pairs, the channels along the rows free of cells, the strip between the pairs thinned by blockage stripes, the engine region east of the banks, the decoded-bit memory at the east edge and the keep-out at the southeast corner](doc/pictures/tdec_placement.png)
+![Routed layout of run R82: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
 
 ## Status
 
-The block is **not signed off**. The RTL of commit dd527c7 (R74) registers
-the long hops across the floorplan and gives each engine its own reset
-stage; a frame now takes 3,451 cycles. With it, the layout was judged at
-global route only (R79, `runs/r79_outline_and_clock.rst`): 24,687 tracks of
-overflow, setup -2.138 ns and hold -1.240 ns at ss on global-route
-parasitics, and a core_clk spread of 2.742 ns. It has not been routed in
-detail, and no whole sign-off run has been made on it. The routed and
-sign-off figures further down are still those of R73 (RTL before R74).
-
-The outline stays at R73's die and core of 2,756.78 x 2,121.60 um. The
-three outlines tried at the die area goal of 5,620,000 um2 (R76 to R78)
-did not route. On R73's outline the base's A of 1,256,329 um2 gives 48.7%
-against the specification's starting 52%. Both misses are listed in
-`signoff/pending`.
+The block is **not signed off**. The figures below come from run R82,
+the flow of commit 15c4dc9 from a clean checkout, routed in detail, with
+its whole sign-off run (`runs/r82_gate_copies_and_routing.rst`,
+`runs/r82_signoff_excerpt.txt`). That run's verdict was SIGNOFF FAIL. Its
+routing, DRC and LVS checks failed only on three pending rows of R73 that
+no longer fail, which are removed, and it left slack, clock slew,
+electrical limits, antennas and the die area goal open. Those misses stand
+in `signoff/pending` with their figures. The ECO stage's guard (commit
+dd513cf) and the fixes after commit 15c4dc9 change no stage before the
+ECO, and R82's ECO round, which the guard now rejects, is described in
+the run record.
 
 Closed:
 
@@ -32,83 +29,92 @@ Closed:
   and the review of the shared window buffer and the new floorplan
 - bit-exact reference model and generated test cases
 - RTL at full size, bit-exact against the model in every testbench run
-  with four engines and with two
+  with four engines and with two; long hops registered (R74)
 - testbench of 12 runs, three of them from a random start state with
   resets in a pass and through the reset bypass in scan mode; coverage
-  passes; mutants 30 of 30 and 18 of 20 on the R74 RTL (survivors 91 and
-  104, verification document)
+  passes; mutants 30 of 30 and 18 of 20 (survivors 91 and 104,
+  verification document)
 - the flow from RTL to GDS by `make`: scan replacement and 32 stitched
-  chains, clock trees, global and detailed routing, antenna repair, fill,
-  final timing and the GDS merge
-- a floorplan that routes: pin channels free of cells, the strip thinned,
-  met3 obstructed over the SRAMs (`runs/r54_channel_and_strip_density.rst`)
+  chains, clock trees with clock gates copied beside their registers,
+  global and detailed routing, antenna repair, fill, an ECO round kept
+  only when it routes as cleanly, final timing and the GDS merge
+- routing, DRC and LVS clean by sign-off on R82 (the kit's DRC deck
+  without density)
+- equivalence: the synthesized netlist by sign-off, and the routed
+  netlist with its clock gate copies folded by the equivalence check (CI)
 - the project's own checks, each seen to fail on a planted fault:
   floorplan and scan targets, clock skew and insertion delay, keep-out and
   routing layers, the routed-database gate, scan shift and four-state
-  reset on the routed netlist, and equivalence of the routed netlist
-- the final revision's max-star trial, kept in `eco/`
+  reset on the routed netlist, equivalence and the gate-copy fold, and
+  the hand-off views
+- hand-off views of the base (`make views`, integration notes) from R82's
+  final database
+- the paired decoding-gain measurement of the two revisions (see below)
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure where sign-off or an own
+check measures it:
 
-- routing: 6 router violations at pin wires on the die's edge, and 2
-  antenna violations (R73)
-- timing with sign-off's extraction: setup -1.817 ns at ss from a symbol
-  capture register to engine 3's subset tree (356 endpoints), hold
-  -1.321 ns at ss into engine 2's window buffer, recovery -0.957 ns from
-  the core reset synchronizer; the flow's final stage, on global-route
-  parasitics, reads -2.577 ns on engine 2's window buffer read path,
-  whose entries the placer spreads along the strip (design review R4-1)
-- core_clk skew 0.669 ns against the plan's 0.3 ns, with an insertion
-  delay of 6.0 to 6.7 ns at ss
-- base utilization 46.7% of the frozen free core against the
-  specification's starting 52%, since the shared window buffer took
-  131,000 um2 out of A after the outline was frozen
-- the engine regions at 77 to 78% of cell area, over the plan's 70% budget
-  (they route; the budget was set for routing)
-- electrical: slew of the scan enable tree's upper buffers (6.98 ns
-  against 0.75 ns at ss, 1,590 pins over), 9 pins over their capacitance,
-  98 ports meeting logic with no buffer; core_clk slew 454 ps against
-  150 ps at tt on 104 clock pins
-- layout: 24 DRC violations (23 npc.2, 1 m3.7), the LVS short of the edge
-  pins, 3 antenna nets (one at an SRAM address pin)
+- setup -1.088 ns at ss on engine 2's window buffer write (55 endpoints)
+  and hold -0.186 ns at ss, -0.166 ns at tt and -0.123 ns at ff on scan
+  hops into scan data inputs (7 to 20 endpoints)
+- core_clk: slew 384 ps against 150 ps at tt on 121 clock pins, and a
+  spread of 0.516 ns by the own check (0.852 ns by sign-off's count)
+  against the plan's 0.3 ns
+- electrical: slew on 3,304 pins at ss, most of them on the scan enable
+  tree and at the gates that drive the scan outputs
+- 18 antenna nets
+- die area 5,848,784 um2 against the goal of 5,620,000 um2, and base
+  utilization 48.7% against the specification's starting 52%
+- the engine regions over the plan's 70% budget in the final revision's
+  model (lane 0 engine 81.9%, front-end channel 75.7%)
+- the final revision: its patch, flow and sign-off configuration are in
+  `eco/final` and `signoff/tdec_final.toml`, but its first layout (R85)
+  was stopped after global route and one routing pass, and it has 14.6%
+  more cells than the base against about 8%
 - the floorplan review's open findings R3-3 to R3-5 and R4-1, R4-3
-- the final revision's max-star shows no decoding gain in the model, short
-  of the expected 0.2 dB (final revision document)
+- release 1.0 is not named: no clean `make signoff` of both revisions
+  has run
+
+The final revision's max-star shows no measurable decoding gain. On 2,800
+paired frames at each of seven points from 7.0 to 7.4 dB Es/N0, its gain
+at an information-bit error rate of 1e-4 is 0.015 dB with a 95% interval
+of -0.008 to 0.039 dB, and -0.006 dB at 1e-3, against the 0.2 dB that was
+expected (final revision document, section Decoding gain). The max-star
+and its table follow the final drop's definition, and the table's C(2) is
+0 where the exact correction rounds to 1.
 
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-result. Layout figures come from run R73, built by the flow of commit
-70e142b (`runs/r54_channel_and_strip_density.rst`); sign-off figures from
-the whole sign-off run on R73 (`runs/r73_signoff_excerpt.txt`, written from
-its report by `runs/signoff_excerpt.py`). That run's verdict was SIGNOFF
-FAIL only because eight rows that the pending list kept from R50 no longer
-failed (power, IR drop, corners, parasitics, constraints, exceptions,
-record); those rows are removed, and every other miss is listed there.
-The run was not repeated with the revised list.
+result. Layout and sign-off figures come from run R82 (commit 15c4dc9) and
+its whole sign-off run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -1.817 ns with sign-off's extraction (-2.577 ns in the flow, on global-route parasitics) | sign-off, R73 |
-| Hold at ss and ff | no negative slack | -1.321 ns at ss and -0.563 ns at ff with sign-off's extraction; recovery -0.957 ns at ss | sign-off |
-| core_clk skew at ss | at most 0.3 ns | 0.669 ns (own check, placement estimates); 2.206 ns by sign-off's count | R73, sign-off |
-| Routing | clean, met1 to met4 | 6 router violations, 2 antenna violations, 0 unrouted nets | R73 |
-| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles, R74 RTL) | signoff run --only bench, commit d8c3af0 |
-| Throughput | about 120 Mb/s | 128 Mb/s | bench, commit d8c3af0 |
-| Standard cells | about 85,000 | 94,375 after synthesis | R73 |
-| Base utilization | 52% | 46.7% of the frozen free core (A = 1,204,956 um2, floorplan check) | R73 |
-| Final revision utilization | about 56% | 54.9% before the shared buffer; not measured since | R51 |
-| Region utilization, final revision | under 70% | engine regions 76.8 to 77.9% as placed | R73 |
-| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R73 |
-| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R73 |
-| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R73 |
-| Signal layers | met1 to met4 | no signal above met4 | R73 |
-| Scan | full scan, 32 chains, balanced | 31 chains of 879 to 880, hclk chain of 104 | R73 |
-| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and for the routed netlist (CI) | sign-off, CI |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 on the R74 RTL | signoff run --only mutants, commit d8c3af0 |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off |
-| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off |
-| DRC, LVS, antennas | clean | 24 DRC (23 npc.2, 1 m3.7), 1 LVS short (the edge pins), 3 antenna nets | sign-off |
+| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -1.088 ns, 55 endpoints | sign-off, R82 |
+| Hold at ss, tt and ff | no negative slack | -0.186, -0.166 and -0.123 ns on scan hops | sign-off, R82 |
+| core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check), 0.852 ns by sign-off's count; mean arrival 7.28 ns | R82 |
+| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R82 |
+| DRC, LVS | clean | clean (density not checked) | sign-off, R82 |
+| Antennas | clean | 18 nets | sign-off, R82 |
+| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R82 |
+| Throughput | about 120 Mb/s | 128 Mb/s | bench |
+| Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R82 |
+| Base utilization | 52% | 48.7% of the free core (A = 1,256,329 um2, floorplan check) | R82 |
+| Final revision cells | about 8% over the base | 14.6% (113,336 after synthesis) | R85 |
+| Region utilization, final revision | under 70% | up to 81.9% (lane 0 engine) in the floorplan check's model | R82 |
+| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R82 |
+| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R82 |
+| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R82 |
+| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R82 |
+| Signal layers | met1 to met4 | no signal above met4 | R82 |
+| Scan | full scan, 32 chains, balanced | 31 chains of 948 to 949, hclk chain of 104; shift simulation passes | R82 |
+| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | sign-off, CI run of R82 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R82 |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R82 |
+| Power | at the workload | 269.7 mW, SRAMs estimated | sign-off, R82 |
+| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off, R82 |
+| Decoding gain of the final revision | about 0.2 dB expected | 0.015 dB (95%: -0.008 to 0.039) at BER 1e-4 | model, final revision document |
 
 ## Building and testing
 
@@ -125,13 +131,22 @@ the routed-database gate, the clock, keep-out and layer checks, the
 equivalence of the routed netlist with the RTL, the scan-shift and
 four-state checks on the routed netlist, each own check also on its
 planted fault, and every testbench run again with two engines. A miss of
-an own check that `signoff/pending` lists is reported OPEN. On a clean
-checkout of commit 6b6a8e1 it passed in 89 minutes on twelve threads, most
-of them in detailed routing, while a whole sign-off run shared the
-machine.
+an own check that `signoff/pending` lists is reported OPEN. A clean
+checkout of commit 15c4dc9 ran it through the equivalence of the routed
+netlist, where the gate-copy fold stopped on a buffer without an output
+(fixed in commit c6f0205; the remaining steps then passed on that run's
+database). It took about two hours on twelve threads while other layouts
+shared the machine, most of it in detailed routing and the ECO round.
+No run of `make ci` has passed from start to end on the present head.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
-design in `build/tdec`, in about 75 minutes.
+design in `build/tdec`, in about 40 minutes on twelve cores (R82).
+
+`make views` builds the hand-off views (GDS, abstract, netlists, timing
+models and parasitics at three corners, and the constraints of each mode)
+from the final database into `build/tdec/handoff`, and `make check-views`
+holds them to the routed DEF. The integration notes say how each was made
+and that they come from a block that is not signed off.
 
 The required tools are the installed `signoff` command, which is the
 project's sign-off, the synthesis, place-and-route, simulation and
