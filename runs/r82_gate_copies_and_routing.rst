@@ -2,9 +2,9 @@
 .. r82_gate_copies_and_routing.rst : clock gate copies, routing, ECO guard
 .. ===========================================================================
 
-========================================================
-R82 to R85: clock gate copies, first routes of the R74 RTL
-========================================================
+==========================================================
+R82 to R86: clock gate copies, first routes of the R74 RTL
+==========================================================
 
 1 Clock gate copies (R82)
 =========================
@@ -72,7 +72,16 @@ database it started from, and R82's final database is therefore the
 routed one. The sign-off run of section 5 took its final stage from that
 database: the rejected round's outcome was known from the CI run, so the
 ECO stage was not repeated with the guard, and its database was taken as
-the route stage's copy that the stage writes first.
+the route stage's copy that the stage writes first. R86 then ran the
+guarded stage on R82's routed database, and its final stage gave the same
+slack as R82's to the picosecond (-1.260 ns setup, -0.111 ns hold at ss).
+
+R86 also tried a round of hold repair alone, since R82's hold misses are
+on a few scan hops. The repair put in 1,874 delay buffers and resized 502
+cells for 48 failing endpoints at a margin of 0.05 ns, and the reroute
+left 577 router violations and 27 antenna nets, so the guard rejected it
+too. The round stays as it was; the hold misses need delay cells at the
+failing pins alone.
 
 3 West column (R84, not adopted)
 ================================

@@ -141,6 +141,7 @@ R81 R79, gate copies, core_clk pin on the east  Groute -1.362  n/a    n/a     26
 R82 R79 with gate copies by the flow, routed    Route  -1.260  -18.3  -0.111  22,883   0       1,268,001
 R84 R82, west column beside lanes 1 and 2       Route  -1.664  -59.8  +0.011  12,310   0       1,268,001
 R85 Final revision on R82's floorplan           Groute -1.358  -97.5  -0.405  20,846   n/a     n/a
+R86 R82's ECO with the guard, hold alone       Route  -1.260  -18.3  -0.111  n/a      0       1,268,001
 === =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -214,8 +215,8 @@ The runs that decided something have records of their own:
 * ``r79_outline_and_clock.rst``: R76 to R81, the outline trials at the
   die area goal, the return to R73's outline, and the clock trials with
   copied clock gates and an east clock pin.
-* ``r82_gate_copies_and_routing.rst``: R82 to R85, clock gate copies in
+* ``r82_gate_copies_and_routing.rst``: R82 to R86, clock gate copies in
   the flow with the equivalence fold, the first routes of the R74 RTL,
-  the ECO stage's guard, the west column trial and the first final
-  revision layout, with R82's whole sign-off run in
+  the ECO stage's guard and a hold-only round (R86), the west column
+  trial and the first final revision layout, with R82's whole sign-off run in
   ``r82_signoff_excerpt.txt``.
