@@ -131,13 +131,12 @@ the routed-database gate, the clock, keep-out and layer checks, the
 equivalence of the routed netlist with the RTL, the scan-shift and
 four-state checks on the routed netlist, each own check also on its
 planted fault, and every testbench run again with two engines. A miss of
-an own check that `signoff/pending` lists is reported OPEN. A clean
-checkout of commit 15c4dc9 ran it through the equivalence of the routed
-netlist, where the gate-copy fold stopped on a buffer without an output
-(fixed in commit c6f0205; the remaining steps then passed on that run's
-database). It took about two hours on twelve threads while other layouts
-shared the machine, most of it in detailed routing and the ECO round.
-No run of `make ci` has passed from start to end on the present head.
+an own check that `signoff/pending` lists is reported OPEN. On a clean
+checkout of commit c6f0205 (environment reduced to PATH) it passed in 111
+minutes on twelve threads, for the first hour beside another layout run.
+Most of that time goes to detailed routing and to the ECO round, which
+reroutes for about 45 minutes before the guard rejects it. The commits
+after c6f0205 change documents, records and pending rows only.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
 design in `build/tdec`, in about 40 minutes on twelve cores (R82).
