@@ -1,5 +1,5 @@
 # ===========================================================================
-# views_boundary.tcl : worst slack at each interface's ports
+# views_boundary.tcl : view session loading and port slack
 # ===========================================================================
 
 proc boundary_slack {side ports delay} {
@@ -32,4 +32,20 @@ proc write_boundary_report {file_name} {
             [boundary_slack $side $ports max] [boundary_slack $side $ports min]]
     }
     close $out
+}
+
+# One corner's session on the routed database, with the mode's constraints
+# behind the built tree. The SRAMs have a typical view only, which stands
+# in at every corner.
+proc load_view_session {corner} {
+    define_corners $corner
+    read_db $::env(FLOW_INPUT_DB)
+    read_liberty -corner $corner $::env(VIEW_CELL_LIB)
+    foreach view $::env(RUNTIME_LIBS) {
+        read_liberty -corner $corner $view
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    set_thread_count $::env(FLOW_THREADS)
 }

@@ -9,19 +9,7 @@ source flow/tdec/views_boundary.tcl
 # One corner a session: with several corners loaded, the fast model would
 # take the slow corner's clock-to-output and hide hold misses at the chip.
 set corner $::env(VIEW_CORNER)
-define_corners $corner
-read_db $::env(FLOW_INPUT_DB)
-read_liberty -corner $corner $::env(VIEW_CELL_LIB)
-
-# The SRAMs have a typical view only, which stands in at every corner
-foreach view $::env(RUNTIME_LIBS) {
-    read_liberty -corner $corner $view
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-set_thread_count $::env(FLOW_THREADS)
+load_view_session $corner
 
 set output  $::env(VIEW_OUTPUT)
 set reports $::env(VIEW_REPORTS)

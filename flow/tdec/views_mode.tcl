@@ -9,17 +9,7 @@ source flow/tdec/views_boundary.tcl
 # nearest the mean clock arrival, so the mode is read on the slow corner's
 # parasitics and written out with those reference pins resolved.
 set corner $::env(VIEW_CORNER)
-define_corners $corner
-read_db $::env(FLOW_INPUT_DB)
-read_liberty -corner $corner $::env(VIEW_CELL_LIB)
-foreach view $::env(RUNTIME_LIBS) {
-    read_liberty -corner $corner $view
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-set_thread_count $::env(FLOW_THREADS)
+load_view_session $corner
 read_spef -corner $corner $::env(VIEW_SPEF)
 
 set mode    $::env(VIEW_MODE)
