@@ -17,6 +17,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_REPORTS)
 set block   [ord::get_db_block]
 
+# Both modes hold scan_en constant, which hides the slew of its tree and of
+# the gated scan outputs from repair, while sign-off still judges them
+# (3,304 pins over the limit on R82). Here scan_en is free and no path
+# starts from it.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+source flow/common/extraction.tcl
+
 # Wall time of each step, for the summary
 set started   [clock seconds]
 set step_time $started
@@ -141,6 +150,44 @@ proc compare_snapshots {before after} {
     return $changes
 }
 
+# Unchanged cells are locked, so that the placer moves only the named
+# cells, and the routed wires of the rest stay valid
+proc place_changed {block names} {
+    set free [dict create]
+    foreach name $names { dict set free $name 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+        lappend locked [list $inst [$inst getLocation]]
+        $inst setPlacementStatus LOCKED
+    }
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    set shifted {}
+    foreach entry $locked {
+        lassign $entry inst place
+        if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
+}
+
+# A wire that ends on a pin that moved or changed is taken out whole, and
+# the global router then routes that net anew. Returns the count.
+proc destroy_wires {block names} {
+    set destroyed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    return $destroyed
+}
+
 # ---------------------------------------------------------------------------
 # Timing before
 # ---------------------------------------------------------------------------
@@ -158,11 +205,11 @@ set parasitics_before [load_parasitics $::env(FLOW_OUTPUT)_before]
 set before [write_eco_slack $reports/eco_slack_before.txt $parasitics_before]
 step_done "Timing before"
 
-# Hold is repaired to 0.05 ns, because an ECO round timed on extracted wires
-# has come within 0.05 ns of sign-off's slack on sky130hd. The tree stage's
-# 0.15 ns was for placement estimates. A route with shorts is timed on
-# global-route estimates instead, whose gap to sign-off no margin covers.
-set hold_margin 0.05
+# On R82 this extraction read the worst hold 0.04 ns (ss) and 0.05 ns (ff)
+# better than sign-off's, so hold is repaired to 0.1 ns. A route with
+# shorts is timed on global-route estimates instead, whose gap to sign-off
+# no margin covers.
+set hold_margin 0.10
 
 set misses {}
 foreach corner {slow fast} {
@@ -195,65 +242,33 @@ set cells_before [cell_snapshot $block]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental -allow_congestion
 
-repair_design
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+# The layout tool repairs, routes and extracts in rounds and takes back the
+# changes that its route could not clear. Without it, one round of plain
+# repairs is placed and routed here.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/routed_repair.tcl]} {
+    source $::env(FLOW_HOOKS)/routed_repair.tcl
+    set changes [compare_snapshots $cells_before [cell_snapshot $block]]
+    set destroyed 0
+    step_done "Routed repair"
+} else {
+    global_route -start_incremental -allow_congestion
+    repair_design
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup
+    set changes [compare_snapshots $cells_before [cell_snapshot $block]]
+    step_done "Repair"
 
-set changes [compare_snapshots $cells_before [cell_snapshot $block]]
-step_done "Repair"
+    place_changed $block [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+    step_done "Placement"
 
-# ---------------------------------------------------------------------------
-# Legal placement of the changed cells
-# ---------------------------------------------------------------------------
+    set destroyed [destroy_wires $block [dict get $changes nets]]
+    global_route -end_incremental
+    step_done "Global route"
 
-# Unchanged cells are locked, so that the placer moves only the cells that
-# repair added, resized or moved, and the routed wires of the rest stay valid
-set free [dict create]
-foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
-    dict set free $name 1
+    route_pass $reports/eco_drc_first.rpt
+    step_done "Detailed route"
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
-    lappend locked [list $inst [$inst getLocation]]
-    $inst setPlacementStatus LOCKED
-}
-
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-check_placement -verbose
-
-set shifted {}
-foreach entry $locked {
-    lassign $entry inst place
-    if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
-    $inst setPlacementStatus PLACED
-}
-if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
-step_done "Placement"
-
-# ---------------------------------------------------------------------------
-# Route of the changed nets
-# ---------------------------------------------------------------------------
-
-# A wire that ends on a pin that moved or changed is taken out whole, and the
-# global router then routes that net anew
-set destroyed 0
-foreach name [dict get $changes nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr destroyed
-}
-global_route -end_incremental
-step_done "Global route"
-
-route_pass $reports/eco_drc_first.rpt
-step_done "Detailed route"
 
 set antenna_history [route_antenna_rounds $reports eco]
 step_done "Antenna rounds"

@@ -13,6 +13,8 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(FLOW_THREADS)
 set reports $::env(FLOW_REPORTS)
 
+source flow/common/extraction.tcl
+
 # Extraction drops the router's patches, so the database and its DEF are
 # written first
 source flow/common/save.tcl

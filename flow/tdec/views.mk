@@ -58,7 +58,7 @@ $(VIEWS_WORK)/tdec_func_model.sdc: $(FUNC_SDC)
 	! grep -q 'set_driving_cell' $@
 
 $(HANDOFF)/tdec_%.lib $(HANDOFF)/tdec_%.spef: $(BUILD)/final.odb $(VIEWS_WORK)/tdec_func_model.sdc $(SDC_HELPER) \
-                                              flow/tdec/views_corner.tcl $(VIEW_SCRIPTS) $(RUNTIME_LIBS) \
+                                              flow/tdec/views_corner.tcl flow/common/extraction.tcl tools/hooks/extraction.tcl $(VIEW_SCRIPTS) $(RUNTIME_LIBS) \
                                               $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(RCX_MAX) $(RCX_NOM) $(RCX_MIN)
 	$(if $(CELL_LIB_$*),,$(error no cell library for corner $*))
 	$(call views_session,$*,flow/tdec/views_corner.tcl,VIEW_CORNER=$* VIEW_CELL_LIB=$(CELL_LIB_$*) VIEW_RULES=$(RULES_$*) \

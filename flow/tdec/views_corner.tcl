@@ -14,6 +14,8 @@ load_view_session $corner
 set output  $::env(VIEW_OUTPUT)
 set reports $::env(VIEW_REPORTS)
 
+source flow/common/extraction.tcl
+
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
