@@ -71,6 +71,15 @@ proc place_fill {block} {
         set box [$row getBBox]
         dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
     }
+
+    # Cells by row, since a repair after routing can put a cell beside a
+    # tie cell without the padding
+    set row_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::tie_cell} continue
         lassign [$inst getLocation] x y
@@ -80,10 +89,16 @@ proc place_fill {block} {
                 if {$fill_x >= [lindex $span 0] && $fill_x + $narrow_width <= [lindex $span 1]} { set in_row 1 }
             }
             if {!$in_row} continue
+            set taken 0
+            foreach span [dict get $row_cells $y] {
+                if {$fill_x < [lindex $span 1] && $fill_x + $narrow_width > [lindex $span 0]} { set taken 1 }
+            }
+            if {$taken} continue
             set fill [odb::dbInst_create $block $narrow_fill "${::fill_prefix}TIE_${side}_[$inst getId]"]
             $fill setOrient [$inst getOrient]
             $fill setLocation $fill_x $y
             $fill setPlacementStatus PLACED
+            dict lappend row_cells $y [list $fill_x [expr {$fill_x + $narrow_width}]]
         }
     }
     set_placement_padding -masters $::tie_cell -left 0 -right 0
