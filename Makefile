@@ -253,3 +253,4 @@ ci-layout:
 include flow/tdec/stages.mk
 include eco/final/final.mk
 include flow/tdec/views.mk
+include flow/release.mk
