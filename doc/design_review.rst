@@ -237,7 +237,12 @@ and of the floorplan that keeps the pin channels free and thins the strip
        spread of 0.826 ns at ss by the flow (0.516 ns by the own check),
        against 2.742 ns on R79's global routes. The plan's 0.3 ns is not
        met: the global routes take the tree's long nets round the
-       congestion.
+       congestion. The clock pin slew at tt (121 pins, 384 ps) comes from
+       11 leaf nets that carry an SRAM clock pin far from their registers
+       or spread over the west column. Buffers at those SRAM pins and
+       halved leaves (R88a) cost hold and setup and were not kept, and
+       the layout tool's rebalancing of the routed tree (R87b) was undone
+       by its own judge.
      - ``runs/r82_gate_copies_and_routing.rst``, clock-skew in
        ``signoff/pending``.
    * - R5-2
@@ -250,7 +255,8 @@ and of the floorplan that keeps the pin channels free and thins the strip
        3,451 cycles. Routed (R82), the symbol capture paths meet timing,
        and the worst setup path is engine 2's window buffer write from
        the inner SISO's alpha (-1.088 ns at ss by sign-off, 55
-       endpoints).
+       endpoints). The ECO stage's routed repair takes it to -0.374 ns
+       with 14 endpoints (R88).
      - ``runs/r74_registered_hops.rst``, ``runs/r82_signoff_excerpt.txt``,
        tdec:slack in ``signoff/pending``.
    * - R5-3
@@ -269,10 +275,14 @@ and of the floorplan that keeps the pin channels free and thins the strip
      - Partly done. Each engine has a local reset stage (R74), the scan
        enable and reset trees are repairable, and the ports get buffers
        (commit b9684cc). On R82 sign-off finds no recovery or removal
-       miss in either mode. The scan enable tree still breaks the slew
-       limit (3,304 pins over at ss with the scan output gates), so its
-       tree and the scan output drivers need stronger buffers.
-     - Sign-off's slack and electrical checks on R82, tdec:electrical in
+       miss in either mode. The scan enable tree broke the slew limit
+       (3,304 pins over at ss with the scan output gates) because both
+       modes hold scan_en constant, which hides its nets from repair. The
+       ECO stage frees scan_en with its paths false, and R88 has 1,137
+       pins over at ss. Those left are mostly the scan enable leaf into
+       engine 2's outer SISO and muxes selected by scan_mode, which the
+       stage still holds constant.
+     - Sign-off's slack and electrical checks on R82 and R88, tdec:electrical in
        ``signoff/pending``.
    * - R5-5
      - Six north and south pins stand on the supply straps' via stacks
@@ -283,8 +293,9 @@ and of the floorplan that keeps the pin channels free and thins the strip
        b9684cc), and and2_0, at whose edge all 23 npc.2 markers stood, is
        left out of synthesis and repair (commit 318c000). On R82 the
        router, the kit's DRC deck and LVS are clean. 18 antenna nets
-       remain, the worst two on symbol inputs at the west edge.
-     - Sign-off's routing, drc, lvs and antenna checks on R82.
+       remained on R82, the worst two on symbol inputs at the west edge,
+       and 3 on R88, at SRAM inputs beside the west column.
+     - Sign-off's routing, drc, lvs and antenna checks on R82 and R88.
    * - R5-6
      - Many trials changed only the placer's seed or density and were
        judged on one draw.

@@ -16,12 +16,13 @@ which are asynchronous to each other, and two resets. The interface
 specification gives the behaviour at the ports.
 
 The block is **not signed off**. The views described here are built from
-the best routed database at the time of writing, that of run R82 (the
-flow of commit 15c4dc9 from a clean checkout, with the ECO stage's guard
-of commit dd513cf). Its ECO round left 562 router violations and was
-rejected, so the final database is the route stage's, with no router
-violation, 16 antenna violations and no unrouted net. The views were made
-by ``make views`` on that database, called the views run below. Every
+the best routed database at the time of writing, that of run R88 (R82's
+route, the flow of commit 15c4dc9 from a clean checkout, taken through the
+ECO stage of commit ccd5b8e with the fill fix of commit c5b09e7). Its
+final database has no router violation, one antenna violation by the
+router's count and no unrouted net, and its whole sign-off run was
+SIGNOFF OPEN, with routing, DRC and LVS clean. The views were made by
+``make views`` on that database, called the views run below. Every
 figure in these notes comes from the views run unless another run is
 named. Its misses stand in ``signoff/pending`` and in section 11.
 A chip that takes these views
@@ -84,20 +85,18 @@ feed point at each strap end that meets an edge).
 The specification's limit is a static drop of 3% per rail, with 5 mW for
 each SRAM. The block's share of that limit at chip level is for the chip
 to set, since the chip's own drop adds to it. The whole sign-off run of
-R73 gave 0.96 mV (0.05%) with a feed at every met5 pin shape. The drop
-with feeds at the strap ends alone has not been run, and neither has any
-drop analysis on the present database.
+R88 gave 0.96 mV (0.05%) with a feed at every met5 pin shape. The drop
+with feeds at the strap ends alone has not been run.
 
 The power at the testbench's sustained workload, from the whole sign-off
-run of R73, is given below. R73 predates the RTL of R74 and the present
-clock tree, so the figure is open for the present database.
+run of R88, is given below.
 
 ======================== ==========
 Part                     Power mW
 ======================== ==========
-Total                    256.7
-SRAMs                    133.7
-Clock network            28.8
+Total                    270.0
+SRAMs                    133.8
+Clock network            34.7
 Leakage                  0.2
 ======================== ==========
 
@@ -120,16 +119,16 @@ give the earliest and latest SRAM clock pin against the flip-flops' mean.
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 Clock        Corner       Flip-flops Min ns Mean ns Max ns Skew ns SRAM min ns SRAM max ns
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
-``core_clk`` ss_100C_1v60 29,400     6.912  7.326   7.739  0.826   -0.369      0.413
-``hclk``     ss_100C_1v60 104        0.718  0.723   0.728  0.010   -           -
-``core_clk`` tt_025C_1v80 29,400     3.743  3.935   4.162  0.418   -0.132      0.230
-``hclk``     tt_025C_1v80 104        0.406  0.408   0.411  0.005   -           -
-``core_clk`` ff_n40C_1v95 29,400     2.420  2.548   2.708  0.288   -0.057      0.172
-``hclk``     ff_n40C_1v95 104        0.278  0.279   0.281  0.003   -           -
+``core_clk`` ss_100C_1v60 29,400     6.830  7.246   7.670  0.840   -0.338      0.424
+``hclk``     ss_100C_1v60 104        0.711  0.714   0.720  0.009   -           -
+``core_clk`` tt_025C_1v80 29,400     3.733  3.918   4.150  0.417   -0.120      0.251
+``hclk``     tt_025C_1v80 104        0.402  0.404   0.407  0.004   -           -
+``core_clk`` ff_n40C_1v95 29,400     2.421  2.544   2.715  0.294   -0.064      0.185
+``hclk``     ff_n40C_1v95 104        0.276  0.277   0.279  0.003   -           -
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 
 The plan's skew target for ``core_clk`` is 0.3 ns at the slow corner.
-The views run measured 0.826 ns, so the target is missed, and the
+The views run measured 0.840 ns, so the target is missed, and the
 miss stands in ``signoff/pending`` (clock-skew).
 
 6 Resets
@@ -178,16 +177,16 @@ Setup slack, and recovery for the resets, is given first.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       -0.512  2.298   3.414   23.871
-Symbol ready        2.449   3.686   4.245   26.890
-Decoded-bit ready   -0.143  2.311   3.242   24.729
-Decoded-bit outputs 1.176   2.777   3.469   26.117
-AHB-Lite inputs     7.268   8.519   8.993   27.226
-AHB-Lite outputs    6.683   8.170   8.778   26.683
-hresetn             6.963   8.006   8.423   26.212
-core_rst_n          2.236   5.510   6.809   17.065
-Scan inputs         4.588   6.339   6.941   26.123
-Scan outputs        -       -       -       22.004
+Symbol inputs       -0.241  2.406   3.451   24.143
+Symbol ready        2.427   3.676   4.241   26.868
+Decoded-bit ready   0.132   2.429   3.262   25.006
+Decoded-bit outputs 1.178   2.774   3.471   26.119
+AHB-Lite inputs     7.318   8.536   9.001   27.276
+AHB-Lite outputs    6.702   8.177   8.783   26.702
+hresetn             7.013   8.024   8.433   26.303
+core_rst_n          2.332   5.545   6.826   16.831
+Scan inputs         4.625   6.365   6.948   26.175
+Scan outputs        -       -       -       24.332
 =================== ======= ======= ======= ========
 
 Hold slack, and removal for the resets, is given below.
@@ -195,16 +194,16 @@ Hold slack, and removal for the resets, is given below.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.229   -0.078  -0.135  0.503
-Symbol ready        1.305   0.740   0.475   1.305
-Decoded-bit ready   0.562   0.155   0.061   0.583
-Decoded-bit outputs 0.691   0.422   0.248   0.691
-AHB-Lite inputs     0.613   0.272   0.141   0.636
-AHB-Lite outputs    0.987   0.474   0.277   0.987
-hresetn             0.451   0.242   0.146   0.545
-core_rst_n          -       -       -       2.220
-Scan inputs         0.654   0.203   0.131   0.672
-Scan outputs        -       -       -       0.692
+Symbol inputs       0.131   -0.126  -0.155  0.459
+Symbol ready        1.332   0.758   0.481   1.332
+Decoded-bit ready   0.454   0.119   0.065   0.475
+Decoded-bit outputs 0.714   0.432   0.248   0.714
+AHB-Lite inputs     0.608   0.268   0.140   0.631
+AHB-Lite outputs    0.978   0.466   0.272   0.978
+hresetn             0.430   0.236   0.143   0.522
+core_rst_n          -       -       -       2.115
+Scan inputs         0.648   0.203   0.129   0.665
+Scan outputs        -       -       -       0.686
 =================== ======= ======= ======= ========
 
 8 Scan
@@ -240,9 +239,16 @@ routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
 revision has about 15% more cells, all in the engines' subset trees, so
 its timing model, parasitics and netlist differ from the base's.
 
-The final revision has not been laid out. ``make views-final`` builds its
-views from its own routed database in the same way once ``make
-final-revision`` has made it, and it has not been run.
+The final revision's layout is run R89, on the base's frozen floorplan,
+and ``make compare-def`` found its die, core, pins and SRAMs identical to
+R88's. ``make views-final`` built its views from R89's final database in
+the same way as the base's, and ``make check-views-final`` passed (31
+checks). Its ``core_clk`` arrives at a mean of 6.504 ns at ss with 1.097 ns
+of spread over the flip-flops, against 7.246 and 0.840 ns in the base, so
+a chip that takes both revisions must balance its tree to each. R89's
+layout is not clean: one router violation stands at the keep-out's west
+edge, and its sign-off run is described in the run record
+(``runs/r87_routed_repair.rst``).
 
 10 Views
 ========
@@ -333,10 +339,10 @@ is summarized below for each mode and corner, on its extracted parasitics.
 ===== ============ ============ ============ =========== ===========
 Mode  Corner       Setup WNS ns Setup TNS ns Hold WNS ns Hold TNS ns
 ===== ============ ============ ============ =========== ===========
-func  ss_100C_1v60 -1.260       -17.857      -0.111      -0.222
-func  tt_025C_1v80 2.096        0.000        -0.078      -0.376
-func  ff_n40C_1v95 2.689        0.000        -0.135      -0.870
-shift ss_100C_1v60 16.151       0.000        -0.111      -0.222
+func  ss_100C_1v60 -0.452       -2.071       -0.045       -0.045
+func  tt_025C_1v80 1.822        0.000        -0.126       -0.504
+func  ff_n40C_1v95 2.518        0.000        -0.155       -0.980
+shift ss_100C_1v60 15.533       0.000        -0.045       -0.045
 ===== ============ ============ ============ =========== ===========
 
 The open items that bear on integration are listed below.
@@ -344,17 +350,16 @@ The open items that bear on integration are listed below.
 ====================================== =====================================================
 Item                                   State
 ====================================== =====================================================
-Sign-off                               No whole sign-off run on the views run's database;
-                                       the last was on R73
-ECO round                              Rejected for its 562 router violations, so no setup
-                                       or hold repair on the routed database is included
+Sign-off                               SIGNOFF OPEN on R88: setup -0.374 ns at ss, hold
+                                       -0.188 / -0.167 / -0.123 ns at ss / tt / ff, clock
+                                       pin slew, electrical limits, 3 antenna nets and the
+                                       die area goal (``signoff/pending``)
 Setup at ss_100C_1v60                  Missed inside the block and at the symbol inputs
-                                       and ``dec_ready`` (section 7)
+                                       (section 7)
 Hold                                   Missed at every corner, and at the symbol inputs at
                                        tt_025C_1v80 and ff_n40C_1v95 (section 7)
 ``core_clk`` skew                      Over the plan's 0.3 ns (section 5)
-Antennas                               16 violations after the route stage
-DRC, LVS, drop and power               Not run on this database
 Timing model of the shift mode         Not written; the models are of the functional mode
-Final revision                         Not laid out; ``make views-final`` not run
+Final revision                         R89: one router violation at the keep-out's edge,
+                                       setup -0.286 ns and hold -0.178 ns at ss by sign-off
 ====================================== =====================================================

@@ -55,94 +55,98 @@ remaining shorts.
 The table below lists each run with its change and its results. Setup WNS
 is after timing repair, where the flow had it.
 
-=== =========================================== ====== ======= ====== ======= ======== ======= =========
-Run Change                                      Stage  WNS ns  TNS ns Hold ns Overflow DRC     Area um2
-=== =========================================== ====== ======= ====== ======= ======== ======= =========
-R01 First flow, trial RTL                       Placed -1.305  n/a    n/a     6,243    n/a     1,567,213
-R02 Own reset and scan enable trees             Placed -0.961  -33.2  -0.570  2,987    n/a     1,552,904
-R03 Synthesis late derate 1.10                  Placed -3.709  -330.7 -0.537  3,386    n/a     1,547,250
-R04 Reset inputs untimed in synthesis           Placed -3.775  -509.1 -0.493  8,654    n/a     1,558,213
-R05 No cell padding, density 0.65               Placed -3.346  -618.8 -0.433  7,386    n/a     1,507,516
-R06 One placement region a lane                 Placed -36.893 -3,143 -0.516  460,461  n/a     1,556,888
-R07 Extrinsic banks in the west column          Placed -4.346  -395.9 -0.512  25,617   n/a     1,520,936
-R08 Cells seeded by unit before placement       Placed -3.566  -204.8 -0.449  276,311  n/a     1,624,206
-R09 Timing repair before detailed placement     Placed +0.061  0      -0.484  10,510   n/a     1,505,265
-R10 Only the gap mouths blocked                 Placed +0.065  0      -0.309  4,226    n/a     1,493,734
-R11 R10 on the complete RTL, gaps checked       Placed +0.147  0      -0.511  6,130    n/a     1,494,262
-R12 Gaps and mouths blocked                     Placed +0.109  0      +0.081  5,289    n/a     1,506,455
-R13 Engine region capped at 62% density         Failed n/a     n/a    n/a     n/a      n/a     n/a
-R14 Placement overflow 0.05                     Placed +0.143  0      +0.081  5,622    n/a     1,507,825
-R15 Placement without timing weights            Placed +0.078  0      -0.465  4,996    n/a     1,511,352
-R16 Target density 0.55                         Placed -1.283  -88.6  -0.486  5,525    n/a     1,498,008
-R17 Front-end channel 40 um                     Placed +0.130  0      -0.531  3,829    n/a     1,494,468
-R18 Decoded-bit memory centred on lane 1's edge Placed +0.184  0      -0.338  2,294    n/a     1,493,282
-R19 Routability switch left out, same database  Placed +0.184  0      -0.338  2,294    n/a     1,493,282
-R20 Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,579    n/a     1,487,288
-R21 R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    n/a     1,487,288
-R22 R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    n/a     1,559,944
-R23 R21 with scan_out gated by scan_en          Placed +0.093  0      -0.312  5,124    n/a     1,485,298
-R24 Clock trees, SRAM write clocks on the root  CTS    -1.150  -96.9  +0.076  n/a      n/a     1,607,161
-R25 SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/a      n/a     1,609,298
-R25 R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a     n/a
-R26 Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      n/a     1,607,263
-R27 Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   n/a     1,487,723
-R28 Engine strip between column B and the banks Placed +0.191  0      -0.495  92,169   n/a     1,485,789
-R29 Rows in pairs with a strip, 60 um channels  Placed +0.168  0      -0.559  86,575   n/a     1,485,767
-R30 R29 at placement density 0.75               Placed +0.152  0      -0.562  79,178   n/a     1,479,010
-R31 R23 at placement density 0.75               Placed +0.150  0      -0.478  86,097   n/a     1,481,022
-R32 R23 with each outer SISO in its lane        Placed -1.624  -53.8  -0.231  153,799  n/a     1,491,788
-R33 R29 with every channel 40 um                Placed +0.147  0      -0.525  72,489   n/a     1,486,820
-R34 R33 at placement density 0.70               Placed +0.105  n/a    n/a     n/a      n/a     1,482,257
-R35 R29 with rows 0 and 2 turned to read south  Placed +0.146  n/a    n/a     n/a      n/a     1,483,792
-R36 R35 with 40 um channels                     Placed +0.140  0      -0.487  88,993   n/a     1,486,195
-R37 R33, 20 um gaps, edge channels blocked      Placed +0.157  n/a    n/a     n/a      n/a     1,483,316
-R38 R33 with the edge channels blocked          Placed +0.195  n/a    n/a     n/a      n/a     1,480,599
-R39 R37 with 30 um lane channels                Placed +0.141  n/a    n/a     n/a      n/a     1,480,256
-R40 R33 at the placer's seed 7                  Placed +0.192  0      -0.538  64,720   n/a     1,485,854
-R41 R40 with a 60 um front-end channel          Placed n/a     n/a    n/a     n/a      n/a     n/a
-R42 R40 with 50 um lane channels                Placed n/a     n/a    n/a     n/a      n/a     n/a
-R43 R40 with 60 um edge channels                Placed n/a     n/a    n/a     n/a      n/a     n/a
-R44 R40 with 80 um edge channels                Placed +0.151  n/a    n/a     n/a      n/a     n/a
-R45 R40 with swelling capped at 0.85            Placed +0.177  0      -0.528  61,859   n/a     1,485,945
-R46 R40 without timing weights                  Placed +0.159  n/a    n/a     n/a      n/a     n/a
-R47 R40 with 20 um gaps                         Placed +0.206  n/a    n/a     n/a      n/a     n/a
-R48 R33 in ``build/tdec``, committed flow       Placed +0.147  0      -0.525  72,489   n/a     1,486,820
-R49 R48 with a 50 um north edge channel         Placed +0.137  0      -0.558  101,267  n/a     1,493,084
-R50 R48 to GDS: tree, routes, final timing      GDS    -1.839  -248.0 -0.199  108,946  80,379  n/a
-R51 Final revision's netlist on R48's floorplan Placed +0.060  0      -0.543  91,706   n/a     1,561,584
-R52 R48 with AHB-Lite and scan pins placed      Placed +0.106  0      -0.590  85,376   n/a     1,489,552
-R53 R52 with one window buffer an engine        Placed -1.363  -67.6  -0.549  93,337   n/a     1,359,202
-R54 R50's netlist, met3 obstruction over SRAMs  Groute -1.877  n/a    -0.637  109,277  n/a     1,486,820
-R55 R54, pin channels blocked, density 0.70     Groute -2.468  n/a    -2.187  97,310   n/a     1,477,374
-R56 R54 with R53's shared window buffer         Groute -2.781  n/a    -0.625  120,880  n/a     1,354,726
-R57 R56, pin channels blocked                   Groute -2.966  n/a    -0.299  110,798  n/a     1,344,378
-R58 R54, pin channels blocked                   Route  -3.315  n/a    -0.136  87,975   62,670  1,474,769
-R59 R58, engine 2 held in the strip             Groute -2.620  n/a    -0.911  98,097   n/a     1,475,783
-R60 R59 with an exclusive region                Groute -3.781  n/a    -3.711  148,839  n/a     1,475,899
-R61 R58 at the placer's seed 7                  Groute -2.948  n/a    -0.268  87,318   n/a     1,475,380
-R62 R54 at the placer's seed 7                  Groute -2.178  n/a    -0.572  96,612   n/a     1,485,854
-R63 R58, clock wires on met2 to met4            Groute -2.183  n/a    -0.753  86,493   n/a     1,474,291
-R64 R58, shared buffer, registered index        Groute -3.714  n/a    -0.765  83,413   n/a     1,339,702
-R65 R64, density 0.75 without swelling          Groute -2.578  n/a    -0.379  67,845   n/a     1,333,911
-R66 R64 at the placer's seed 7                  Groute -2.783  n/a    -1.144  96,171   n/a     1,342,132
-R67 R64, strip stripes of one third             Groute -2.761  n/a    -0.163  73,685   n/a     1,342,624
-R68 R64, strip stripes of one half              Groute -1.984  n/a    -0.468  53,474   n/a     1,334,407
-R69 R68, density 0.75 without swelling          Groute -4.586  n/a    -0.162  36,393   n/a     1,336,413
-R70 R64, strip stripes of two thirds            Route  -2.714  n/a    -1.599  29,735   n/a     1,336,183
-R71 R70, window buffers fenced                  Groute -3.197  n/a    -0.335  92,973   n/a     n/a
-R72 R68, window buffers fenced                  Groute -3.122  n/a    -0.189  100,909  n/a     n/a
-R73 R70's settings by the committed flow, GDS   GDS    -2.577  -266.6 -0.634  29,735   6       1,336,183
-R76 R73's flow, outline of the area goal       Route  -2.574  n/a    n/a     33,341   1,763   n/a
-R77 R76 at an aspect of 1.34                    Groute n/a     n/a    n/a     25,464   n/a     n/a
-R78 R74's RTL, outline cut to the area goal     Groute -2.515  n/a    -0.728  77,705   n/a     1,267,786
-R79 R78 on R73's outline                        Groute -2.138  -225.1 -1.240  24,687   n/a     1,268,001
-R80 R78 on the 52% outline, 5.71 mm2            Groute -1.364  -105.6 -0.430  31,968   n/a     1,268,001
-R81 R79, gate copies, core_clk pin on the east  Groute -1.362  n/a    n/a     26,642   n/a     1,268,001
-R82 R79 with gate copies by the flow, routed    Route  -1.260  -18.3  -0.111  22,883   0       1,268,001
-R84 R82, west column beside lanes 1 and 2       Route  -1.664  -59.8  +0.011  12,310   0       1,268,001
-R85 Final revision on R82's floorplan           Groute -1.358  -97.5  -0.405  20,846   n/a     n/a
-R86 R82's ECO with the guard, hold alone       Route  -1.260  -18.3  -0.111  n/a      0       1,268,001
-=== =========================================== ====== ======= ====== ======= ======== ======= =========
+==== =========================================== ====== ======= ====== ======= ======== ======= =========
+Run  Change                                      Stage  WNS ns  TNS ns Hold ns Overflow DRC     Area um2
+==== =========================================== ====== ======= ====== ======= ======== ======= =========
+R01  First flow, trial RTL                       Placed -1.305  n/a    n/a     6,243    n/a     1,567,213
+R02  Own reset and scan enable trees             Placed -0.961  -33.2  -0.570  2,987    n/a     1,552,904
+R03  Synthesis late derate 1.10                  Placed -3.709  -330.7 -0.537  3,386    n/a     1,547,250
+R04  Reset inputs untimed in synthesis           Placed -3.775  -509.1 -0.493  8,654    n/a     1,558,213
+R05  No cell padding, density 0.65               Placed -3.346  -618.8 -0.433  7,386    n/a     1,507,516
+R06  One placement region a lane                 Placed -36.893 -3,143 -0.516  460,461  n/a     1,556,888
+R07  Extrinsic banks in the west column          Placed -4.346  -395.9 -0.512  25,617   n/a     1,520,936
+R08  Cells seeded by unit before placement       Placed -3.566  -204.8 -0.449  276,311  n/a     1,624,206
+R09  Timing repair before detailed placement     Placed +0.061  0      -0.484  10,510   n/a     1,505,265
+R10  Only the gap mouths blocked                 Placed +0.065  0      -0.309  4,226    n/a     1,493,734
+R11  R10 on the complete RTL, gaps checked       Placed +0.147  0      -0.511  6,130    n/a     1,494,262
+R12  Gaps and mouths blocked                     Placed +0.109  0      +0.081  5,289    n/a     1,506,455
+R13  Engine region capped at 62% density         Failed n/a     n/a    n/a     n/a      n/a     n/a
+R14  Placement overflow 0.05                     Placed +0.143  0      +0.081  5,622    n/a     1,507,825
+R15  Placement without timing weights            Placed +0.078  0      -0.465  4,996    n/a     1,511,352
+R16  Target density 0.55                         Placed -1.283  -88.6  -0.486  5,525    n/a     1,498,008
+R17  Front-end channel 40 um                     Placed +0.130  0      -0.531  3,829    n/a     1,494,468
+R18  Decoded-bit memory centred on lane 1's edge Placed +0.184  0      -0.338  2,294    n/a     1,493,282
+R19  Routability switch left out, same database  Placed +0.184  0      -0.338  2,294    n/a     1,493,282
+R20  Swelling for routes capped at 0.68          Placed +0.181  0      -0.315  5,579    n/a     1,487,288
+R21  R20 with the outline frozen, ``build/tdec`` Placed +0.181  0      -0.315  5,579    n/a     1,487,288
+R22  R21 with the final revision's subset tree   Placed +0.065  0      -0.491  5,752    n/a     1,559,944
+R23  R21 with scan_out gated by scan_en          Placed +0.093  0      -0.312  5,124    n/a     1,485,298
+R24  Clock trees, SRAM write clocks on the root  CTS    -1.150  -96.9  +0.076  n/a      n/a     1,607,161
+R25  SRAM clocks on the nearest free leaf        CTS    +0.029  0      +0.138  n/a      n/a     1,609,298
+R25  R25 at global route, layers adjusted        Groute -2.581  -636.1 -0.448  127,027  n/a     n/a
+R26  Tree evened out after the SRAM pins join    CTS    +0.074  0      +0.137  n/a      n/a     1,607,263
+R27  Layer adjustments at global placement       Placed +0.157  0      -0.313  85,772   n/a     1,487,723
+R28  Engine strip between column B and the banks Placed +0.191  0      -0.495  92,169   n/a     1,485,789
+R29  Rows in pairs with a strip, 60 um channels  Placed +0.168  0      -0.559  86,575   n/a     1,485,767
+R30  R29 at placement density 0.75               Placed +0.152  0      -0.562  79,178   n/a     1,479,010
+R31  R23 at placement density 0.75               Placed +0.150  0      -0.478  86,097   n/a     1,481,022
+R32  R23 with each outer SISO in its lane        Placed -1.624  -53.8  -0.231  153,799  n/a     1,491,788
+R33  R29 with every channel 40 um                Placed +0.147  0      -0.525  72,489   n/a     1,486,820
+R34  R33 at placement density 0.70               Placed +0.105  n/a    n/a     n/a      n/a     1,482,257
+R35  R29 with rows 0 and 2 turned to read south  Placed +0.146  n/a    n/a     n/a      n/a     1,483,792
+R36  R35 with 40 um channels                     Placed +0.140  0      -0.487  88,993   n/a     1,486,195
+R37  R33, 20 um gaps, edge channels blocked      Placed +0.157  n/a    n/a     n/a      n/a     1,483,316
+R38  R33 with the edge channels blocked          Placed +0.195  n/a    n/a     n/a      n/a     1,480,599
+R39  R37 with 30 um lane channels                Placed +0.141  n/a    n/a     n/a      n/a     1,480,256
+R40  R33 at the placer's seed 7                  Placed +0.192  0      -0.538  64,720   n/a     1,485,854
+R41  R40 with a 60 um front-end channel          Placed n/a     n/a    n/a     n/a      n/a     n/a
+R42  R40 with 50 um lane channels                Placed n/a     n/a    n/a     n/a      n/a     n/a
+R43  R40 with 60 um edge channels                Placed n/a     n/a    n/a     n/a      n/a     n/a
+R44  R40 with 80 um edge channels                Placed +0.151  n/a    n/a     n/a      n/a     n/a
+R45  R40 with swelling capped at 0.85            Placed +0.177  0      -0.528  61,859   n/a     1,485,945
+R46  R40 without timing weights                  Placed +0.159  n/a    n/a     n/a      n/a     n/a
+R47  R40 with 20 um gaps                         Placed +0.206  n/a    n/a     n/a      n/a     n/a
+R48  R33 in ``build/tdec``, committed flow       Placed +0.147  0      -0.525  72,489   n/a     1,486,820
+R49  R48 with a 50 um north edge channel         Placed +0.137  0      -0.558  101,267  n/a     1,493,084
+R50  R48 to GDS: tree, routes, final timing      GDS    -1.839  -248.0 -0.199  108,946  80,379  n/a
+R51  Final revision's netlist on R48's floorplan Placed +0.060  0      -0.543  91,706   n/a     1,561,584
+R52  R48 with AHB-Lite and scan pins placed      Placed +0.106  0      -0.590  85,376   n/a     1,489,552
+R53  R52 with one window buffer an engine        Placed -1.363  -67.6  -0.549  93,337   n/a     1,359,202
+R54  R50's netlist, met3 obstruction over SRAMs  Groute -1.877  n/a    -0.637  109,277  n/a     1,486,820
+R55  R54, pin channels blocked, density 0.70     Groute -2.468  n/a    -2.187  97,310   n/a     1,477,374
+R56  R54 with R53's shared window buffer         Groute -2.781  n/a    -0.625  120,880  n/a     1,354,726
+R57  R56, pin channels blocked                   Groute -2.966  n/a    -0.299  110,798  n/a     1,344,378
+R58  R54, pin channels blocked                   Route  -3.315  n/a    -0.136  87,975   62,670  1,474,769
+R59  R58, engine 2 held in the strip             Groute -2.620  n/a    -0.911  98,097   n/a     1,475,783
+R60  R59 with an exclusive region                Groute -3.781  n/a    -3.711  148,839  n/a     1,475,899
+R61  R58 at the placer's seed 7                  Groute -2.948  n/a    -0.268  87,318   n/a     1,475,380
+R62  R54 at the placer's seed 7                  Groute -2.178  n/a    -0.572  96,612   n/a     1,485,854
+R63  R58, clock wires on met2 to met4            Groute -2.183  n/a    -0.753  86,493   n/a     1,474,291
+R64  R58, shared buffer, registered index        Groute -3.714  n/a    -0.765  83,413   n/a     1,339,702
+R65  R64, density 0.75 without swelling          Groute -2.578  n/a    -0.379  67,845   n/a     1,333,911
+R66  R64 at the placer's seed 7                  Groute -2.783  n/a    -1.144  96,171   n/a     1,342,132
+R67  R64, strip stripes of one third             Groute -2.761  n/a    -0.163  73,685   n/a     1,342,624
+R68  R64, strip stripes of one half              Groute -1.984  n/a    -0.468  53,474   n/a     1,334,407
+R69  R68, density 0.75 without swelling          Groute -4.586  n/a    -0.162  36,393   n/a     1,336,413
+R70  R64, strip stripes of two thirds            Route  -2.714  n/a    -1.599  29,735   n/a     1,336,183
+R71  R70, window buffers fenced                  Groute -3.197  n/a    -0.335  92,973   n/a     n/a
+R72  R68, window buffers fenced                  Groute -3.122  n/a    -0.189  100,909  n/a     n/a
+R73  R70's settings by the committed flow, GDS   GDS    -2.577  -266.6 -0.634  29,735   6       1,336,183
+R76  R73's flow, outline of the area goal        Route  -2.574  n/a    n/a     33,341   1,763   n/a
+R77  R76 at an aspect of 1.34                    Groute n/a     n/a    n/a     25,464   n/a     n/a
+R78  R74's RTL, outline cut to the area goal     Groute -2.515  n/a    -0.728  77,705   n/a     1,267,786
+R79  R78 on R73's outline                        Groute -2.138  -225.1 -1.240  24,687   n/a     1,268,001
+R80  R78 on the 52% outline, 5.71 mm2            Groute -1.364  -105.6 -0.430  31,968   n/a     1,268,001
+R81  R79, gate copies, core_clk pin on the east  Groute -1.362  n/a    n/a     26,642   n/a     1,268,001
+R82  R79 with gate copies by the flow, routed    Route  -1.260  -18.3  -0.111  22,883   0       1,268,001
+R84  R82, west column beside lanes 1 and 2       Route  -1.664  -59.8  +0.011  12,310   0       1,268,001
+R85  Final revision on R82's floorplan           Groute -1.358  -97.5  -0.405  20,846   n/a     n/a
+R86  R82's ECO with the guard, hold alone        Route  -1.260  -18.3  -0.111  n/a      0       1,268,001
+R87c R82's route, routed repair, 8 rounds        Route  -0.453  -2.2   -0.120  n/a      n/a     1,268,001
+R88a R87c with clock leaf edits first            Route  -1.191  -7.4   -0.479  n/a      n/a     1,268,001
+R88  R82's route, ECO stage of commit ccd5b8e    Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
+R89  Final revision, R85's routes and ECO        Final  -0.260  n/a    -0.053  20,846   1       n/a
+==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
 it ran. The region figure is the highest final-revision utilization of any
@@ -220,3 +224,8 @@ The runs that decided something have records of their own:
   the ECO stage's guard and a hold-only round (R86), the west column
   trial and the first final revision layout, with R82's whole sign-off run in
   ``r82_signoff_excerpt.txt``.
+* ``r87_routed_repair.rst``: R87 to R89, the gap between the flow's
+  extraction and sign-off's, the routed repair trials on R82's route, the
+  clock leaf trial, the ECO stage of R88 with its whole sign-off run in
+  ``r88_signoff_excerpt.txt``, and the final revision routed and repaired
+  (R89), with the DEF comparison of the two in ``r89_compare_def.txt``.

@@ -7,21 +7,20 @@ crossbar, an AHB-Lite register block on its own 50 MHz clock, 13 SRAM
 macros and about 99,000 standard cells after synthesis. It decodes a
 4,096-bit frame in 3,451 core cycles at six iterations, which is 128 Mb/s.
 
-![Routed layout of run R82: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
+![Routed layout of run R88: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
 
 ## Status
 
-The block is **not signed off**. The figures below come from run R82,
-the flow of commit 15c4dc9 from a clean checkout, routed in detail, with
-its whole sign-off run (`runs/r82_gate_copies_and_routing.rst`,
-`runs/r82_signoff_excerpt.txt`). That run's verdict was SIGNOFF FAIL. Its
-routing, DRC and LVS checks failed only on three pending rows of R73 that
-no longer fail, which are removed, and it left slack, clock slew,
-electrical limits, antennas and the die area goal open. Those misses stand
-in `signoff/pending` with their figures. The ECO stage's guard (commit
-dd513cf) and the fixes after commit 15c4dc9 change no stage before the
-ECO, and R82's ECO round, which the guard now rejects, is described in
-the run record.
+The block is **not signed off**. The base's figures below come from run
+R88: R82's routed database (the flow of commit 15c4dc9 from a clean
+checkout) taken through the ECO stage of commit ccd5b8e with the fill fix
+of commit c5b09e7, the final stage and the GDS, and its whole sign-off
+run (`runs/r87_routed_repair.rst`, `runs/r88_signoff_excerpt.txt`). No
+stage before the ECO changed in behaviour since 15c4dc9: the fill fix
+acts only where a cell stands beside a tie cell without its padding,
+which the route stage keeps. The verdict was
+SIGNOFF OPEN: every check that failed stands in `signoff/pending` with its
+figure, and routing, DRC and LVS are clean.
 
 Closed:
 
@@ -36,41 +35,49 @@ Closed:
   verification document)
 - the flow from RTL to GDS by `make`: scan replacement and 32 stitched
   chains, clock trees with clock gates copied beside their registers,
-  global and detailed routing, antenna repair, fill, an ECO round kept
-  only when it routes as cleanly, final timing and the GDS merge
-- routing, DRC and LVS clean by sign-off on R82 (the kit's DRC deck
+  global and detailed routing, antenna repair, fill, an ECO stage that
+  repairs the routed database in rounds and keeps a round only when it
+  routes as cleanly, final timing and the GDS merge
+- routing, DRC and LVS clean by sign-off on R88 (the kit's DRC deck
   without density)
 - equivalence: the synthesized netlist by sign-off, and the routed
-  netlist with its clock gate copies folded by the equivalence check (CI)
+  netlist with its clock gate copies folded by the equivalence check
 - the project's own checks, each seen to fail on a planted fault:
   floorplan and scan targets, clock skew and insertion delay, keep-out and
   routing layers, the routed-database gate, scan shift and four-state
-  reset on the routed netlist, equivalence and the gate-copy fold, and
-  the hand-off views
-- hand-off views of the base (`make views`, integration notes) from R82's
-  final database
+  reset on the routed netlist, equivalence and the gate-copy fold, the
+  hand-off views, the DEF comparison of the two revisions and the release
+  summary
+- the final revision's layout (R89) on the base's frozen floorplan, with
+  die, core, every pin and every SRAM identical to the base's
+  (`runs/r89_compare_def.txt`), its whole sign-off run, and its views
+  (`make views-final`, 31 checks passed)
+- `make signoff`, which rebuilds both revisions, signs off each and runs
+  the own checks (not yet run in full, see below)
 - the paired decoding-gain measurement of the two revisions (see below)
 
 Open, each in `signoff/pending` with its figure where sign-off or an own
 check measures it:
 
-- setup -1.088 ns at ss on engine 2's window buffer write (55 endpoints)
-  and hold -0.186 ns at ss, -0.166 ns at tt and -0.123 ns at ff on scan
-  hops into scan data inputs (7 to 20 endpoints)
-- core_clk: slew 384 ps against 150 ps at tt on 121 clock pins, and a
-  spread of 0.516 ns by the own check (0.852 ns by sign-off's count)
-  against the plan's 0.3 ns
-- electrical: slew on 3,304 pins at ss, most of them on the scan enable
-  tree and at the gates that drive the scan outputs
-- 18 antenna nets
+- setup -0.374 ns at ss on engine 2's window buffer write (14 endpoints),
+  and hold -0.188 ns at ss, -0.167 ns at tt and -0.123 ns at ff on one
+  scan hop in the west column (2 to 10 endpoints)
+- core_clk: slew 384 ps against 150 ps at tt on 121 clock pins of 11 leaf
+  nets, and a spread of 0.516 ns by the own check (0.847 ns by sign-off's
+  count) against the plan's 0.3 ns
+- electrical: slew on 1,137 pins at ss, most on the scan enable leaf into
+  engine 2's outer SISO and at muxes selected by scan_mode
+- 3 antenna nets at SRAM inputs
 - die area 5,848,784 um2 against the goal of 5,620,000 um2, and base
   utilization 48.7% against the specification's starting 52%
 - the engine regions over the plan's 70% budget in the final revision's
   model (lane 0 engine 81.9%, front-end channel 75.7%)
-- the final revision: its patch, flow and sign-off configuration are in
-  `eco/final` and `signoff/tdec_final.toml`, but its first layout (R85)
-  was stopped after global route and one routing pass, and it has 14.6%
-  more cells than the base against about 8%
+- the final revision (R89): SIGNOFF FAIL with setup -0.286 ns, hold
+  -0.178 ns at ss, one router violation at the keep-out's edge, 20
+  antenna nets, 1,944 pins over the slew limit, clock pin slew on 229
+  pins, port skew 0.529 ns, 14.6% more cells than the base against about
+  8%, and no row of its own in `runs/signoff.csv`
+  (`runs/r89_signoff_excerpt.txt`); none of these is on the pending list
 - the floorplan review's open findings R3-3 to R3-5 and R4-1, R4-3
 - release 1.0 is not named: no clean `make signoff` of both revisions
   has run
@@ -86,34 +93,39 @@ and its table follow the final drop's definition, and the table's C(2) is
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-result. Layout and sign-off figures come from run R82 (commit 15c4dc9) and
-its whole sign-off run.
+result. The base's layout and sign-off figures come from run R88 and its
+whole sign-off run, the final revision's from R89 and its run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -1.088 ns, 55 endpoints | sign-off, R82 |
-| Hold at ss, tt and ff | no negative slack | -0.186, -0.166 and -0.123 ns on scan hops | sign-off, R82 |
-| core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check), 0.852 ns by sign-off's count; mean arrival 7.28 ns | R82 |
-| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R82 |
-| DRC, LVS | clean | clean (density not checked) | sign-off, R82 |
-| Antennas | clean | 18 nets | sign-off, R82 |
-| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R82 |
+| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -0.374 ns, 14 endpoints | sign-off, R88 |
+| Hold at ss, tt and ff | no negative slack | -0.188, -0.167 and -0.123 ns on one scan hop | sign-off, R88 |
+| core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check, R82's tree), 0.847 ns by sign-off's count; mean arrival 7.29 ns | R88 |
+| Clock pin slew at tt | at most 150 ps (sign-off) | 384 ps on 121 pins | sign-off, R88 |
+| Electrical limits | slew 0.75 ns, Liberty capacitance | 1,137 pins over slew and 5 over capacitance at ss | sign-off, R88 |
+| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R88 |
+| DRC, LVS | clean | clean (density not checked) | sign-off, R88 |
+| Antennas | clean | 3 nets | sign-off, R88 |
+| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R88 |
 | Throughput | about 120 Mb/s | 128 Mb/s | bench |
-| Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R82 |
+| Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R88 |
 | Base utilization | 52% | 48.7% of the free core (A = 1,256,329 um2, floorplan check) | R82 |
-| Final revision cells | about 8% over the base | 14.6% (113,336 after synthesis) | R85 |
+| Final revision cells | about 8% over the base | 14.6% (113,323 after synthesis) | sign-off, R89 |
+| Final revision, setup and hold at ss | no negative slack | -0.286 ns (25 endpoints) and -0.178 ns | sign-off, R89 |
+| Final revision, routing, DRC, LVS | clean | 1 router violation; DRC and LVS clean | sign-off, R89 |
 | Region utilization, final revision | under 70% | up to 81.9% (lane 0 engine) in the floorplan check's model | R82 |
-| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R82 |
-| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R82 |
-| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R82 |
-| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R82 |
-| Signal layers | met1 to met4 | no signal above met4 | R82 |
-| Scan | full scan, 32 chains, balanced | 31 chains of 948 to 949, hclk chain of 104; shift simulation passes | R82 |
-| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | sign-off, CI run of R82 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R82 |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R82 |
-| Power | at the workload | 269.7 mW, SRAMs estimated | sign-off, R82 |
-| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off, R82 |
+| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R88 |
+| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R88 |
+| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R88 |
+| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R88 |
+| Signal layers | met1 to met4 | no signal above met4 | R88 |
+| Scan | full scan, 32 chains, balanced | 31 chains of 948 to 949, hclk chain of 104; shift simulation passes | R88 |
+| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | sign-off, R88 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R88 |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R88 |
+| Power | at the workload | 270.0 mW, SRAMs estimated | sign-off, R88 |
+| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off, R88 |
+| Final revision: die, core, pins, SRAMs | as the base | identical (DEF comparison) | R88, R89 |
 | Decoding gain of the final revision | about 0.2 dB expected | 0.015 dB (95%: -0.008 to 0.039) at BER 1e-4 | model, final revision document |
 
 ## Building and testing
@@ -131,15 +143,21 @@ the routed-database gate, the clock, keep-out and layer checks, the
 equivalence of the routed netlist with the RTL, the scan-shift and
 four-state checks on the routed netlist, each own check also on its
 planted fault, and every testbench run again with two engines. A miss of
-an own check that `signoff/pending` lists is reported OPEN. On a clean
-checkout of commit c6f0205 (environment reduced to PATH) it passed in 111
-minutes on twelve threads, for the first hour beside another layout run.
-Most of that time goes to detailed routing and to the ECO round, which
-reroutes for about 45 minutes before the guard rejects it. The commits
-after c6f0205 change documents, records and pending rows only.
+an own check that `signoff/pending` lists is reported OPEN. The figure of
+no clean-checkout run of this commit is recorded yet.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
-design in `build/tdec`, in about 40 minutes on twelve cores (R82).
+design in `build/tdec`, in about 40 minutes on eight to twelve cores (R82,
+R88).
+
+`make signoff` is the release run: it builds both revisions to GDS, ECO
+included, runs the whole sign-off on each and the own checks on each
+routed database with their planted faults, compares the two revisions'
+DEFs, and writes `build/release/summary.txt`. It never stops at a failed
+step, and it passes only if every step passes or is open on the pending
+list and both sign-off verdicts are PASS. `make check-release-summary`
+sees the summary fail on nine planted inputs. The release run takes about
+four hours and has not yet run.
 
 `make views` builds the hand-off views (GDS, abstract, netlists, timing
 models and parasitics at three corners, and the constraints of each mode)
