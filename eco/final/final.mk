@@ -12,7 +12,9 @@ BUILD_FINAL  ?= build/$(DESIGN_TOP)_final/src
 FINAL_BUILD  := $(BUILD_FINAL)/build/$(DESIGN_TOP)
 
 FINAL_PATCH   := eco/final/subset_maxstar.patch
-FINAL_SOURCES := rtl tb tests models designs constraints model doc flow signoff
+# runs/signoff.csv carries the recorded figures that sign-off's record
+# check compares the final revision's run with.
+FINAL_SOURCES := rtl tb tests models designs constraints model doc flow signoff runs/signoff.csv
 FINAL_STAGES  ?= final gds
 
 ifeq ($(BUILD),$(FINAL_BUILD))
@@ -29,7 +31,7 @@ $(eval $(call stamp,final_sources,$(shell find $(FINAL_SOURCES) -type f -not -pa
 $(BUILD_FINAL)/designs/$(DESIGN_TOP).json: $(STAMPS)/final_sources.sum
 	@mkdir -p $(BUILD_FINAL) $(BUILD)/logs
 	rm -rf $(addprefix $(BUILD_FINAL)/,$(FINAL_SOURCES))
-	cp -r $(FINAL_SOURCES) $(BUILD_FINAL)/
+	cp -r --parents $(FINAL_SOURCES) $(BUILD_FINAL)/
 	find $(BUILD_FINAL) -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(BUILD_FINAL) < $(FINAL_PATCH)
 	cd $(BUILD_FINAL) && python3 -m model.maxstar --output tests/cases > $(abspath $(BUILD))/logs/final_cases.log
