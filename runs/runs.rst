@@ -146,6 +146,8 @@ R87c R82's route, routed repair, 8 rounds        Route  -0.453  -2.2   -0.120  n
 R88a R87c with clock leaf edits first            Route  -1.191  -7.4   -0.479  n/a      n/a     1,268,001
 R88  R82's route, ECO stage of commit ccd5b8e    Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
 R89  Final revision, R85's routes and ECO        Final  -0.260  n/a    -0.053  20,846   1       n/a
+R90  Clean checkout of 35620e0, as R88         Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
+R91  R90's route, clock leaves sized, ECO       Final  -1.143  -5.9   -0.197  n/a      0       1,268,001
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -229,3 +231,7 @@ The runs that decided something have records of their own:
   clock leaf trial, the ECO stage of R88 with its whole sign-off run in
   ``r88_signoff_excerpt.txt``, and the final revision routed and repaired
   (R89), with the DEF comparison of the two in ``r89_compare_def.txt``.
+* ``r91_clock_leaf_sizing.rst``: R90, the base rebuilt from a clean
+  checkout by the continuous-integration run, and R91, a trial that sized
+  the long clock leaves' drivers and let the limit repair buffer the nets
+  behind scan_mode before the routed repair (not adopted).

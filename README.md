@@ -77,7 +77,9 @@ check measures it:
   antenna nets, 1,944 pins over the slew limit, clock pin slew on 229
   pins, port skew 0.529 ns, 14.6% more cells than the base against about
   8%, and no row of its own in `runs/signoff.csv`
-  (`runs/r89_signoff_excerpt.txt`); none of these is on the pending list
+  (`runs/r89_signoff_excerpt.txt`); each now stands in `signoff/pending`
+  under tdec_final, the record row until a run with --record writes it;
+  no sign-off run of the final revision has been made since
 - the floorplan review's open findings R3-3 to R3-5 and R4-1, R4-3
 - release 1.0 is not named: no clean `make signoff` of both revisions
   has run
@@ -144,7 +146,13 @@ equivalence of the routed netlist with the RTL, the scan-shift and
 four-state checks on the routed netlist, each own check also on its
 planted fault, and every testbench run again with two engines. A miss of
 an own check that `signoff/pending` lists is reported OPEN. The figure of
-no clean-checkout run of this commit is recorded yet.
+on a clean checkout of commit 35620e0 (environment reduced to PATH,
+run R90) it passed in 163 minutes with the layout on eight threads and
+the function checks on three, beside another layout run on seven threads;
+its route and ECO stage repeated R88's figures to the last reported digit
+(`runs/r91_clock_leaf_sizing.rst`). The commits after 35620e0 change the
+final revision's copy of the sources (which CI does not build), pending
+rows and documents only.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
 design in `build/tdec`, in about 40 minutes on eight to twelve cores (R82,
