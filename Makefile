@@ -212,13 +212,19 @@ bench-two-engines:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The flow runs through detailed routing on CI_THREADS, while the model
-# tests, the function checks of sign-off and the bench with two engines run
-# beside it on CI_SIDE_THREADS. An own check whose miss stands in signoff/pending
+# The flow runs through the clock trees and global routing on CI_THREADS,
+# while the model tests, the function checks of sign-off and the bench with
+# two engines run beside it on CI_SIDE_THREADS. The layout netlist checks
+# (equivalence with the gate-copy fold, scan shift, four-state) and the clock
+# check run on the clock tree stage's database, each with its planted fault.
+# Detailed routing and the routed repair take over two hours at this size,
+# so the checks that need routed wires run in make routed-checks (and in the
+# release run), not in CI. An own check whose miss stands in signoff/pending
 # under its key reports it OPEN and passes.
 CI_THREADS      ?= 12
 CI_SIDE_THREADS ?= 3
 FINAL_NET       := $(BUILD)/netlist/final.v
+CTS_NET         := $(BUILD)/netlist/cts.v
 
 ci:
 	$(MAKE) --output-sync=line -j 2 ci-function ci-layout
@@ -237,19 +243,30 @@ ci-layout:
 	$(MAKE) check-scan-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop-fault FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) final gds FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-routed FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-routed-fault FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-routing FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-routing-fault FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) groute FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-clocks FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-clocks-fault FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) equiv-layout EQUIV_NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) equiv-merge-fault EQUIV_NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-scan NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-xprop NETLIST=$(FINAL_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) equiv-layout EQUIV_NETLIST=$(CTS_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) equiv-merge-fault EQUIV_NETLIST=$(CTS_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-scan NETLIST=$(CTS_NET) FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-xprop NETLIST=$(CTS_NET) FLOW_THREADS=$(CI_THREADS)
 
-.PHONY: ci-function ci-layout bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
+# The flow through the GDS and the checks of the routed base: routed
+# database gate, keep-out and layers, clock tree, equivalence of the routed
+# netlist, scan shift and four-state on it, each with its planted fault
+routed-checks:
+	$(MAKE) final gds
+	$(MAKE) check-routed
+	$(MAKE) check-routed-fault
+	$(MAKE) check-routing
+	$(MAKE) check-routing-fault
+	$(MAKE) check-clocks
+	$(MAKE) equiv-layout EQUIV_NETLIST=$(FINAL_NET)
+	$(MAKE) equiv-merge-fault EQUIV_NETLIST=$(FINAL_NET)
+	$(MAKE) check-scan NETLIST=$(FINAL_NET)
+	$(MAKE) check-xprop NETLIST=$(FINAL_NET)
+
+.PHONY: ci-function ci-layout routed-checks bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
 include flow/tdec/stages.mk
 include eco/final/final.mk
 include flow/tdec/views.mk

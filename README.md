@@ -140,19 +140,24 @@ It runs the reference model's tests, the sign-off checks of the RTL and
 the testbench (`signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants`),
 the flow at full size through placement with `signoff run --early` on the
 placed design, the floorplan and scan check, the scan-shift and four-state
-checks, then the flow through detailed routing, final timing and the GDS,
-the routed-database gate, the clock, keep-out and layer checks, the
-equivalence of the routed netlist with the RTL, the scan-shift and
-four-state checks on the routed netlist, each own check also on its
-planted fault, and every testbench run again with two engines. A miss of
-an own check that `signoff/pending` lists is reported OPEN. The figure of
-on a clean checkout of commit 35620e0 (environment reduced to PATH,
-run R90) it passed in 163 minutes with the layout on eight threads and
-the function checks on three, beside another layout run on seven threads;
-its route and ECO stage repeated R88's figures to the last reported digit
-(`runs/r91_clock_leaf_sizing.rst`). The commits after 35620e0 change the
-final revision's copy of the sources (which CI does not build), pending
-rows and documents only.
+checks, then the clock trees and global routing, the clock check, the
+equivalence of the clock tree stage's netlist with the RTL (clock gate
+copies folded), the scan-shift and four-state checks on that netlist, each
+own check also on its planted fault, and every testbench run again with
+two engines. A miss of an own check that `signoff/pending` lists is
+reported OPEN.
+
+CI does not run detailed routing: at this size detailed routing and the
+routed repair take about two and a half hours on eight threads (R90),
+which leaves no margin under CI's three hours. The routed base and the
+checks that need its wires (routed-database gate, keep-out and layers,
+equivalence, scan shift and four-state of the routed netlist, each with
+its planted fault) run with
+
+    make routed-checks
+
+and again in the release run below. CI's time on this layout of the
+checks is in the runs table (R92).
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
 design in `build/tdec`, in about 40 minutes on eight to twelve cores (R82,
