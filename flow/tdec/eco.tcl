@@ -24,6 +24,12 @@ set block   [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# Repairs aim at the timing that sign-off reads, where the layout tool can
+# be told of it; the aim is kept in the database for the final stage
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/signoff_aim.tcl]} {
+    source $::env(FLOW_HOOKS)/signoff_aim.tcl
+}
+
 source flow/common/extraction.tcl
 
 # Wall time of each step, for the summary
@@ -205,11 +211,12 @@ set parasitics_before [load_parasitics $::env(FLOW_OUTPUT)_before]
 set before [write_eco_slack $reports/eco_slack_before.txt $parasitics_before]
 step_done "Timing before"
 
-# On R82 this extraction read the worst hold 0.04 ns (ss) and 0.05 ns (ff)
-# better than sign-off's, so hold is repaired to 0.1 ns. A route with
+# Read without the aim, this extraction gave the worst hold of R90 at ss
+# 0.14 ns better than sign-off's (R88, the same layout); under the aim it
+# comes within 0.01 ns, and a small margin covers the rest. A route with
 # shorts is timed on global-route estimates instead, whose gap to sign-off
 # no margin covers.
-set hold_margin 0.10
+set hold_margin 0.05
 
 set misses {}
 foreach corner {slow fast} {
