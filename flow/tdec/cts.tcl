@@ -22,7 +22,7 @@ set block   [ord::get_db_block]
 
 # The builder would give the macros a tree of their own, balanced apart from
 # the registers. Their clock pins are therefore taken off before the tree is
-# built and joined afterwards through buffers of their own (below).
+# built and joined afterwards to the leaf net of the registers on each port.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -60,6 +60,35 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_tre
 # ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ---------------------------------------------------------------------------
+
+# The registers that a port's pins meet, through buffers of repair
+proc port_registers {inst pin_pattern} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![string match $pin_pattern [[$iterm getMTerm] getName]]} continue
+        set nets [list [$iterm getNet]]
+        for {set level 0} {$level < 4 && ![llength $found]} {incr level} {
+            set next {}
+            foreach net $nets {
+                if {$net eq "NULL"} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst} continue
+                    set master [[$cell getMaster] getName]
+                    if {[is_scan_flop $master]} {
+                        lappend found $cell
+                    } elseif {[regexp {__(buf|bufbuf|clkbuf)_} $master]} {
+                        foreach output [$cell getITerms] {
+                            if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    lsort -unique $found
+}
 
 # A net whose clock comes from the port through clock buffers alone
 proc is_free_clock {net port} {
@@ -101,54 +130,31 @@ proc nearest_leaf {iterm leaves} {
     return $best
 }
 
-# Each SRAM clock pin gets a clock buffer of its own beside it, driven from
-# the tree net above the leaves whose driver is nearest. Joined to register
-# leaves, as before R94, the SRAM pins drew those leaves out over up to
-# 900 um (the read clock joined its capture registers across the macro):
-# sign-off read 121 register clock pins over 150 ps at tt on R88, all on 11
-# such leaves, and the late capture clock of one of them gave the worst
-# hold. On R90's placement the global routes' estimate at tt puts 137
-# register clock pins over 150 ps (worst 0.179 ns) against 224 (0.404 ns)
-# before (runs/r94_sram_clock_buffers.rst).
-set branches [dict create]
-dict for {net place} $leaves {
-    set driver [$net getFirstOutput]
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} continue
-    set upper [$input getNet]
-    if {$upper eq "NULL" || [dict exists $branches $upper]} continue
-    set upper_driver [$upper getFirstOutput]
-    if {$upper_driver eq "NULL"} continue
-    dict set branches $upper [inst_centre [$upper_driver getInst]]
-}
-set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+# The read clock joins the leaf of the capture registers where that leaf is
+# free of clock gates. Every other SRAM clock pin joins the nearest free leaf.
 set hang_report [open $reports/cts_sram_clocks.txt w]
-puts $hang_report [format "%-40s %-5s %-30s  %s" Macro Pin Buffer "Tree net"]
-set count 0
+puts $hang_report [format "%-40s %-5s %-9s  %s" Macro Pin Source "Leaf net"]
 foreach entry $macro_clocks {
     lassign $entry inst pin_name root_name
     set iterm [$inst findITerm $pin_name]
-    set upper [nearest_leaf $iterm $branches]
-    set box [$iterm getBBox]
-    set macro [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set gap [expr {5 * [$block getDbUnitsPerMicron]}]
-    set edges [list \
-        [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - 2 * $gap}] $y] \
-        [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + $gap}] $y] \
-        [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - 2 * $gap}]] \
-        [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $gap}]]]
-    set place [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buf_[incr count]]
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_net_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    puts $hang_report [format "%-40s %-5s %-30s  %s" [$inst getName] $pin_name [$buffer getName] [$upper getName]]
+    set leaf {}
+    set source nearest
+    if {$pin_name eq "clk1"} {
+        set counts [dict create]
+        foreach register [port_registers $inst dout1*] {
+            dict incr counts [[$register findITerm CLK] getNet]
+        }
+        if {[dict size $counts]} {
+            set shared [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+            if {[dict exists $leaves $shared]} {
+                set leaf $shared
+                set source capture
+            }
+        }
+    }
+    if {$leaf eq ""} { set leaf [nearest_leaf $iterm $leaves] }
+    $iterm connect $leaf
+    puts $hang_report [format "%-40s %-5s %-9s  %s" [$inst getName] $pin_name $source [$leaf getName]]
 }
 close $hang_report
 
