@@ -242,7 +242,13 @@ and of the floorplan that keeps the pin channels free and thins the strip
        or spread over the west column. Buffers at those SRAM pins and
        halved leaves (R88a) cost hold and setup and were not kept, and
        the layout tool's rebalancing of the routed tree (R87b) was undone
-       by its own judge.
+       by its own judge. The same leaves give the worst hold: the scan
+       hop into symbol_capture_0[39] is captured 1.2 ns after launch
+       (R93). SRAM clock pins on clock buffers of their own at the tree
+       stage (R94) brought the estimated clock pin slew at tt from 224
+       to 137 pins and the hold at ss on the global routes from -0.353
+       to -0.182 ns, but the routed repair then stopped at -1.60 ns of
+       setup against -0.38 ns, so the change was taken back.
      - ``runs/r82_gate_copies_and_routing.rst``, clock-skew in
        ``signoff/pending``.
    * - R5-2
@@ -256,7 +262,9 @@ and of the floorplan that keeps the pin channels free and thins the strip
        and the worst setup path is engine 2's window buffer write from
        the inner SISO's alpha (-1.088 ns at ss by sign-off, 55
        endpoints). The ECO stage's routed repair takes it to -0.374 ns
-       with 14 endpoints (R88).
+       with 14 endpoints (R88), and under the sign-off aim to -0.363 ns
+       with 56 endpoints, the worst now engine 1's symbol into its
+       subset tree (R93).
      - ``runs/r74_registered_hops.rst``, ``runs/r82_signoff_excerpt.txt``,
        tdec:slack in ``signoff/pending``.
    * - R5-3
@@ -279,10 +287,11 @@ and of the floorplan that keeps the pin channels free and thins the strip
        (3,304 pins over at ss with the scan output gates) because both
        modes hold scan_en constant, which hides its nets from repair. The
        ECO stage frees scan_en with its paths false, and R88 has 1,137
-       pins over at ss. Those left are mostly the scan enable leaf into
-       engine 2's outer SISO and muxes selected by scan_mode, which the
-       stage still holds constant.
-     - Sign-off's slack and electrical checks on R82 and R88, tdec:electrical in
+       pins over at ss. Repairing under the layout tool's sign-off aim
+       (R93) leaves 461 at ss, 109 at tt and 36 at ff; the worst are the
+       muxes selected by scan_mode, which the stage still holds
+       constant.
+     - Sign-off's slack and electrical checks on R82, R88 and R93, tdec:electrical in
        ``signoff/pending``.
    * - R5-5
      - Six north and south pins stand on the supply straps' via stacks
@@ -294,8 +303,9 @@ and of the floorplan that keeps the pin channels free and thins the strip
        left out of synthesis and repair (commit 318c000). On R82 the
        router, the kit's DRC deck and LVS are clean. 18 antenna nets
        remained on R82, the worst two on symbol inputs at the west edge,
-       and 3 on R88, at SRAM inputs beside the west column.
-     - Sign-off's routing, drc, lvs and antenna checks on R82 and R88.
+       and 3 on R88 and R93, at SRAM inputs beside the west column, which
+       the layout tool's own antenna check does not count.
+     - Sign-off's routing, drc, lvs and antenna checks on R82, R88 and R93.
    * - R5-6
      - Many trials changed only the placer's seed or density and were
        judged on one draw.

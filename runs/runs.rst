@@ -148,6 +148,12 @@ R88  R82's route, ECO stage of commit ccd5b8e    Final  -0.452  -2.1   -0.068  n
 R89  Final revision, R85's routes and ECO        Final  -0.260  n/a    -0.053  20,846   1       n/a
 R90  Clean checkout of 35620e0, as R88         Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
 R91  R90's route, clock leaves sized, ECO       Final  -1.143  -5.9   -0.197  n/a      0       1,268,001
+R92  CI of b04855b, through global route       Groute -0.795  -39.4  -0.353  22,883   n/a     1,268,001
+R93  R90's route, ECO under the sign-off aim    Final  -0.417  -13.1  -0.190  n/a      0       1,268,001
+R93a R90's ECO, delay cells at hold ends        Route  n/a     n/a    +0.182  n/a      8,747   1,268,001
+R94a R90's placement, builder takes SRAM pins   Groute -1.401  -90.5  -0.914  24,172   n/a     1,268,001
+R94b R94's tree, repair on the global routes    Groute -6.857  -178.3 -0.915  n/a      n/a     1,268,001
+R94  SRAM clock pins on own buffers, ECO        ECO    -1.602  -30.2  -0.164  22,620   1       1,268,001
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -235,3 +241,8 @@ The runs that decided something have records of their own:
   checkout by the continuous-integration run, and R91, a trial that sized
   the long clock leaves' drivers and let the limit repair buffer the nets
   behind scan_mode before the routed repair (not adopted).
+* ``r94_sram_clock_buffers.rst``: R92, the continuous-integration run
+  without detailed routing; R93, the ECO stage under the layout tool's
+  sign-off aim, with sign-off's slack, electrical and clock checks on it,
+  and a trial of delay cells at the last hold ends (R93a); R94, the SRAM
+  clock pins on clock buffers of their own, with the trials beside it.

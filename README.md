@@ -7,20 +7,21 @@ crossbar, an AHB-Lite register block on its own 50 MHz clock, 13 SRAM
 macros and about 99,000 standard cells after synthesis. It decodes a
 4,096-bit frame in 3,451 core cycles at six iterations, which is 128 Mb/s.
 
-![Routed layout of run R88: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
+![Routed layout of run R93: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
 
 ## Status
 
 The block is **not signed off**. The base's figures below come from run
-R88: R82's routed database (the flow of commit 15c4dc9 from a clean
-checkout) taken through the ECO stage of commit ccd5b8e with the fill fix
-of commit c5b09e7, the final stage and the GDS, and its whole sign-off
-run (`runs/r87_routed_repair.rst`, `runs/r88_signoff_excerpt.txt`). No
-stage before the ECO changed in behaviour since 15c4dc9: the fill fix
-acts only where a cell stands beside a tie cell without its padding,
-which the route stage keeps. The verdict was
-SIGNOFF OPEN: every check that failed stands in `signoff/pending` with its
-figure, and routing, DRC and LVS are clean.
+R93: the route of R90 (the flow of commit 35620e0 from a clean checkout,
+whose stages up to routing are those of the current flow) taken through
+the ECO stage with the settings of commit b4b5187 (repairs under the
+layout tool's sign-off aim, hold margin 0.05 ns), the final stage, the
+GDS and a whole sign-off run (`runs/r94_sram_clock_buffers.rst`,
+`runs/r93_signoff_excerpt.txt`). The verdict was SIGNOFF OPEN: every
+check that failed stands in `signoff/pending` with its figure, and
+routing, DRC and LVS are clean. Against R88 (the same route through the
+earlier ECO stage), the slew misses fell from 1,137 to 461 pins at ss;
+setup and hold moved by under 0.02 ns.
 
 Closed:
 
@@ -38,7 +39,7 @@ Closed:
   global and detailed routing, antenna repair, fill, an ECO stage that
   repairs the routed database in rounds and keeps a round only when it
   routes as cleanly, final timing and the GDS merge
-- routing, DRC and LVS clean by sign-off on R88 (the kit's DRC deck
+- routing, DRC and LVS clean by sign-off on R88 and R93 (the kit's DRC deck
   without density)
 - equivalence: the synthesized netlist by sign-off, and the routed
   netlist with its clock gate copies folded by the equivalence check
@@ -59,15 +60,18 @@ Closed:
 Open, each in `signoff/pending` with its figure where sign-off or an own
 check measures it:
 
-- setup -0.374 ns at ss on engine 2's window buffer write (14 endpoints),
-  and hold -0.188 ns at ss, -0.167 ns at tt and -0.123 ns at ff on one
-  scan hop in the west column (2 to 10 endpoints)
-- core_clk: slew 384 ps against 150 ps at tt on 121 clock pins of 11 leaf
-  nets, and a spread of 0.516 ns by the own check (0.847 ns by sign-off's
-  count) against the plan's 0.3 ns
-- electrical: slew on 1,137 pins at ss, most on the scan enable leaf into
-  engine 2's outer SISO and at muxes selected by scan_mode
-- 3 antenna nets at SRAM inputs
+- setup -0.363 ns at ss (56 endpoints, worst engine 1's symbol to its
+  subset tree), and hold -0.186 ns at ss, -0.164 ns at tt and -0.122 ns
+  at ff on one scan hop in the west column (3 to 7 endpoints), whose
+  capture clock comes 1.2 ns late on a leaf drawn out to an SRAM clock pin
+- core_clk: slew 338 ps against 150 ps at tt on 121 clock pins, and a
+  spread of 0.516 ns by the own check (0.851 ns by sign-off's
+  count) against the plan's 0.3 ns; SRAM clock pins on buffers of their
+  own mended the leaves but cost 1.2 ns of setup (R94, not kept)
+- electrical: slew on 461 pins at ss, worst the muxes selected by
+  scan_mode, and capacitance on 3 pins
+- 3 antenna nets at SRAM inputs, which the layout tool's own antenna
+  check does not count
 - die area 5,848,784 um2 against the goal of 5,620,000 um2, and base
   utilization 48.7% against the specification's starting 52%
 - the engine regions over the plan's 70% budget in the final revision's
@@ -95,38 +99,38 @@ and its table follow the final drop's definition, and the table's C(2) is
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-result. The base's layout and sign-off figures come from run R88 and its
+result. The base's layout and sign-off figures come from run R93 and its
 whole sign-off run, the final revision's from R89 and its run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -0.374 ns, 14 endpoints | sign-off, R88 |
-| Hold at ss, tt and ff | no negative slack | -0.188, -0.167 and -0.123 ns on one scan hop | sign-off, R88 |
-| core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check, R82's tree), 0.847 ns by sign-off's count; mean arrival 7.29 ns | R88 |
-| Clock pin slew at tt | at most 150 ps (sign-off) | 384 ps on 121 pins | sign-off, R88 |
-| Electrical limits | slew 0.75 ns, Liberty capacitance | 1,137 pins over slew and 5 over capacitance at ss | sign-off, R88 |
-| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R88 |
-| DRC, LVS | clean | clean (density not checked) | sign-off, R88 |
-| Antennas | clean | 3 nets | sign-off, R88 |
-| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R88 |
+| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -0.363 ns, 56 endpoints | sign-off, R93 |
+| Hold at ss, tt and ff | no negative slack | -0.186, -0.164 and -0.122 ns on one scan hop | sign-off, R93 |
+| core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check, R82's tree), 0.851 ns by sign-off's count; mean arrival 7.29 ns | R93 |
+| Clock pin slew at tt | at most 150 ps (sign-off) | 338 ps on 121 pins | sign-off, R93 |
+| Electrical limits | slew 0.75 ns, Liberty capacitance | 461 pins over slew and 3 over capacitance at ss | sign-off, R93 |
+| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R93 |
+| DRC, LVS | clean | clean (density not checked) | sign-off, R93 |
+| Antennas | clean | 3 nets | sign-off, R93 |
+| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R93 |
 | Throughput | about 120 Mb/s | 128 Mb/s | bench |
-| Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R88 |
+| Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R93 |
 | Base utilization | 52% | 48.7% of the free core (A = 1,256,329 um2, floorplan check) | R82 |
 | Final revision cells | about 8% over the base | 14.6% (113,323 after synthesis) | sign-off, R89 |
 | Final revision, setup and hold at ss | no negative slack | -0.286 ns (25 endpoints) and -0.178 ns | sign-off, R89 |
 | Final revision, routing, DRC, LVS | clean | 1 router violation; DRC and LVS clean | sign-off, R89 |
 | Region utilization, final revision | under 70% | up to 81.9% (lane 0 engine) in the floorplan check's model | R82 |
-| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R88 |
-| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R88 |
-| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R88 |
-| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R88 |
-| Signal layers | met1 to met4 | no signal above met4 | R88 |
-| Scan | full scan, 32 chains, balanced | 31 chains of 948 to 949, hclk chain of 104; shift simulation passes | R88 |
-| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | sign-off, R88 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R88 |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R88 |
-| Power | at the workload | 270.0 mW, SRAMs estimated | sign-off, R88 |
-| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off, R88 |
+| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R93 |
+| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R93 |
+| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R93 |
+| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R93 |
+| Signal layers | met1 to met4 | no signal above met4 | R93 |
+| Scan | full scan, 32 chains, balanced | 31 chains of 948 to 949, hclk chain of 104; shift simulation passes | R93 |
+| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | sign-off, R93 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R93 |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R93 |
+| Power | at the workload | 270.3 mW, SRAMs estimated | sign-off, R93 |
+| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off, R93 |
 | Final revision: die, core, pins, SRAMs | as the base | identical (DEF comparison) | R88, R89 |
 | Decoding gain of the final revision | about 0.2 dB expected | 0.015 dB (95%: -0.008 to 0.039) at BER 1e-4 | model, final revision document |
 
@@ -156,12 +160,17 @@ its planted fault) run with
 
     make routed-checks
 
-and again in the release run below. CI's time on this layout of the
-checks is in the runs table (R92).
+and again in the release run below. On a clean checkout of commit
+b04855b with the environment reduced to PATH, CI passed in 15 minutes
+(R92, `runs/r94_sram_clock_buffers.rst`); the commits after it change the
+tree stage and back, the ECO stage, which CI does not run, and documents.
+The routed checks passed on R93's database, each own check also failing
+on its planted fault.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
-design in `build/tdec`, in about 40 minutes on eight to twelve cores (R82,
-R88).
+design in `build/tdec`, in 40 to 85 minutes on seven to twelve cores
+(R82, R88, R93; R93's run took 81 minutes on seven, the kit's DRC deck
+finishing last).
 
 `make signoff` is the release run: it builds both revisions to GDS, ECO
 included, runs the whole sign-off on each and the own checks on each
