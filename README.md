@@ -162,8 +162,8 @@ its planted fault) run with
 
 and again in the release run below. On a clean checkout of commit
 b04855b with the environment reduced to PATH, CI passed in 15 minutes
-(R92, `runs/r94_sram_clock_buffers.rst`); the commits after it change the
-tree stage and back, the ECO stage, which CI does not run, and documents.
+(R92, `runs/r94_sram_clock_buffers.rst`), and a clean checkout of commit
+5ff7d31 in 14 minutes; the commit after it changes this paragraph only.
 The routed checks passed on R93's database, each own check also failing
 on its planted fault.
 
