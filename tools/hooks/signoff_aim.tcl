@@ -7,5 +7,5 @@
 # own reading left that out: on R90's routed repair it read the scan hop
 # into symbol_capture_0[39]/SCD at -0.045 ns of hold at ss, where sign-off
 # read -0.188 ns on R88, the same layout. Under this aim the tool reads
-# -0.190 ns there (runs/r93_signoff_aim.rst).
+# -0.190 ns there (runs/r94_sram_clock_buffers.rst, section 2).
 set_signoff_aim -plain
