@@ -231,6 +231,7 @@ ci:
 
 ci-function:
 	python3 -m pytest -q -p no:cacheprovider model
+	$(MAKE) check-antenna-report
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_SIDE_THREADS) --out build/signoff/tdec-function
 	$(MAKE) bench-two-engines FLOW_THREADS=$(CI_SIDE_THREADS)
 
@@ -251,6 +252,11 @@ ci-layout:
 	$(MAKE) check-scan NETLIST=$(CTS_NET) FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop NETLIST=$(CTS_NET) FLOW_THREADS=$(CI_THREADS)
 
+# The reader of OpenROAD's antenna report, which the ECO stage's diode
+# rounds use, on a report excerpt and on three bad inputs
+check-antenna-report:
+	tclsh checks/check_antenna_report.tcl
+
 # The flow through the GDS and the checks of the routed base: routed
 # database gate, keep-out and layers, clock tree, equivalence of the routed
 # netlist, scan shift and four-state on it, each with its planted fault
@@ -266,7 +272,7 @@ routed-checks:
 	$(MAKE) check-scan NETLIST=$(FINAL_NET)
 	$(MAKE) check-xprop NETLIST=$(FINAL_NET)
 
-.PHONY: ci-function ci-layout routed-checks bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
+.PHONY: ci-function ci-layout check-antenna-report routed-checks bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
 include flow/tdec/stages.mk
 include eco/final/final.mk
 include flow/tdec/views.mk

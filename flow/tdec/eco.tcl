@@ -5,7 +5,9 @@
 source flow/tdec/config.tcl
 source flow/common/clock_report.tcl
 source flow/common/route_finish.tcl
+source flow/common/antenna_pins.tcl
 source flow/common/corners.tcl
+source flow/common/test_ports.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -17,12 +19,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_REPORTS)
 set block   [ord::get_db_block]
 
-# Both modes hold scan_en constant, which hides the slew of its tree and of
-# the gated scan outputs from repair, while sign-off still judges them
-# (3,304 pins over the limit on R82). Here scan_en is free and no path
-# starts from it.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# The test ports stay free here: the limits of their trees and of the
+# gated scan outputs are repaired (3,304 pins over the limit on R82 with
+# scan_en held, 461 on R93 with scan_mode held), and no path starts from
+# them (test_ports.tcl)
+free_test_ports
 
 # Repairs aim at the timing that sign-off reads, where the layout tool can
 # be told of it; the aim is kept in the database for the final stage
@@ -218,7 +219,12 @@ step_done "Timing before"
 # no margin covers.
 set hold_margin 0.05
 
+# OpenROAD's antenna check, which sign-off uses (antenna_pins.tcl)
+set open_antennas_before [llength [open_antenna_check $block eco_before]]
+step_done "Antenna check before"
+
 set misses {}
+if {$open_antennas_before > 0} { lappend misses "antennas at $open_antennas_before pins" }
 foreach corner {slow fast} {
     if {[dict get $before setup_$corner] < 0} { lappend misses "setup at $corner" }
     if {[dict get $before hold_$corner] < $hold_margin} { lappend misses "hold at $corner" }
@@ -279,6 +285,9 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/routed_re
 
 set antenna_history [route_antenna_rounds $reports eco]
 step_done "Antenna rounds"
+
+set pin_antenna_history [pin_antenna_rounds $block $reports eco]
+step_done "Pin antenna rounds"
 
 # ---------------------------------------------------------------------------
 # Filler cells, supplies and route after fill
@@ -341,6 +350,7 @@ lappend rows \
     "Router DRC violations"     $drc_count \
     "Antenna violations"        $antenna_count \
     "Antenna rounds"            [join $antenna_history /] \
+    "Pins by OpenROAD's check"  "$open_antennas_before before, rounds [join $pin_antenna_history /]" \
     "Unrouted nets"             [llength $unrouted]
 foreach {name seconds} $steps {
     lappend rows "Wall time, [string tolower $name]" "$seconds s"
