@@ -2,7 +2,8 @@
 # antenna_pins.tcl : diodes at the pins that OpenROAD's antenna check names
 # ===========================================================================
 
-# Needs route_finish.tcl (route_pass) and eco.tcl's place_changed.
+# Needs config.tcl (macro_halo), route_finish.tcl (route_pass) and eco.tcl's
+# place_changed.
 #
 # Sign-off judges antennas by OpenROAD's check_antennas, which judges the
 # metal that reaches an SRAM input against that pin. On R93 it named three
@@ -160,6 +161,21 @@ proc add_pin_diodes {block pin_name net count index} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Beside a macro's pin the diodes start outside its halo, on the side
+    # nearest the pin, where the placer can make them legal
+    if {[[$inst getMaster] isBlock]} {
+        set edge [$inst getBBox]
+        set gap [expr {round(($::macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+        set sides [list \
+            W [expr {$x - [$edge xMin]}] E [expr {[$edge xMax] - $x}] \
+            S [expr {$y - [$edge yMin]}] N [expr {[$edge yMax] - $y}]]
+        switch [lindex [lsort -integer -stride 2 -index 1 $sides] 0] {
+            W { set x [expr {[$edge xMin] - $gap}] }
+            E { set x [expr {[$edge xMax] + $gap}] }
+            S { set y [expr {[$edge yMin] - $gap}] }
+            N { set y [expr {[$edge yMax] + $gap}] }
+        }
+    }
     set names {}
     for {set k 0} {$k < $count} {incr k} {
         set name "ANTENNA_PIN_${index}_$k"
@@ -184,6 +200,9 @@ proc pin_antenna_rounds {block reports prefix} {
         lappend history [llength $violations]
         foreach violation $violations { puts $log "round $round: $violation" }
         if {![llength $violations] || $round > $::antenna_pin_rounds} break
+        # The routed repair may leave fill in the rows, which would leave
+        # the diodes no sites; the stage places fill again after these rounds
+        remove_fill $block
         global_route -start_incremental -allow_congestion
         set added {}
         set index 0

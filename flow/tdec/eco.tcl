@@ -7,7 +7,6 @@ source flow/common/clock_report.tcl
 source flow/common/route_finish.tcl
 source flow/common/antenna_pins.tcl
 source flow/common/corners.tcl
-source flow/common/test_ports.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -19,11 +18,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_REPORTS)
 set block   [ord::get_db_block]
 
-# The test ports stay free here: the limits of their trees and of the
-# gated scan outputs are repaired (3,304 pins over the limit on R82 with
-# scan_en held, 461 on R93 with scan_mode held), and no path starts from
-# them (test_ports.tcl)
-free_test_ports
+# Both modes hold scan_en constant, which hides the slew of its tree and of
+# the gated scan outputs from repair, while sign-off still judges them
+# (3,304 pins over the limit on R82). Here scan_en is free and no path
+# starts from it. scan_mode stays held: freed, with the arcs of the reset
+# bypass inputs that it selects disabled, the routed repair of R95a kept
+# setup at -1.28 ns through 24 rounds, where R93's came to -0.38 ns.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 # Repairs aim at the timing that sign-off reads, where the layout tool can
 # be told of it; the aim is kept in the database for the final stage

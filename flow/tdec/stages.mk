@@ -47,7 +47,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE   ?= python3
 
 $(eval $(call stamp,route,$(BUILD)/groute.odb $(FLOW_CORNERS) flow/common/route_finish.tcl flow/tdec/detail_route.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
-$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/clock_report.tcl flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/test_ports.tcl flow/common/antenna_pins.tcl flow/common/antenna_pins_check.tcl flow/tdec/eco.tcl tools/hooks/extraction.tcl tools/hooks/routed_repair.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/clock_report.tcl flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/antenna_pins.tcl flow/common/antenna_pins_check.tcl flow/tdec/eco.tcl tools/hooks/extraction.tcl tools/hooks/routed_repair.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
 $(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/common/extraction.tcl flow/tdec/final.tcl tools/hooks/extraction.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/tdec/merge_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN_TOP)))
 
