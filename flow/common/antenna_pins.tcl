@@ -2,8 +2,8 @@
 # antenna_pins.tcl : diodes at the pins that OpenROAD's antenna check names
 # ===========================================================================
 
-# Needs config.tcl (macro_halo), route_finish.tcl (route_pass) and eco.tcl's
-# place_changed.
+# Needs config.tcl (macro_halo, tie_cell) and route_finish.tcl (route_pass,
+# remove_fill).
 #
 # Sign-off judges antennas by OpenROAD's check_antennas, which judges the
 # metal that reaches an SRAM input against that pin. On R93 it named three
@@ -188,6 +188,31 @@ proc add_pin_diodes {block pin_name net count index} {
     return $names
 }
 
+# The placer moves the new diodes alone: every other cell is locked and
+# must stay. The tie cells' padding is not asked here, because the routed
+# repair may already have put cells beside them (35 on R95); place_fill
+# mends that afterwards, as for every routed repair.
+proc place_diodes {block names} {
+    set free [dict create]
+    foreach name $names { dict set free $name 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+        lappend locked [list $inst [$inst getLocation]]
+        $inst setPlacementStatus LOCKED
+    }
+    set_placement_padding -masters $::tie_cell -left 0 -right 0
+    detailed_placement
+    set shifted {}
+    foreach entry $locked {
+        lassign $entry inst place
+        if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
+    check_placement -verbose
+}
+
 # Rounds of check, diodes and route. Returns the violation count of each
 # check, the last one after the last route.
 proc pin_antenna_rounds {block reports prefix} {
@@ -215,7 +240,7 @@ proc pin_antenna_rounds {block reports prefix} {
             set added [concat $added [add_pin_diodes $block $pin_name $net $count ${round}_$index]]
             incr index
         }
-        place_changed $block $added
+        place_diodes $block $added
         global_route -end_incremental
         route_pass $reports/${prefix}_drc_open_antenna_$round.rpt
     }
