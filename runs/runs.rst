@@ -154,6 +154,15 @@ R93a R90's ECO, delay cells at hold ends        Route  n/a     n/a    +0.182  n/
 R94a R90's placement, builder takes SRAM pins   Groute -1.401  -90.5  -0.914  24,172   n/a     1,268,001
 R94b R94's tree, repair on the global routes    Groute -6.857  -178.3 -0.915  n/a      n/a     1,268,001
 R94  SRAM clock pins on own buffers, ECO        ECO    -1.602  -30.2  -0.164  22,620   1       1,268,001
+R95  R90's flow rebuilt, ECO with diode rounds   Final  -0.417  -13.1  -0.190  22,883   0       1,268,001
+R95a R95's route, ECO with scan_mode free        ECO    -1.278  n/a    -0.208  n/a      n/a     1,268,001
+R95b Test ports free in the tree stage's repair  Groute -1.365  -61.4  -0.095  24,548   n/a     1,268,001
+R95c R95b, tree sink slew limit 0.25 ns          Groute -1.819  -374.9 -0.845  22,180   n/a     1,268,001
+R95d R95b, greatest length on clock nets         Groute -1.360  -61.4  -0.101  24,548   n/a     1,268,001
+R95f R95b without the trunks' rule               Groute -0.480  -9.7   -0.223  26,478   n/a     1,268,001
+R95g R95f, front-end column 60 um                Groute -1.471  -113.2 -0.915  46,439   n/a     n/a
+R95h R95 without the trunks' rule                Groute -0.711  -9.1   -0.209  25,296   n/a     1,268,001
+R96  Final revision routed on R95's flow         Route  n/a     n/a    n/a     n/a      19      n/a
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -246,3 +255,9 @@ The runs that decided something have records of their own:
   sign-off aim, with sign-off's slack, electrical and clock checks on it,
   and a trial of delay cells at the last hold ends (R93a); R94, the SRAM
   clock pins on clock buffers of their own, with the trials beside it.
+* ``r95_antenna_pins_and_tree_trials.rst``: R95, the base rebuilt on a new
+  machine and taken through the ECO stage with diode rounds by OpenROAD's
+  antenna check, with sign-off's routing, antenna, slack, electrical and
+  clock checks on it in ``r95_signoff_excerpt.txt``; R95a, scan_mode free
+  in the ECO stage; R95b to R95h, trials at the tree stage judged at
+  global route; R96, the final revision's route on the same flow.
