@@ -12,16 +12,20 @@ macros and about 99,000 standard cells after synthesis. It decodes a
 ## Status
 
 The block is **not signed off**. The base's figures below come from run
-R93: the route of R90 (the flow of commit 35620e0 from a clean checkout,
-whose stages up to routing are those of the current flow) taken through
-the ECO stage with the settings of commit b4b5187 (repairs under the
-layout tool's sign-off aim, hold margin 0.05 ns), the final stage, the
-GDS and a whole sign-off run (`runs/r94_sram_clock_buffers.rst`,
-`runs/r93_signoff_excerpt.txt`). The verdict was SIGNOFF OPEN: every
-check that failed stands in `signoff/pending` with its figure, and
-routing, DRC and LVS are clean. Against R88 (the same route through the
-earlier ECO stage), the slew misses fell from 1,137 to 461 pins at ss;
-setup and hold moved by under 0.02 ns.
+R93 and, where sign-off's routing, antenna, slack, electrical and clock
+checks measured it, from run R95. R93 is the route of R90 taken through
+the ECO stage of commit b4b5187, the final stage, the GDS and a whole
+sign-off run (`runs/r94_sram_clock_buffers.rst`,
+`runs/r93_signoff_excerpt.txt`): SIGNOFF OPEN, every failed check in
+`signoff/pending`, routing, DRC and LVS clean. R95 is the same flow up to
+routing rebuilt on a new machine (its global route equal to R90's in every
+figure) and taken through the ECO stage of commit 6f93be0, which adds
+diode rounds driven by OpenROAD's antenna check
+(`runs/r95_antenna_pins_and_tree_trials.rst`,
+`runs/r95_signoff_excerpt.txt`). Sign-off run with `--only
+routing,antenna,slack,electrical,clocks` on R95 gave antenna nets 3 to 2
+and every other figure as on R93; R95 has had no whole sign-off run, so
+its DRC, LVS and the other checks are not measured.
 
 Closed:
 
@@ -68,10 +72,13 @@ check measures it:
   spread of 0.516 ns by the own check (0.851 ns by sign-off's
   count) against the plan's 0.3 ns; SRAM clock pins on buffers of their
   own mended the leaves but cost 1.2 ns of setup (R94, not kept)
-- electrical: slew on 461 pins at ss, worst the muxes selected by
-  scan_mode, and capacitance on 3 pins
-- 3 antenna nets at SRAM inputs, which the layout tool's own antenna
-  check does not count
+- electrical: slew on 461 pins at ss, worst the reset bypass
+  multiplexers' select pins on the inverted scan_mode net, and capacitance
+  on 3 pins; freeing scan_mode in the ECO stage held its repair at -1.28
+  ns of setup (R95a, not kept)
+- 2 antenna nets at SRAM inputs on met4 (R95), whose met4 wire
+  sign-off's antenna check judges without the diodes that the ECO stage
+  puts beside them; the third of R93 (met3) is mended
 - die area 5,848,784 um2 against the goal of 5,620,000 um2, and base
   utilization 48.7% against the specification's starting 52%
 - the engine regions over the plan's 70% budget in the final revision's
@@ -83,7 +90,9 @@ check measures it:
   8%, and no row of its own in `runs/signoff.csv`
   (`runs/r89_signoff_excerpt.txt`); each now stands in `signoff/pending`
   under tdec_final, the record row until a run with --record writes it;
-  no sign-off run of the final revision has been made since
+  no sign-off run of the final revision has been made since. Its route on
+  the current flow (R96) left 19 router violations, and its ECO stage did
+  not run to its end
 - the floorplan review's open findings R3-3 to R3-5 and R4-1, R4-3
 - release 1.0 is not named: no clean `make signoff` of both revisions
   has run
@@ -100,18 +109,19 @@ and its table follow the final drop's definition, and the table's C(2) is
 
 The table gives each target of the specification against the last measured
 result. The base's layout and sign-off figures come from run R93 and its
-whole sign-off run, the final revision's from R89 and its run.
+whole sign-off run, and from R95's sign-off run of five checks where the
+source names R95; the final revision's from R89 and its run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -0.363 ns, 56 endpoints | sign-off, R93 |
-| Hold at ss, tt and ff | no negative slack | -0.186, -0.164 and -0.122 ns on one scan hop | sign-off, R93 |
+| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -0.363 ns, 56 endpoints | sign-off, R93 and R95 |
+| Hold at ss, tt and ff | no negative slack | -0.186, -0.164 and -0.122 ns on one scan hop (R95: -0.185 at ss) | sign-off, R93 and R95 |
 | core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check, R82's tree), 0.851 ns by sign-off's count; mean arrival 7.29 ns | R93 |
-| Clock pin slew at tt | at most 150 ps (sign-off) | 338 ps on 121 pins | sign-off, R93 |
-| Electrical limits | slew 0.75 ns, Liberty capacitance | 461 pins over slew and 3 over capacitance at ss | sign-off, R93 |
-| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R93 |
+| Clock pin slew at tt | at most 150 ps (sign-off) | 338 ps on 121 pins | sign-off, R93 and R95 |
+| Electrical limits | slew 0.75 ns, Liberty capacitance | 461 pins over slew and 3 over capacitance at ss | sign-off, R93 and R95 |
+| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R93 and R95 |
 | DRC, LVS | clean | clean (density not checked) | sign-off, R93 |
-| Antennas | clean | 3 nets | sign-off, R93 |
+| Antennas | clean | 2 nets | sign-off, R95 (`--only`) |
 | Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R93 |
 | Throughput | about 120 Mb/s | 128 Mb/s | bench |
 | Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R93 |
@@ -163,9 +173,10 @@ its planted fault) run with
 and again in the release run below. On a clean checkout of commit
 b04855b with the environment reduced to PATH, CI passed in 15 minutes
 (R92, `runs/r94_sram_clock_buffers.rst`), and a clean checkout of commit
-5ff7d31 in 14 minutes; the commit after it changes this paragraph only.
+5ff7d31 in 14 minutes, and of commit 6ab373b in 9 minutes beside two
+ECO runs. A clean checkout of commit 2ca62c0 passed in 9 minutes; the commit after it changes this README only.
 The routed checks passed on R93's database, each own check also failing
-on its planted fault.
+on its planted fault; they have not been run on R95's.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
 design in `build/tdec`, in 40 to 85 minutes on seven to twelve cores
