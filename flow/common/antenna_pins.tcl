@@ -188,29 +188,12 @@ proc add_pin_diodes {block pin_name net count index} {
     return $names
 }
 
-# The placer moves the new diodes alone: every other cell is locked and
-# must stay. The tie cells' padding is not asked here, because the routed
-# repair may already have put cells beside them (35 on R95); place_fill
-# mends that afterwards, as for every routed repair.
+# The placer moves the new diodes alone (place_only). The tie cells'
+# padding is not asked here, because the routed repair may already have put
+# cells beside them (35 on R95); place_fill mends that afterwards, as for
+# every routed repair.
 proc place_diodes {block names} {
-    set free [dict create]
-    foreach name $names { dict set free $name 1 }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
-        lappend locked [list $inst [$inst getLocation]]
-        $inst setPlacementStatus LOCKED
-    }
-    set_placement_padding -masters $::tie_cell -left 0 -right 0
-    detailed_placement
-    set shifted {}
-    foreach entry $locked {
-        lassign $entry inst place
-        if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
-        $inst setPlacementStatus PLACED
-    }
-    if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
-    check_placement -verbose
+    place_only $block $names 0
 }
 
 # Rounds of check, diodes and route. Returns the violation count of each

@@ -57,6 +57,34 @@ proc route_antenna_rounds {reports prefix} {
 }
 
 # ---------------------------------------------------------------------------
+# Placement of a few cells on a routed database
+# ---------------------------------------------------------------------------
+
+# Every other placed cell is locked and must stay, so that the routed wires
+# of the rest stay valid. With padding, the tie cells keep one site free on
+# each side.
+proc place_only {block names padding} {
+    set free [dict create]
+    foreach name $names { dict set free $name 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+        lappend locked [list $inst [$inst getLocation]]
+        $inst setPlacementStatus LOCKED
+    }
+    set_placement_padding -masters $::tie_cell -left $padding -right $padding
+    detailed_placement
+    set shifted {}
+    foreach entry $locked {
+        lassign $entry inst place
+        if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
+    check_placement -verbose
+}
+
+# ---------------------------------------------------------------------------
 # Filler cells
 # ---------------------------------------------------------------------------
 

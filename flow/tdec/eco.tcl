@@ -160,26 +160,9 @@ proc compare_snapshots {before after} {
 }
 
 # Unchanged cells are locked, so that the placer moves only the named
-# cells, and the routed wires of the rest stay valid
+# cells, and the routed wires of the rest stay valid (route_finish.tcl)
 proc place_changed {block names} {
-    set free [dict create]
-    foreach name $names { dict set free $name 1 }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
-        lappend locked [list $inst [$inst getLocation]]
-        $inst setPlacementStatus LOCKED
-    }
-    set_placement_padding -masters $::tie_cell -left 1 -right 1
-    detailed_placement
-    check_placement -verbose
-    set shifted {}
-    foreach entry $locked {
-        lassign $entry inst place
-        if {[$inst getLocation] ne $place} { lappend shifted [$inst getName] }
-        $inst setPlacementStatus PLACED
-    }
-    if {[llength $shifted]} { error "[llength $shifted] locked cells moved in placement: [lrange $shifted 0 4]" }
+    place_only $block $names 1
 }
 
 # A wire that ends on a pin that moved or changed is taken out whole, and
