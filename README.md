@@ -174,7 +174,7 @@ and again in the release run below. On a clean checkout of commit
 b04855b with the environment reduced to PATH, CI passed in 15 minutes
 (R92, `runs/r94_sram_clock_buffers.rst`), and a clean checkout of commit
 5ff7d31 in 14 minutes, and of commit 6ab373b in 9 minutes beside two
-ECO runs. A clean checkout of commit 2ca62c0 passed in 9 minutes; the commit after it changes this README only.
+ECO runs. A clean checkout of commit 579b7a5 passed in 8 minutes; the commit after it changes this paragraph only.
 The routed checks passed on R93's database, each own check also failing
 on its planted fault; they have not been run on R95's.
 
