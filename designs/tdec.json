@@ -15,6 +15,7 @@
     "rtl/tdec_inner_recursion.sv",
     "rtl/tdec_inner_siso.sv",
     "rtl/tdec_interleaver.sv",
+    "rtl/tdec_link_reset.sv",
     "rtl/tdec_outer_siso.sv",
     "rtl/tdec_output_stream.sv",
     "rtl/tdec_register_block.sv",

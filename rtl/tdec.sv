@@ -61,21 +61,23 @@ module tdec
         .rst_n_out (core_reset_n)
     );
 
-    // The frame and error counts follow the register block's reset
+    // The frame and error counts follow the register block's reset, taken
+    // on a core_clk edge because the status crossing loads from them
     logic count_reset_n;
 
-    tdec_reset_sync u_count_reset_sync (
-        .clk       (core_clk),
-        .rst_n_in  (hresetn),
-        .scan_mode (scan_mode),
-        .rst_n_out (count_reset_n)
+    tdec_link_reset u_count_reset_sync (
+        .clk          (core_clk),
+        .local_rst_n  (1'b1),
+        .remote_rst_n (hresetn),
+        .scan_mode    (scan_mode),
+        .rst_n_out    (count_reset_n)
     );
 
     // -----------------------------------------------------------------------
     // Register block
     // -----------------------------------------------------------------------
 
-    logic        cfg_enable;
+    logic        cfg_enable_next;
     logic [2:0]  cfg_iterations;
     logic [2:0]  cfg_metric_shift;
     logic [15:0] stat_frame_count;
@@ -100,7 +102,7 @@ module tdec
         .core_rst_n       (core_rst_n),
         .core_reset_n     (core_reset_n),
         .scan_mode        (scan_mode),
-        .cfg_enable       (cfg_enable),
+        .cfg_enable_next  (cfg_enable_next),
         .cfg_iterations   (cfg_iterations),
         .cfg_metric_shift (cfg_metric_shift),
         .stat_frame_count (stat_frame_count),
@@ -130,7 +132,7 @@ module tdec
         .sym_ready        (sym_ready),
         .sym_data         (sym_data),
         .sym_last         (sym_last),
-        .cfg_enable       (cfg_enable),
+        .cfg_enable_next  (cfg_enable_next),
         .cfg_iterations   (cfg_iterations),
         .cfg_metric_shift (cfg_metric_shift),
         .buffer_free      (buffer_free),

@@ -361,16 +361,36 @@ module tdec_frame_control
     // -----------------------------------------------------------------------
 
     // The counts belong to the register block's reset and survive a core
-    // reset, so that an event counted just before it still crosses
+    // reset, so that an event counted just before it still crosses. Each
+    // event passes two stages on the count reset first, because a core reset
+    // clears its sources at any time, and it then reaches the counts whole
+    // or not at all.
+    logic frame_counted;
+    logic error_counted;
+
+    tdec_sync u_frame_event (
+        .clk   (clk),
+        .rst_n (count_rst_n),
+        .d     (frame_delivered),
+        .q     (frame_counted)
+    );
+
+    tdec_sync u_error_event (
+        .clk   (clk),
+        .rst_n (count_rst_n),
+        .d     (framing_error),
+        .q     (error_counted)
+    );
+
     always_ff @(posedge clk or negedge count_rst_n) begin
         if (!count_rst_n) begin
             stat_frame_count <= 16'd0;
             stat_error_count <= 16'd0;
         end else begin
-            if (frame_delivered) begin
+            if (frame_counted) begin
                 stat_frame_count <= stat_frame_count + 16'd1;
             end
-            if (framing_error && (stat_error_count != 16'hffff)) begin
+            if (error_counted && (stat_error_count != 16'hffff)) begin
                 stat_error_count <= stat_error_count + 16'd1;
             end
         end

@@ -13,7 +13,7 @@ module tdec_front_end (
     input  logic        sym_last,
 
     // Settings
-    input  logic        cfg_enable,
+    input  logic        cfg_enable_next,
     input  logic [2:0]  cfg_iterations,
     input  logic [2:0]  cfg_metric_shift,
 
@@ -96,15 +96,16 @@ module tdec_front_end (
     // -----------------------------------------------------------------------
 
     // sym_ready is registered, so it is formed from the state that the next
-    // cycle will hold. Beat 0 needs ENABLE and a free buffer, and no later
-    // beat of a frame is ever refused.
+    // cycle will hold, ENABLE included. Beat 0 then needs the ENABLE of the
+    // same CTRL value whose settings it samples, and no later beat of a frame
+    // is ever refused.
     logic next_count_zero;
     logic next_buffer;
     logic ready_next;
 
     assign next_count_zero = accept ? (sym_last || count_is_last) : count_is_zero;
     assign next_buffer     = write_buffer ^ frame_end;
-    assign ready_next      = !next_count_zero || (cfg_enable && buffer_free[next_buffer]);
+    assign ready_next      = !next_count_zero || (cfg_enable_next && buffer_free[next_buffer]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

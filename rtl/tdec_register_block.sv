@@ -22,7 +22,7 @@ module tdec_register_block (
     input  logic        core_reset_n,
     input  logic        scan_mode,
 
-    output logic        cfg_enable,
+    output logic        cfg_enable_next,
     output logic [2:0]  cfg_iterations,
     output logic [2:0]  cfg_metric_shift,
     input  logic [15:0] stat_frame_count,
@@ -51,8 +51,8 @@ module tdec_register_block (
     // =======================================================================
 
     logic core_held_n;
-    logic either_reset_n;
-    logic link_hclk_rst_n;
+    logic send_link_rst_n;
+    logic receive_link_rst_n;
     logic link_core_rst_n;
 
     tdec_reset_sync u_core_reset_hclk (
@@ -63,22 +63,32 @@ module tdec_register_block (
     );
 
     // Both ends of a crossing are held idle while either domain is in reset.
-    // The raw resets are joined ahead of the synchronizers, so each domain
-    // gets one link reset that releases on its own clock.
-    assign either_reset_n = hresetn & core_rst_n;
-
-    tdec_reset_sync u_link_reset_hclk (
-        .clk       (hclk),
-        .rst_n_in  (either_reset_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (link_hclk_rst_n)
+    // A link reset asserts at once only for the reset of the registers that
+    // load from it, and on a clock edge for the other one.
+    tdec_link_reset u_send_link_hclk (
+        .clk          (hclk),
+        .local_rst_n  (hresetn),
+        .remote_rst_n (core_rst_n),
+        .scan_mode    (scan_mode),
+        .rst_n_out    (send_link_rst_n)
     );
 
-    tdec_reset_sync u_link_reset_core (
-        .clk       (core_clk),
-        .rst_n_in  (either_reset_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (link_core_rst_n)
+    // The status copy belongs to hresetn and CORE_RESET to core_rst_n, so
+    // this link asserts on a clock edge for both
+    tdec_link_reset u_receive_link_hclk (
+        .clk          (hclk),
+        .local_rst_n  (1'b1),
+        .remote_rst_n (hresetn & core_rst_n),
+        .scan_mode    (scan_mode),
+        .rst_n_out    (receive_link_rst_n)
+    );
+
+    tdec_link_reset u_link_core (
+        .clk          (core_clk),
+        .local_rst_n  (core_rst_n),
+        .remote_rst_n (hresetn),
+        .scan_mode    (scan_mode),
+        .rst_n_out    (link_core_rst_n)
     );
 
     // =======================================================================
@@ -166,6 +176,7 @@ module tdec_register_block (
 
     logic [6:0] ctrl_value;
     logic [6:0] cfg_value;
+    logic [6:0] cfg_next_value;
 
     assign ctrl_value = {ctrl_metric_shift, ctrl_iterations, ctrl_enable};
 
@@ -174,17 +185,18 @@ module tdec_register_block (
         .RESET_VALUE ({METRIC_SHIFT_RESET, ITERATIONS_RESET, 1'b0})
     ) u_control_crossing (
         .send_clk            (hclk),
-        .send_link_rst_n     (link_hclk_rst_n),
+        .send_link_rst_n     (send_link_rst_n),
         .send_value          (ctrl_value),
         .receive_clk         (core_clk),
         .receive_link_rst_n  (link_core_rst_n),
         .receive_value_rst_n (core_reset_n),
         .receive_value       (cfg_value),
+        .receive_next_value  (cfg_next_value),
         .receive_staged      (),
         .receive_commit      ()
     );
 
-    assign cfg_enable       = cfg_value[0];
+    assign cfg_enable_next  = cfg_next_value[0];
     assign cfg_iterations   = cfg_value[3:1];
     assign cfg_metric_shift = cfg_value[6:4];
 
@@ -210,9 +222,10 @@ module tdec_register_block (
         .send_link_rst_n     (link_core_rst_n),
         .send_value          ({stat_busy, stat_error_count, stat_frame_count}),
         .receive_clk         (hclk),
-        .receive_link_rst_n  (link_hclk_rst_n),
+        .receive_link_rst_n  (receive_link_rst_n),
         .receive_value_rst_n (hresetn),
         .receive_value       (status_value),
+        .receive_next_value  (),
         .receive_staged      (status_staged),
         .receive_commit      (status_commit)
     );

@@ -14,6 +14,7 @@ module tdec_value_crossing #(
     input  logic             receive_link_rst_n,
     input  logic             receive_value_rst_n,
     output logic [WIDTH-1:0] receive_value,
+    output logic [WIDTH-1:0] receive_next_value,
     output logic [WIDTH-1:0] receive_staged,
     output logic             receive_commit
 );
@@ -64,22 +65,29 @@ module tdec_value_crossing #(
     assign capture = request_synced != acknowledge;
 
     // Staging capture
-    // The link reset is a copy of both resets that is asserted at once, so a
-    // capture taken while the sender was being reset loses its commit before
-    // the staged value is used.
+    // A reset of the sender can corrupt send_data at a capture. It asserts
+    // the receiving link reset just after the second receive_clk edge that
+    // follows such a capture at the latest, so the staged value is committed
+    // at the third edge, and a corrupted one is dropped before it is used.
+    logic [2:0] commit_delay;
+
     always_ff @(posedge receive_clk or negedge receive_link_rst_n) begin
         if (!receive_link_rst_n) begin
             acknowledge    <= 1'b0;
             receive_staged <= '0;
-            receive_commit <= 1'b0;
+            commit_delay   <= '0;
         end else begin
-            receive_commit <= capture;
+            commit_delay <= {commit_delay[1:0], capture};
             if (capture) begin
                 acknowledge    <= ~acknowledge;
                 receive_staged <= send_data;
             end
         end
     end
+
+    // The link reset also gates the commit as data, so that the drop is a
+    // timed path and does not rest on the clear arc of commit_delay
+    assign receive_commit = commit_delay[2] & receive_link_rst_n;
 
     // Committed value
     always_ff @(posedge receive_clk or negedge receive_value_rst_n) begin
@@ -89,5 +97,8 @@ module tdec_value_crossing #(
             receive_value <= receive_staged;
         end
     end
+
+    // Value held after the next edge
+    assign receive_next_value = receive_commit ? receive_staged : receive_value;
 
 endmodule

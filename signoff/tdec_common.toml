@@ -81,16 +81,17 @@ reason = "data of the toggle handshake, changed by the sender only while request
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-to     = ["u_count_reset_sync.first_stage", "u_count_reset_sync.second_stage",
-          "u_register_block.u_link_reset_core.first_stage", "u_register_block.u_link_reset_core.second_stage"]
+to     = ["u_count_reset_sync.catch_stage", "u_count_reset_sync.first_stage", "u_count_reset_sync.second_stage",
+          "u_register_block.u_link_core.catch_stage", "u_register_block.u_link_core.first_stage",
+          "u_register_block.u_link_core.second_stage"]
 modes  = ["func"]
-reason = "hresetn reaches core_clk only through the synchronizers of the core-side link and of the counters"
+reason = "hresetn reaches core_clk only through the synchronizers of the core-side link and of the count reset, which assert those resets on a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer and the hclk-side link synchronizer"
+reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer, and reaches hclk through the core reset copy and the synchronizers of the hclk-side links"
 
 # ---------------------------------------------------------------------------
 # Power
