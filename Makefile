@@ -166,6 +166,27 @@ check-floorplan-fault: $(BUILD)/placed.odb
 	grep -q '^FAIL macro overlap' $(BUILD)/fault/check_floorplan.txt
 	grep -q '^FAIL pin side' $(BUILD)/fault/check_floorplan.txt
 
+# The committed supply feed points must be those that the floorplan's met5
+# straps give. A copy of the placed DEF with one VDD strap cut short of the
+# east edge must change them.
+FEED_CHECK := $(BUILD)/feed_points
+
+check-power-sources: $(BUILD)/placed.odb
+	@mkdir -p $(FEED_CHECK)
+	cp signoff/$(DESIGN_TOP)_common.toml $(FEED_CHECK)/common.toml
+	python3 signoff/power_sources.py --def $(BUILD)/placed.def --config $(FEED_CHECK)/common.toml
+	diff signoff/$(DESIGN_TOP)_common.toml $(FEED_CHECK)/common.toml
+
+check-power-sources-fault: $(BUILD)/placed.odb
+	@mkdir -p $(FEED_CHECK)
+	cp signoff/$(DESIGN_TOP)_common.toml $(FEED_CHECK)/fault.toml
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("- VDD ", text.index("\nSPECIALNETS")); \
+	  match = re.compile(r"met5 \d+ \+ SHAPE STRIPE \( -?\d+ (-?\d+) \) \( (-?\d+) ").search(text, start); \
+	  cut = str(int(match.group(2)) - 20000); open(sys.argv[2], "w").write(text[:match.start(2)] + cut + text[match.end(2):])' \
+	  $(BUILD)/placed.def $(FEED_CHECK)/fault.def
+	python3 signoff/power_sources.py --def $(FEED_CHECK)/fault.def --config $(FEED_CHECK)/fault.toml
+	! diff -q signoff/$(DESIGN_TOP)_common.toml $(FEED_CHECK)/fault.toml
+
 # The pictures are generated files, committed in doc/pictures with these
 # rules: density and congestion of the placed block, and the routed layout
 pictures: $(BUILD)/placed.odb
@@ -180,6 +201,7 @@ picture-routed: $(BUILD)/final.odb
 
 include checks/netlist_checks.mk
 include checks/layout_checks.mk
+include checks/reset_crossings.mk
 include checks/mutants/mutants.mk
 
 # ---------------------------------------------------------------------------
@@ -232,6 +254,8 @@ ci:
 ci-function:
 	python3 -m pytest -q -p no:cacheprovider model
 	$(MAKE) check-antenna-report
+	$(MAKE) check-reset-crossings
+	$(MAKE) check-reset-crossings-fault
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_SIDE_THREADS) --out build/signoff/tdec-function
 	$(MAKE) bench-two-engines FLOW_THREADS=$(CI_SIDE_THREADS)
 
@@ -240,6 +264,8 @@ ci-layout:
 	$(MAKE) early FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan-fault FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-power-sources
+	$(MAKE) check-power-sources-fault
 	$(MAKE) check-scan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop FLOW_THREADS=$(CI_THREADS)
@@ -272,7 +298,7 @@ routed-checks:
 	$(MAKE) check-scan NETLIST=$(FINAL_NET)
 	$(MAKE) check-xprop NETLIST=$(FINAL_NET)
 
-.PHONY: ci-function ci-layout check-antenna-report routed-checks bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
+.PHONY: ci-function ci-layout check-power-sources check-power-sources-fault check-antenna-report routed-checks bench-two-engines setup synth floorplan scan pdn global_place stitch place early check-floorplan check-floorplan-fault pictures picture-routed ci FORCE
 include flow/tdec/stages.mk
 include eco/final/final.mk
 include flow/tdec/views.mk
