@@ -12,8 +12,8 @@ RELEASE_CHECKS  := check-routed check-routed-fault check-routing check-routing-f
                    equiv-layout equiv-layout-fault equiv-merge-fault \
                    check-scan check-scan-fault check-xprop check-xprop-fault
 
-RELEASE_STEPS   := base-layout base-signoff $(addprefix base-,$(RELEASE_CHECKS)) \
-                   final-layout final-signoff final-lock compare-def compare-def-fault \
+RELEASE_STEPS   := base-layout base-sources base-signoff $(addprefix base-,$(RELEASE_CHECKS)) \
+                   final-layout final-sources final-signoff final-lock compare-def compare-def-fault \
                    $(addprefix final-,$(RELEASE_CHECKS))
 
 ifneq ($(BUILD),$(FINAL_BUILD))
@@ -43,10 +43,12 @@ signoff:
 	$(call release_step,checkout,git rev-parse HEAD && git status --porcelain)
 # Base revision
 	$(call release_step,base-layout,$(RELEASE_MAKE) final gds)
+	$(call release_step,base-sources,$(RELEASE_MAKE) power-sources-base)
 	$(call release_step,base-signoff,rm -f $(BASE_SIGNOFF)/report.json && signoff run signoff/$(DESIGN_TOP).toml -j $(FLOW_THREADS) --out $(BASE_SIGNOFF))
 	$(foreach check,$(RELEASE_CHECKS),$(call release_step,base-$(check),$(RELEASE_MAKE) $(check)-base))
 # Final revision
 	$(call release_step,final-layout,$(RELEASE_MAKE) final-revision FINAL_STAGES='final gds')
+	$(call release_step,final-sources,$(RELEASE_MAKE) power-sources-final)
 	$(call release_step,final-signoff,rm -f $(BUILD_FINAL)/$(FINAL_SIGNOFF)/report.json && cd $(BUILD_FINAL) && signoff run signoff/$(DESIGN_TOP)_final.toml -j $(FLOW_THREADS) --out $(FINAL_SIGNOFF))
 	$(call release_step,final-lock,signoff run signoff/$(DESIGN_TOP)_final.toml --only lock --out $(FINAL_SIGNOFF)-lock)
 	$(call release_step,compare-def,$(RELEASE_MAKE) compare-def)
@@ -55,6 +57,18 @@ signoff:
 # Summary
 	$(RELEASE_SUMMARY) --folder $(RELEASE) --signoff base-signoff=$(BASE_SIGNOFF)/report.json \
 	  --signoff final-signoff=$(BUILD_FINAL)/$(FINAL_SIGNOFF)/report.json $(RELEASE_STEPS)
+
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+
+# The chip feeds each met5 strap at its ends alone, so each sign-off run
+# takes its supply sources from the final DEF of its own revision
+power-sources-base:
+	python3 signoff/power_sources.py --def $(BUILD)/final.def --config signoff/$(DESIGN_TOP)_common.toml
+
+power-sources-final:
+	python3 signoff/power_sources.py --def $(FINAL_BUILD)/final.def --config $(BUILD_FINAL)/signoff/$(DESIGN_TOP)_common.toml
 
 # ---------------------------------------------------------------------------
 # Own checks of each revision
@@ -71,7 +85,7 @@ $(addsuffix -final,$(RELEASE_CHECKS)): %-final:
 	@test -s $(FINAL_BUILD)/final.odb || { echo "$(FINAL_BUILD) holds no routed database: run make final-revision first"; exit 1; }
 	$(FINAL_MAKE) $(call as_built,$(FINAL_BUILD)) $(call ROUTED_NET,$(FINAL_BUILD)) $*
 
-.PHONY: signoff $(addsuffix -base,$(RELEASE_CHECKS)) $(addsuffix -final,$(RELEASE_CHECKS))
+.PHONY: signoff power-sources-base power-sources-final $(addsuffix -base,$(RELEASE_CHECKS)) $(addsuffix -final,$(RELEASE_CHECKS))
 
 endif
 
