@@ -69,8 +69,8 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +case=noisy",
       "+test=noisy",
-      "+test=iterations",
       "+test=config",
+      "+test=enable_sweep",
       "+test=registers",
       "+test=ahb",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3",

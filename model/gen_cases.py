@@ -41,12 +41,23 @@ CASES = [
     ("apriori",  1700, AMPLITUDE, THRESHOLD_ES_N0_DB, [(5, 0)] * 3),
 ]
 
+# Cases whose frames carry the same symbols, one frame for each setting, so
+# that the decoded words show which settings a frame was decoded with. The
+# generator checks that the two settings of each ENABLE case give different
+# words.
+SAME_SYMBOL_CASES = [
+    ("enable_write", 1800, AMPLITUDE, LOW_ES_N0_DB,      [(0, 5), (2, 4)]),
+    ("enable_reset", 1900, AMPLITUDE, LOW_ES_N0_DB,      [(0, 1), (5, 4)]),
+    ("frame_time",   2000, AMPLITUDE, MODERATE_ES_N0_DB, [(iterations, 4) for iterations in range(8)]),
+]
+DISTINCT_WORD_CASES = ("enable_write", "enable_reset")
 
-def make_case(seed, amplitude, es_n0_db, settings):
+
+def make_case(seed, amplitude, es_n0_db, settings, same_symbols=False):
     """Beats, settings bytes, expected words and sent words of one case."""
     symbols, configuration, expected, sent = [], [], [], []
     for f, (iterations, shift) in enumerate(settings):
-        channel = Channel(amplitude, es_n0_db, seed + f)
+        channel = Channel(amplitude, es_n0_db, seed if same_symbols else seed + f)
         bits = channel.bits(frame.FRAME_BITS)
         beats = channel.beats(frame.encode_frame(bits))
         symbols.extend(beats[:-1])
@@ -57,10 +68,16 @@ def make_case(seed, amplitude, es_n0_db, settings):
     return symbols, configuration, expected, sent
 
 
-def write_case(directory, name, seed, amplitude, es_n0_db, settings):
-    symbols, configuration, expected, sent = make_case(seed, amplitude, es_n0_db, settings)
+def write_case(directory, name, seed, amplitude, es_n0_db, settings, same_symbols=False):
+    symbols, configuration, expected, sent = make_case(seed, amplitude, es_n0_db, settings, same_symbols)
+    if name in DISTINCT_WORD_CASES:
+        words = [tuple(expected[f * frame.FRAME_WORDS:(f + 1) * frame.FRAME_WORDS]) for f in range(len(settings))]
+        if len(set(words)) != len(words):
+            raise ValueError(f"case {name}: two settings give the same decoded words")
     noise = "no noise" if es_n0_db is None else f"Es/N0 {es_n0_db} dB"
     comment = f"case {name}: {len(settings)} frames, amplitude {amplitude}, {noise}, seed {seed}"
+    if same_symbols:
+        comment += ", the same symbols in every frame"
     write_lines(case_path(directory, name, "sym"), symbols, 7, comment + ", sym_last in bit 24")
     write_lines(case_path(directory, name, "dec"), expected, 8, comment + ", decoded words")
     write_lines(case_path(directory, name, "sent"), sent, 8, comment + ", sent words")
@@ -78,6 +95,9 @@ def main():
     for name, seed, amplitude, es_n0_db, settings in CASES:
         if not arguments.cases or name in arguments.cases:
             write_case(arguments.output, name, seed, amplitude, es_n0_db, settings)
+    for name, seed, amplitude, es_n0_db, settings in SAME_SYMBOL_CASES:
+        if not arguments.cases or name in arguments.cases:
+            write_case(arguments.output, name, seed, amplitude, es_n0_db, settings, same_symbols=True)
 
 
 if __name__ == "__main__":

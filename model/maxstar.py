@@ -11,7 +11,7 @@ from . import frame
 from .casefiles import LAST_FLAG, settings_byte
 from .channel import Channel
 from .decoder import POINT_FIRST, POINT_SECOND, decode_frame
-from .gen_cases import CASES
+from .gen_cases import CASES, DISTINCT_WORD_CASES, SAME_SYMBOL_CASES
 from .metrics import word_metrics
 
 # Correction C(d) by the distance d of the two operands, zero beyond the table
@@ -79,11 +79,11 @@ def write_lines(path, values, digits, comment):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_case(directory, name, seed, amplitude, es_n0_db, settings):
+def write_case(directory, name, seed, amplitude, es_n0_db, settings, same_symbols=False):
     """The case of the same name and seed, with final-revision expected words."""
     symbols, configuration, expected, sent = [], [], [], []
     for f, (iterations, shift) in enumerate(settings):
-        channel = Channel(amplitude, es_n0_db, seed + f)
+        channel = Channel(amplitude, es_n0_db, seed if same_symbols else seed + f)
         bits = channel.bits(frame.FRAME_BITS)
         beats = channel.beats(frame.encode_frame(bits))
         symbols.extend(beats[:-1])
@@ -92,7 +92,13 @@ def write_case(directory, name, seed, amplitude, es_n0_db, settings):
         expected.extend(decode_final(beats, iterations, shift))
         sent.extend(frame.pack_words(bits))
 
+    if name in DISTINCT_WORD_CASES:
+        words = [tuple(expected[f * frame.FRAME_WORDS:(f + 1) * frame.FRAME_WORDS]) for f in range(len(settings))]
+        if len(set(words)) != len(words):
+            raise ValueError(f"case {name}: two settings give the same decoded words")
     comment = f"case {name}, final revision: {len(settings)} frames, seed {seed}"
+    if same_symbols:
+        comment += ", the same symbols in every frame"
     write_lines(directory / f"{name}.sym.hex", symbols, 7, comment + ", sym_last in bit 24")
     write_lines(directory / f"{name}.dec.hex", expected, 8, comment + ", decoded words")
     write_lines(directory / f"{name}.sent.hex", sent, 8, comment + ", sent words")
@@ -110,6 +116,9 @@ def main():
     for name, seed, amplitude, es_n0_db, settings in CASES:
         if not arguments.cases or name in arguments.cases:
             write_case(arguments.output, name, seed, amplitude, es_n0_db, settings)
+    for name, seed, amplitude, es_n0_db, settings in SAME_SYMBOL_CASES:
+        if not arguments.cases or name in arguments.cases:
+            write_case(arguments.output, name, seed, amplitude, es_n0_db, settings, same_symbols=True)
 
 
 if __name__ == "__main__":

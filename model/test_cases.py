@@ -5,12 +5,14 @@
 import shutil
 
 import numpy as np
+import pytest
 
 from model import check_cases, decoder, gen_cases
 from model.casefiles import case_names, case_path, read_case
 from model.modular import less, modular_min
 
-CASES = ["workload", "noisy", "iter1", "iter8", "mixed", "clean", "apriori"]
+CASES = ["workload", "noisy", "iter1", "iter8", "mixed", "clean", "apriori", "enable_write", "enable_reset",
+         "frame_time"]
 
 
 def copy_case(name, destination):
@@ -58,6 +60,23 @@ def test_generator_is_deterministic(tmp_path):
             for kind in ("sym", "dec", "sent", "cfg"):
                 written = case_path(tmp_path, name, kind).read_text()
                 assert written == case_path(gen_cases.CASE_DIRECTORY, name, kind).read_text()
+
+
+def test_same_symbol_cases_tell_their_settings_apart():
+    for name, seed, amplitude, es_n0_db, settings in gen_cases.SAME_SYMBOL_CASES:
+        frames = read_case(gen_cases.CASE_DIRECTORY, name)
+        assert [(f["iterations"], f["shift"]) for f in frames] == settings
+        assert all(f["beats"] == frames[0]["beats"] for f in frames)
+        if name in gen_cases.DISTINCT_WORD_CASES:
+            words = [tuple(f["expected"]) for f in frames]
+            assert len(set(words)) == len(words)
+
+
+def test_generator_refuses_settings_with_equal_words(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "decode_frame", lambda beats, iterations, shift: [0] * 128)
+    with pytest.raises(ValueError):
+        gen_cases.write_case(tmp_path, "enable_write", 1800, gen_cases.AMPLITUDE, gen_cases.LOW_ES_N0_DB,
+                             [(0, 5), (2, 4)], same_symbols=True)
 
 
 def test_noisy_case_keeps_errors_and_clean_case_saturates():

@@ -49,12 +49,17 @@ module tdec_tb;
     // Clocks
     // =======================================================================
 
-    // The crossing bound is the interface's 8 cycles of each clock plus two
-    // of each for sampling and the read path. A reset restarts every
-    // crossing, for which the bench allows four such bounds.
-    real core_period = 9.259;
-    real crossing_ns = 10.0 * HCLK_PERIOD + 10.0 * 9.259;
-    real settle_ns   = 4.0 * (10.0 * HCLK_PERIOD + 10.0 * 9.259);
+    // The interface bounds a CTRL write to the first beat 0 that uses it at
+    // 4 hclk plus 12 core_clk cycles, and a count change to the first read
+    // that returns it at 11 hclk plus 6 core_clk cycles. The allowances add
+    // two cycles of each clock for sampling and the read path. A reset
+    // restarts every crossing, for which the bench allows four of the longer
+    // allowance.
+    real core_period         = 9.259;
+    real control_bound_ns    = 4.0 * HCLK_PERIOD + 12.0 * 9.259;
+    real control_crossing_ns = 6.0 * HCLK_PERIOD + 14.0 * 9.259;
+    real status_crossing_ns  = 13.0 * HCLK_PERIOD + 8.0 * 9.259;
+    real settle_ns           = 4.0 * (13.0 * HCLK_PERIOD + 8.0 * 9.259);
 
     logic   core_clk   = 1'b0;
     logic   hclk       = 1'b0;
@@ -66,8 +71,10 @@ module tdec_tb;
         if ($value$plusargs("period_ns=%s", text)) begin
             core_period = text.atoreal();
         end
-        crossing_ns = 10.0 * HCLK_PERIOD + 10.0 * core_period;
-        settle_ns   = 4.0 * crossing_ns;
+        control_bound_ns    = 4.0 * HCLK_PERIOD + 12.0 * core_period;
+        control_crossing_ns = control_bound_ns + 2.0 * HCLK_PERIOD + 2.0 * core_period;
+        status_crossing_ns  = 13.0 * HCLK_PERIOD + 8.0 * core_period;
+        settle_ns           = 4.0 * later(control_crossing_ns, status_crossing_ns);
     end
 
     // Unrelated phases, so edges of the two clocks rarely meet
@@ -93,6 +100,10 @@ module tdec_tb;
 
     always @(posedge core_clk) core_cycle <= core_cycle + 1;
     always @(posedge hclk)     hclk_cycle <= hclk_cycle + 1;
+
+    real core_edge_ns = 0.0;
+
+    always @(posedge core_clk) core_edge_ns = $realtime;
 
     // =======================================================================
     // Design under test
@@ -188,6 +199,10 @@ module tdec_tb;
         return (a < b) ? a : b;
     endfunction
 
+    function automatic real later(input real a, input real b);
+        return (a > b) ? a : b;
+    endfunction
+
     // =======================================================================
     // Test cases from the reference model
     // =======================================================================
@@ -196,6 +211,7 @@ module tdec_tb;
     logic [31:0] word_memory  [MAX_FRAMES * WORDS];
     logic [6:0]  frame_config [MAX_FRAMES];
     string       frame_name   [MAX_FRAMES];
+    int          frame_twin   [MAX_FRAMES];
     int          frames_loaded = 0;
 
     logic [32:0] file_beats  [CASE_FRAMES * BEATS + 1];
@@ -278,6 +294,7 @@ module tdec_tb;
         for (int frame = 0; frame < frames; frame++) begin
             frame_config[first + frame] = file_config[frame][6:0];
             frame_name[first + frame]   = $sformatf("%s frame %0d", name, frame);
+            frame_twin[first + frame]   = -1;
             for (int beat = 0; beat < BEATS; beat++) begin
                 beat_memory[(first + frame) * BEATS + beat] = file_beats[frame * BEATS + beat][24:0];
             end
@@ -306,6 +323,7 @@ module tdec_tb;
     real last_bus_release_ns  = 0.0;
 
     logic [31:0] ctrl_model      = CTRL_RESET;
+    real         ctrl_written_at = 0.0;
     real         ctrl_settled_at = NEVER;
     real         enable_off_at   = NEVER;
     bit          ctrl_update_pending = '0;
@@ -336,7 +354,7 @@ module tdec_tb;
     function automatic real arrival_limit(input real event_time);
         real limit;
         if (!core_rst_n) return NEVER;
-        limit = event_time + crossing_ns;
+        limit = event_time + status_crossing_ns;
         if (event_time < last_core_release_ns + settle_ns && limit < last_core_release_ns + settle_ns) begin
             limit = last_core_release_ns + settle_ns;
         end
@@ -352,12 +370,12 @@ module tdec_tb;
 
     function automatic real window_start(input real now);
         real start;
-        start = now - crossing_ns;
+        start = now - status_crossing_ns;
         if (!core_rst_n || now < last_core_release_ns + settle_ns) begin
-            start = earlier(start, last_core_assert_ns - crossing_ns);
+            start = earlier(start, last_core_assert_ns - status_crossing_ns);
         end
         if (!hresetn || now < last_bus_release_ns + settle_ns) begin
-            start = earlier(start, last_bus_assert_ns - crossing_ns);
+            start = earlier(start, last_bus_assert_ns - status_crossing_ns);
         end
         return start;
     endfunction
@@ -493,7 +511,8 @@ module tdec_tb;
                 ctrl_model = value & CTRL_BITS;
                 if (ctrl_model[0]) enable_off_at = NEVER;
                 else if (previous[0]) enable_off_at = now;
-                ctrl_settled_at     = now + crossing_ns;
+                ctrl_written_at     = now;
+                ctrl_settled_at     = now + control_crossing_ns;
                 ctrl_update_pending = 0;
             end
             IRQ_ENABLE_OFFSET: begin
@@ -592,7 +611,7 @@ module tdec_tb;
                 hresetn <= 1'b1;
                 bus_release = 0;
                 last_bus_release_ns = $realtime;
-                enable_off_at   = $realtime + settle_ns - crossing_ns;
+                enable_off_at   = $realtime + settle_ns - control_crossing_ns;
                 ctrl_settled_at = $realtime + settle_ns;
             end
             if (hready) begin
@@ -982,6 +1001,17 @@ module tdec_tb;
     int          frame_intervals = '0;
     longint      last_progress_cycle = '0;
     int          word_mismatches = '0;
+    int          beat_zero_count = '0;
+    real         beat_zero_ns = -NEVER;
+    real         beat_zero_ready_ns = -NEVER;
+    real         run_start_ns = 0.0;
+    real         frame_start_ns [$];
+    longint      last_beat_cycle = '0;
+    longint      first_word_cycle = '0;
+    int          expected_differ = '0;
+    int          twin_differ = '0;
+    real         sweep_event_ns = 0.0;
+    string       sweep_event = "";
 
     function automatic int busy_class();
         if (expected_frames.size() > 0) return BUSY_FULL;
@@ -989,14 +1019,24 @@ module tdec_tb;
         return BUSY_NONE;
     endfunction
 
-    // The counters belong to the register block's reset and count from the
-    // third core_clk edge after hresetn rises
+    // The counters belong to the register block's reset and count every
+    // event from the fifth core_clk edge after hresetn rises. One at the
+    // first four edges may or may not be counted, which the bench cannot
+    // follow, so a run that meets one there cannot be judged and fails.
     function automatic bit counting();
-        return hresetn && core_edges_after_bus_release >= 3;
+        return hresetn && core_edges_after_bus_release >= 5;
     endfunction
+
+    task automatic count_event_check();
+        if (hresetn && core_edges_after_bus_release inside {[1:4]}) begin
+            fail($sformatf("a count event at core_clk edge %0d after hresetn rose, where the count is left free: the run cannot be judged",
+                           core_edges_after_bus_release));
+        end
+    endtask
 
     task automatic framing_error();
         framing_errors++;
+        count_event_check();
         if (counting() && error_count_core != 16'hFFFF) begin
             error_count_core++;
             count_push(1, error_count_core);
@@ -1012,8 +1052,11 @@ module tdec_tb;
             fail($sformatf("beat accepted while %0d received frames are undelivered", expected_frames.size()));
         end
         if (beat == 0) begin
-            run_frame = sym_frame_tag;
-            run_ok    = sym_frame_tag != JUNK && sym_beat_tag == 0;
+            run_frame    = sym_frame_tag;
+            run_ok       = sym_frame_tag != JUNK && sym_beat_tag == 0;
+            run_start_ns = $realtime;
+            beat_zero_ns = $realtime;
+            beat_zero_count++;
         end else begin
             run_ok = run_ok && sym_frame_tag == run_frame && sym_beat_tag == 16'(beat);
         end
@@ -1026,12 +1069,34 @@ module tdec_tb;
         end else if (beat == BEATS - 1) begin
             if (!run_ok) fail("bench sequence error: a frame completed from beats of different frames");
             expected_frames.push_back(int'(run_frame));
+            frame_start_ns.push_back(run_start_ns);
+            last_beat_cycle = core_cycle;
             frames_received++;
             next_beat = 0;
         end else begin
             next_beat = beat + 1;
         end
         busy_push(busy_class());
+    endtask
+
+    // A frame with a twin is judged whole, by the settings that its words
+    // show. The twin holds the same symbols decoded with the settings of a
+    // CTRL value whose ENABLE is 0.
+    task automatic judge_settings(input int frame, input real start_ns);
+        int    twin;
+        string settings;
+        twin = frame_twin[frame];
+        if (expected_differ == 0) return;
+        word_mismatches += expected_differ;
+        if (twin_differ == 0) begin
+            settings = $sformatf("%s decoded with ITERATIONS %0d and METRIC_SHIFT %0d", frame_name[frame],
+                                 frame_config[twin][6:4], frame_config[twin][2:0]);
+            fail($sformatf("%s, the settings of a CTRL value whose ENABLE is 0: beat 0 was accepted under it, %0.1f ns after %s",
+                           settings, start_ns - sweep_event_ns, sweep_event));
+        end else begin
+            fail($sformatf("%s: %0d words differ from the expected ones and %0d from those of %s",
+                           frame_name[frame], expected_differ, twin_differ, frame_name[twin]));
+        end
     endtask
 
     task automatic accept_word();
@@ -1043,7 +1108,15 @@ module tdec_tb;
         end
         frame    = expected_frames[0];
         expected = word_memory[frame * WORDS + word_index];
-        if (dec_data != expected) begin
+        if (word_index == 0) begin
+            first_word_cycle = core_cycle;
+            expected_differ  = 0;
+            twin_differ      = 0;
+        end
+        if (frame_twin[frame] >= 0) begin
+            if (dec_data != expected) expected_differ++;
+            if (dec_data != word_memory[frame_twin[frame] * WORDS + word_index]) twin_differ++;
+        end else if (dec_data != expected) begin
             word_mismatches++;
             fail($sformatf("%s word %0d: expected %08x, got %08x", frame_name[frame], word_index, expected, dec_data));
         end
@@ -1052,9 +1125,12 @@ module tdec_tb;
         end
         word_index++;
         if (word_index == WORDS) begin
+            if (frame_twin[frame] >= 0) judge_settings(frame, frame_start_ns[0]);
             void'(expected_frames.pop_front());
+            void'(frame_start_ns.pop_front());
             word_index = 0;
             frames_delivered++;
+            count_event_check();
             if (counting()) begin
                 frame_count_core++;
                 count_push(0, frame_count_core);
@@ -1072,7 +1148,7 @@ module tdec_tb;
     endtask
 
     function automatic bit enable_off_in_core();
-        return !ctrl_model[0] && $realtime >= enable_off_at + crossing_ns;
+        return !ctrl_model[0] && $realtime >= enable_off_at + control_crossing_ns;
     endfunction
 
     always @(posedge core_clk) begin : stream_checker
@@ -1113,6 +1189,7 @@ module tdec_tb;
         if (next_beat == 0 && enable_off_in_core() && sym_ready) begin
             fail("sym_ready high for beat 0 while CTRL.ENABLE is 0");
         end
+        if (next_beat == 0 && sym_ready) beat_zero_ready_ns = $realtime;
         if (sym_valid && sym_ready) begin
             accept_beat();
             last_progress_cycle = core_cycle;
@@ -1129,6 +1206,7 @@ module tdec_tb;
         core_rst_n = 1'b0;
         last_core_assert_ns = $realtime;
         expected_frames.delete();
+        frame_start_ns.delete();
         word_index       = 0;
         next_beat        = 0;
         previous_valid   = 0;
@@ -1360,10 +1438,19 @@ module tdec_tb;
         int clean_count;
         int apriori_first;
         int apriori_count;
+        int short_first;
+        int short_count;
+        int long_first;
+        int long_count;
+        int frames;
         load_case("noisy", first, count);
         load_case("clean", clean_first, clean_count);
         load_case("apriori", apriori_first, apriori_count);
-        watchdog_cycles = 12000 + (count + clean_count + apriori_count) * 9000;
+        load_case("iter1", short_first, short_count);
+        load_case("iter8", long_first, long_count);
+        frames = count + clean_count + apriori_count + short_count + long_count;
+        watchdog_cycles = 12000 + (count + clean_count + apriori_count) * 9000 + short_count * 4000 +
+                          long_count * 12000;
         start_block();
         poll_registers = 1;
         enable_decoding(first);
@@ -1372,25 +1459,64 @@ module tdec_tb;
 
         // Frames whose outer decisions rest on a-priori values of 32 and more
         for (int frame = 0; frame < apriori_count; frame++) push_frame(apriori_first + frame);
+
+        // One and eight iterations
+        for (int frame = 0; frame < short_count; frame++) push_frame(short_first + frame);
+        for (int frame = 0; frame < long_count; frame++) push_frame(long_first + frame);
+
+        // Each wait allows 60,000 cycles, less than two engines need for all twelve frames
         wait_delivered(count + clean_count + apriori_count);
-        expect_counts(2'b01, "after noisy, clean and large a-priori frames");
+        wait_delivered(frames);
+        expect_counts(2'b01, "after noisy, clean, large a-priori, one and eight iteration frames");
     endtask
 
-    task automatic test_iterations();
-        int first;
-        int count;
-        int long_first;
-        int long_count;
-        load_case("iter1", first, count);
-        load_case("iter8", long_first, long_count);
-        watchdog_cycles = 12000 + count * 4000 + long_count * 12000;
+    // =======================================================================
+    // Measurements: frame time and first-word latency
+    // =======================================================================
+
+    // With the output held until four frames are in, frames 3 and 4 wait in
+    // the frame buffers and are decoded back to back once it resumes, so the
+    // interval between their completions is the frame time even where the
+    // symbol stream is slower than the engines.
+    task automatic test_frame_time();
+        int     first;
+        int     count;
+        int     delivered;
+        int     received;
+        longint third_done;
+        load_case("frame_time", first, count);
+        if (count != 8) begin
+            fail($sformatf("case frame_time has %0d frames, expected one for each ITERATIONS value", count));
+            finish_run();
+            return;
+        end
+        watchdog_cycles = 400000;
         start_block();
-        poll_registers = 1;
-        enable_decoding(first);
-        for (int frame = 0; frame < count; frame++) push_frame(first + frame);
-        for (int frame = 0; frame < long_count; frame++) push_frame(long_first + frame);
-        wait_delivered(count + long_count);
-        expect_counts(2'b01, "after one and eight iterations");
+        for (int frame = first; frame < first + count; frame++) begin
+            enable_decoding(frame);
+            wait_ns(control_crossing_ns);
+            delivered = frames_delivered;
+            received  = frames_received;
+            sink_hold = 1;
+            for (int copy = 0; copy < 4; copy++) push_frame(frame);
+            wait_received(received + 4);
+            wait_core(100);
+            sink_hold = 0;
+            wait_delivered(delivered + 3);
+            third_done = last_completion_cycle;
+            wait_delivered(delivered + 4);
+            $display("FIGURE frame_cycles_iterations_%0d %0d", frame_config[frame][6:4],
+                     last_completion_cycle - third_done);
+        end
+
+        // Latency at ITERATIONS 5 with idle engines and dec_ready high
+        enable_decoding(first + 5);
+        wait_ns(control_crossing_ns);
+        delivered = frames_delivered;
+        push_frame(first + 5);
+        wait_delivered(delivered + 1);
+        $display("FIGURE first_word_cycles_iterations_5 %0d", first_word_cycle - last_beat_cycle);
+        expect_counts(2'b01, "after the frame time measurement");
     endtask
 
     // =======================================================================
@@ -1434,6 +1560,250 @@ module tdec_tb;
         reg_write(CTRL_OFFSET, ctrl_value(frame_config[held], 1'b1));
         wait_delivered(count + 2);
         expect_counts(2'b01, "after the ENABLE test");
+    endtask
+
+    // =======================================================================
+    // Tests: beat 0 against a CTRL value that clears ENABLE
+    // =======================================================================
+
+    localparam logic [31:0] SWEEP_WRITE_BEFORE = 32'h0005_0001;
+    localparam logic [31:0] SWEEP_WRITE_VALUE  = 32'h0004_0200;
+    localparam logic [31:0] SWEEP_RESET_BEFORE = 32'h0001_0001;
+    localparam int          SWEEP_RESTART_HCLK = 20;
+    localparam int          SWEEP_LEAD_HCLK    = 3;
+    localparam int          SWEEP_PULSE_HCLK   = 3;
+    localparam int          SWEEP_EARLY_CYCLES = 12;
+    localparam int          SWEEP_SPAN_HCLK    = 50;
+    localparam int          SWEEP_STEPS        = 64;
+
+    // Every step starts on an hclk edge at nearly the same lead to the next
+    // core_clk edge, so that all edges of the two clocks keep their order
+    // from step to step. Over SWEEP_SPAN_HCLK cycles two edges meet only
+    // where the lead equals one of the offsets below, so the lead is taken
+    // from the middle half of the widest gap between them. With periods
+    // whose phase never moves the search gives up and keeps the edge it is
+    // on, which then has the same lead in every step.
+    real sweep_lead_low  = 0.0;
+    real sweep_lead_high = 0.0;
+
+    task automatic choose_lead();
+        real offsets [$];
+        real gap;
+        real widest;
+        for (int cycle = 0; cycle <= SWEEP_SPAN_HCLK; cycle++) begin
+            offsets.push_back(cycle * HCLK_PERIOD - core_period * $floor(cycle * HCLK_PERIOD / core_period));
+        end
+        offsets.sort();
+        offsets.push_back(offsets[0] + core_period);
+        widest = 0.0;
+        for (int index = 0; index + 1 < offsets.size(); index++) begin
+            gap = offsets[index + 1] - offsets[index];
+            if (gap > widest) begin
+                widest          = gap;
+                sweep_lead_low  = offsets[index] + 0.25 * gap;
+                sweep_lead_high = offsets[index] + 0.75 * gap;
+            end
+        end
+        if (sweep_lead_low >= core_period) begin
+            sweep_lead_low  -= core_period;
+            sweep_lead_high -= core_period;
+        end
+        $display("enable_sweep: steps start %0.3f to %0.3f ns before a core_clk edge", sweep_lead_low, sweep_lead_high);
+    endtask
+
+    task automatic align_phase(output real first_core_ns);
+        real lead;
+        for (int attempt = 0; attempt < 2000; attempt++) begin
+            @(posedge hclk);
+            lead = core_edge_ns + core_period - $realtime;
+            if (lead >= sweep_lead_low && lead < sweep_lead_high) break;
+        end
+        first_core_ns = $realtime + lead;
+    endtask
+
+    task automatic wait_idle();
+        longint limit;
+        limit = core_cycle + 60000;
+        while (expected_frames.size() != 0 || source_queue.size() != 0 || source_busy || next_beat != 0) begin
+            @(posedge core_clk);
+            if (core_cycle > limit) begin
+                fail("the block did not become idle between sweep steps");
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic wait_until(input real time_ns);
+        while ($realtime < time_ns) @(posedge core_clk);
+    endtask
+
+    // How long a write takes to cross depends on the crossing's history, so
+    // a core reset restarts the crossings before each write. The hresetn
+    // pulse restarts them itself. Every step then meets the crossing at the
+    // same core_clk edge, and the offers of beat 0 pass that edge one at a
+    // time.
+    task automatic enable_sweep(input bit by_reset, input int frame);
+        logic [31:0] enabled_value;
+        string       name;
+        real         first_core_ns;
+        real         offer_ns;
+        real         event_ns;
+        int          restart_cycles;
+        int          first_offer;
+        int          beats_before;
+        bit          accepted [SWEEP_STEPS];
+        int          ready_edge [SWEEP_STEPS];
+        real         offer_after [SWEEP_STEPS];
+        real         taken_after [SWEEP_STEPS];
+        int          steps;
+        int          last_accepted;
+        int          first_refused;
+
+        restart_cycles    = int'($floor(SWEEP_RESTART_HCLK * HCLK_PERIOD / core_period));
+        enabled_value     = by_reset ? SWEEP_RESET_BEFORE : SWEEP_WRITE_BEFORE;
+        name              = by_reset ? "hresetn" : "write";
+        sweep_event       = by_reset ? "the release of hresetn" : "the write that cleared ENABLE";
+        first_offer       = by_reset ? 1 : restart_cycles - SWEEP_EARLY_CYCLES;
+        frame_twin[frame] = frame + 1;
+        event_ns          = NEVER;
+        steps             = 0;
+
+        for (int step = 0; step < SWEEP_STEPS; step++) begin
+
+            // Idle, with the value before the event in the core
+            wait_idle();
+            if (ctrl_model != enabled_value) reg_write(CTRL_OFFSET, enabled_value);
+            wait_until(ctrl_settled_at);
+            beats_before = beat_zero_count;
+
+            // Beat 0 is sampled first at core_clk edge first_offer + step,
+            // counting the first edge after the aligned hclk edge as 0
+            align_phase(first_core_ns);
+            offer_ns = first_core_ns + (first_offer + step) * core_period;
+            fork
+                begin
+                    if (!by_reset) begin
+                        core_reset_assert();
+                        wait_core(4);
+                        core_reset_release();
+                    end
+                end
+                begin
+                    if (by_reset) begin
+                        repeat (SWEEP_LEAD_HCLK - 1) @(posedge hclk);
+                        bus_reset_assert();
+                        repeat (SWEEP_PULSE_HCLK) @(posedge hclk);
+                        #1;
+                        bus_reset_release();
+                        event_ns = last_bus_release_ns;
+                    end else begin
+                        repeat (SWEEP_RESTART_HCLK) @(posedge hclk);
+                        #1;
+                        reg_write(CTRL_OFFSET, SWEEP_WRITE_VALUE);
+                        event_ns = ctrl_written_at;
+                        if (beat_zero_ready_ns <= last_core_release_ns) begin
+                            fail($sformatf("write sweep: no sym_ready for beat 0 in the %0.1f ns from the core reset release to the write, so the step has no enabled start",
+                                           event_ns - last_core_release_ns));
+                        end
+                    end
+                    sweep_event_ns = event_ns;
+                end
+                begin
+                    repeat (first_offer + step - 1) @(posedge core_clk);
+                    #1;
+                    push_beats(frame, 0, BEATS, -1, 0);
+                end
+            join
+
+            // A refused beat 0 is held for 50 cycles past the allowance
+            wait_until(later(offer_ns, event_ns + control_crossing_ns) + 50.0 * core_period);
+            accepted[step]    = beat_zero_count != beats_before;
+            offer_after[step] = offer_ns - event_ns;
+            taken_after[step] = beat_zero_ns - event_ns;
+            ready_edge[step]  = int'((beat_zero_ready_ns - first_core_ns) / core_period);
+            if (accepted[step]) begin
+                $display("enable_sweep %s step %0d: beat 0 offered at %0.1f ns from %s, transferred at %0.1f ns",
+                         name, step, offer_after[step], sweep_event, taken_after[step]);
+                if (beat_zero_ns >= event_ns + control_bound_ns) begin
+                    fail($sformatf("%s sweep: beat 0 transferred %0.1f ns after %s, past the bound of %0.1f ns",
+                                   name, taken_after[step], sweep_event, control_bound_ns));
+                end
+            end else begin
+                $display("enable_sweep %s step %0d: beat 0 offered at %0.1f ns from %s, refused, sym_ready last high %0.1f ns",
+                         name, step, offer_after[step], sweep_event, beat_zero_ready_ns - event_ns);
+                reg_write(CTRL_OFFSET, enabled_value);
+            end
+            steps = step + 1;
+            if (offer_ns > event_ns + control_bound_ns + 3.0 * core_period) break;
+        end
+        wait_idle();
+
+        // Accepted offers come first, and the last of them met the last edge
+        // at which the first refused step still had sym_ready high
+        last_accepted = -1;
+        first_refused = -1;
+        for (int step = 0; step < steps; step++) begin
+            if (accepted[step] && first_refused >= 0) begin
+                fail($sformatf("%s sweep: step %0d accepted beat 0 after step %0d refused it", name, step, first_refused));
+            end
+            if (accepted[step] && first_refused < 0) last_accepted = step;
+            if (!accepted[step] && first_refused < 0) first_refused = step;
+        end
+        if (last_accepted < 0 || first_refused < 0 || offer_after[steps - 1] <= control_bound_ns) begin
+            fail($sformatf("%s sweep: %0d steps, last accepted %0d, first refused %0d, so it does not span the crossing",
+                           name, steps, last_accepted, first_refused));
+        end else if (ready_edge[first_refused] != first_offer + last_accepted) begin
+            fail($sformatf("%s sweep: sym_ready was last high at edge %0d in step %0d, but the last offer taken was at edge %0d",
+                           name, ready_edge[first_refused], first_refused, first_offer + last_accepted));
+        end else begin
+            $display("enable_sweep %s: %0d offers from %0.1f to %0.1f ns, the last taken at %0.1f ns from %s, bound %0.1f ns",
+                     name, steps, offer_after[0], offer_after[steps - 1], taken_after[last_accepted], sweep_event,
+                     control_bound_ns);
+        end
+        frame_twin[frame] = -1;
+    endtask
+
+    function automatic bit same_words(input int first, input int second);
+        for (int word = 0; word < WORDS; word++) begin
+            if (word_memory[first * WORDS + word] != word_memory[second * WORDS + word]) return 0;
+        end
+        return 1;
+    endfunction
+
+    task automatic test_enable_sweep();
+        int write_first;
+        int write_count;
+        int reset_first;
+        int reset_count;
+        load_case("enable_write", write_first, write_count);
+        load_case("enable_reset", reset_first, reset_count);
+
+        // The two settings of each case must give different words
+        if (write_count != 2 || reset_count != 2) begin
+            fail("enable_write and enable_reset must hold two frames each");
+            finish_run();
+            return;
+        end
+        if (same_words(write_first, write_first + 1) || same_words(reset_first, reset_first + 1)) begin
+            fail("the words of enable_write or enable_reset are the same at both settings, so no setting can be told apart");
+            finish_run();
+            return;
+        end
+        if (frame_config[write_first] != {SWEEP_WRITE_BEFORE[10:8], 1'b0, SWEEP_WRITE_BEFORE[18:16]} ||
+            frame_config[write_first + 1] != {SWEEP_WRITE_VALUE[10:8], 1'b0, SWEEP_WRITE_VALUE[18:16]} ||
+            frame_config[reset_first] != {SWEEP_RESET_BEFORE[10:8], 1'b0, SWEEP_RESET_BEFORE[18:16]} ||
+            frame_config[reset_first + 1] != {CTRL_RESET[10:8], 1'b0, CTRL_RESET[18:16]}) begin
+            fail("the settings of the enable_write or enable_reset frames are not those of the sweeps");
+            finish_run();
+            return;
+        end
+        watchdog_cycles = 400000;
+        choose_lead();
+        start_block();
+        enable_sweep(0, write_first);
+        expect_counts({1'b0, frame_count_core != 0}, "after the sweep against a write");
+        enable_sweep(1, reset_first);
+        expect_counts({1'b0, frame_count_core != 0}, "after the sweep against hresetn");
     endtask
 
     // =======================================================================
@@ -1494,7 +1864,7 @@ module tdec_tb;
 
         // A framing error against each IRQ_ENABLE setting
         enable_decoding(first);
-        wait_ns(crossing_ns);
+        wait_ns(control_crossing_ns);
         push_junk(1, 1'b1);
         expect_counts(2'b10, "one framing error, interrupts disabled");
         if (irq) fail("irq high with IRQ_ENABLE clear");
@@ -1669,7 +2039,7 @@ module tdec_tb;
 
         // Counts away from zero before the first reset
         enable_decoding(first);
-        wait_ns(crossing_ns);
+        wait_ns(control_crossing_ns);
         push_junk(1, 1'b1);
         push_frame(first);
         wait_delivered(1);
@@ -1817,7 +2187,7 @@ module tdec_tb;
         poll_registers = 1;
         reg_write(IRQ_ENABLE_OFFSET, 32'h3);
         enable_decoding(first);
-        wait_ns(crossing_ns);
+        wait_ns(control_crossing_ns);
         push_junk(1, 1'b1);
         push_frame(first);
         push_frame(first + count - 1);
@@ -1886,7 +2256,7 @@ module tdec_tb;
         start_block();
         reg_write(IRQ_ENABLE_OFFSET, 32'h3);
         enable_decoding(first);
-        wait_ns(crossing_ns);
+        wait_ns(control_crossing_ns);
         push_junk(1, 1'b1);
         push_frame(first);
         push_frame(first + count - 1);
@@ -1969,7 +2339,7 @@ module tdec_tb;
         for (int pulse = 0; pulse < 8; pulse++) begin
             delivered = frames_delivered;
             enable_decoding(first);
-            wait_ns(crossing_ns);
+            wait_ns(control_crossing_ns);
             push_junk(1, 1'b1);
             push_frame(first);
             wait_delivered(delivered + 1);
@@ -2038,7 +2408,7 @@ module tdec_tb;
         poll_registers = 1;
         reg_write(IRQ_ENABLE_OFFSET, 32'h2);
         enable_decoding(first);
-        wait_ns(crossing_ns);
+        wait_ns(control_crossing_ns);
 
         // sym_last early, then a good frame
         push_beats(first, 0, 500, 1, 1);
@@ -2143,18 +2513,19 @@ module tdec_tb;
         #0.3;
         $display("test=%s: core_clk period %0.3f ns, hclk period %0.3f ns", test_name, core_period, HCLK_PERIOD);
         case (test_name)
-            "workload":    test_workload();
-            "stalls":      test_stalls();
-            "noisy":       test_noisy();
-            "iterations":  test_iterations();
-            "config":      test_config();
-            "registers":   test_registers();
-            "ahb":         test_ahb();
-            "core_reset":  test_core_reset();
-            "ahb_reset":   test_ahb_reset();
-            "both_resets": test_both_resets();
-            "framing":     test_framing();
-            default:       fail($sformatf("unknown test %s", test_name));
+            "workload":     test_workload();
+            "stalls":       test_stalls();
+            "noisy":        test_noisy();
+            "frame_time":   test_frame_time();
+            "config":       test_config();
+            "enable_sweep": test_enable_sweep();
+            "registers":    test_registers();
+            "ahb":          test_ahb();
+            "core_reset":   test_core_reset();
+            "ahb_reset":    test_ahb_reset();
+            "both_resets":  test_both_resets();
+            "framing":      test_framing();
+            default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end
