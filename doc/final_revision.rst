@@ -316,8 +316,8 @@ A third stage is therefore not needed for 108 MHz.
 ------------
 
 The frame time is unchanged. The top-level testbench measured a largest
-frame time of 3,427 cycles at six iterations for both revisions
-(``FIGURE frame_cycles``).
+frame time of 3,451 cycles at six iterations with four engines for both
+revisions (``FIGURE frame_cycles``), and 6,901 cycles with two engines.
 
 If a third stage is added, every inner pass takes one more cycle, because
 the first step must enter the engine four cycles before its window slot

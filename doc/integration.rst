@@ -136,7 +136,8 @@ miss stands in ``signoff/pending`` (clock-skew).
 
 ``core_rst_n`` is asynchronous and active low. It may be asserted and
 released at any time, because the block releases the core through a
-reset synchronizer on ``core_clk``, two cycles after the pin rises.
+reset synchronizer on ``core_clk``. ``sym_ready`` and ``dec_valid`` are low
+until at least the third ``core_clk`` edge after the pin rises.
 ``scan_mode`` bypasses the synchronizer. The constraints bound the path
 from the pin to the synchronizers to one core period and check no hold
 on it.
@@ -235,7 +236,7 @@ for the approved long-hop profile (final revision document). Their
 outline, pins and SRAM positions are the same: the final revision starts
 from the base's placed DEF, and ``make compare-def`` checks that the two
 routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
-(3,427 cycles at six iterations) and constraints are the same. The final
+(3,451 cycles at six iterations with four engines) and constraints are the same. The final
 revision has about 15% more cells, all in the engines' subset trees, so
 its timing model, parasitics and netlist differ from the base's.
 

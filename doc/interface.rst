@@ -61,8 +61,8 @@ between transfers.
 Beats are counted from 0 in each frame. ``sym_ready`` is low in these
 cases:
 
-* while the core is in reset, and for two ``core_clk`` cycles after
-  ``core_rst_n`` rises (the reset synchronizer),
+* while the core is in reset, and until at least the third ``core_clk``
+  edge after ``core_rst_n`` rises (the reset synchronizer),
 * while both frame buffers hold frames that are not yet decoded,
 * when the next beat would be beat 0 and the core's copy of CTRL.ENABLE
   is 0.
@@ -152,9 +152,14 @@ Offset  Register     Bits   Access Reset        Function
 follows a change of either register by one ``hclk`` cycle.
 
 STATUS.CORE_RESET reads 1 from the assertion of ``core_rst_n`` until the
-core's counts have been received after its release. STATUS.BUSY is 1
-while any frame is in the frame buffers, in the engines or in the
-decoded-bit memory.
+core's counts have been received after its release, which is within two
+``core_clk`` cycles plus the count bound of section 4.3 after
+``core_rst_n`` rises. It follows the core alone, so ``hresetn`` leaves it
+unchanged. STATUS.BUSY is 1 from the transfer of a frame's beat 0, while
+the frame is received, and while any frame is in the frame buffers, the
+engines or the decoded-bit memory. After ``hresetn``, BUSY reads 0 until
+the core's busy flag has crossed again, within the count bound of section
+4.3 counted from the release of ``hresetn``.
 
 4.3 Crossings
 -------------
@@ -163,18 +168,56 @@ The core's settings, counts and busy flag cross between ``hclk`` and
 ``core_clk`` as whole values. A value that changes while an earlier one is
 in flight is sent next, so intermediate values can be skipped but the last
 value always arrives. The bounds below hold when neither side is in
-reset.
+reset. Each counts cycles of both clocks, so it holds at any frequency of
+either clock up to its rated one, and a crossing waits while its clock is
+stopped.
 
-================================================== =========================================
-Event                                              Seen by the other side within
-================================================== =========================================
-Write to CTRL (data phase)                         8 hclk cycles plus 8 core_clk cycles
-Change of a count or of BUSY in the core           8 core_clk cycles plus 8 hclk cycles
-================================================== =========================================
+================================ =================================== =================================== ===================
+Event                            Counted from                        Seen by                             Within
+================================ =================================== =================================== ===================
+Write to CTRL                    The ``hclk`` edge that ends the     The first beat 0 transfer that      4 hclk cycles plus
+                                 write's data phase                  uses the new value                  12 core_clk cycles
+Event that changes FRAME_COUNT,  The ``core_clk`` edge of the        The first read address phase that   6 core_clk cycles
+ERROR_COUNT or BUSY              transfer that causes it (word 127,  returns the new value               plus 11 hclk cycles
+                                 an erroneous beat, beat 0, or the
+                                 last word of the last frame held)
+================================ =================================== =================================== ===================
 
 A change of FRAME_COUNT or ERROR_COUNT seen by the register block sets the
 matching IRQ_STATUS bit. A count that changes several times between two
 copies sets the bit once.
+
+Each crossing is reset as given below when either reset asserts. No value
+is ever taken in part, and no reset sets an IRQ_STATUS bit.
+
+=========================== =======================================================
+Crossing                    Behaviour when a reset asserts
+=========================== =======================================================
+CTRL to the core            ``core_rst_n`` resets the core's copy to the reset
+                            value of CTRL at once. ``hresetn`` alone resets the
+                            sending side at once and the receiving side on a
+                            ``core_clk`` edge within two cycles, and a value
+                            captured in that time is dropped, so the core keeps
+                            the last value it received whole until the reset
+                            value of CTRL arrives after the release.
+Counts and busy to the      ``hresetn`` resets the register block's copy at once.
+register block              ``core_rst_n`` alone resets the sending side at once
+                            and the receiving side on an ``hclk`` edge within two
+                            cycles, and a value captured in that time is dropped,
+                            so the copy keeps the last value it received whole.
+Count events                An event passes two ``core_clk`` stages that only
+                            ``hresetn`` resets, so a ``core_rst_n`` that asserts
+                            at the transfer of word 127 or of an erroneous beat
+                            leaves its count unchanged or one higher.
+=========================== =======================================================
+
+After either reset, both sides of each crossing return to idle, and the
+sender then sends its current value again, so the core resumes with the
+current settings and the register block with the current counts without
+software action. Every beat 0 transferred from 6 ``hclk`` cycles plus 12
+``core_clk`` cycles after the release of either reset uses the current
+CTRL value. A resent value that equals the one held sets no IRQ_STATUS
+bit.
 
 5 Resets
 ========
@@ -186,9 +229,9 @@ Reset                       Effect
 =========================== ==========================================================
 core_rst_n alone            Every frame in flight is cleared, and both frame buffers
                             and both halves of the decoded-bit memory are emptied.
-                            ``sym_ready`` and ``dec_valid`` are low until two
-                            core_clk cycles after the release. The register block
-                            keeps its contents, reads STATUS.CORE_RESET as 1,
+                            ``sym_ready`` and ``dec_valid`` are low until at least
+                            the third core_clk edge after the release. The register
+                            block keeps its contents, reads STATUS.CORE_RESET as 1,
                             answers every transfer, and sends CTRL to the core again
                             after the release, so the core resumes with the current
                             settings without software action. FRAME_COUNT and
@@ -198,18 +241,19 @@ hresetn alone               The registers return to their reset values, so ENABL
                             0 and the core, after it receives the new CTRL, lets no
                             new frame begin. Every frame already begun is received,
                             decoded with its own settings and delivered. FRAME_COUNT
-                            and ERROR_COUNT return to 0. They count events from two
-                            core_clk cycles after the release of ``hresetn``.
+                            and ERROR_COUNT return to 0. Every event from the fifth
+                            core_clk edge after the release of ``hresetn`` is
+                            counted, and one at the first four edges may or may not
+                            be.
 Both                        As both of the above. The block starts as from power-up.
 =========================== ==========================================================
 
 The two counters are kept on ``core_clk``, where the events occur, but
 belong to the register block's reset, so that a core reset cannot destroy
-an event before it has crossed. After either reset, each crossing first
-returns to idle on both sides, and the sender then sends its current value
-again. A request that was in flight when a reset began is never completed
-with data that the reset changed. A resent value that equals the one held
-sets no IRQ_STATUS bit, so no reset reports an event that did not occur.
+an event before it has crossed. How each crossing behaves when a reset
+asserts is given in section 4.3. A request that was in flight when a reset
+began is never completed with data that the reset changed, so no reset
+reports an event that did not occur.
 
 6 Ordering rules
 ================

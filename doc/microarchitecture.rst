@@ -175,18 +175,34 @@ that drive the macros. A word is written two cycles after its
 =========================
 
 ``tdec_register_block`` holds everything on ``hclk`` and the crossings.
-Towards the core it gives, on ``core_clk``, the settings ``cfg_enable``,
-``cfg_iterations`` (3 bits, iterations minus one) and ``cfg_metric_shift``
-(3 bits). From the core it takes ``stat_frame_count`` (16 bits),
+Towards the core it gives, on ``core_clk``, the settings ``cfg_iterations``
+(3 bits, iterations minus one) and ``cfg_metric_shift`` (3 bits), and
+``cfg_enable_next``, the ENABLE that the core's copy of CTRL holds after
+the next edge. From the core it takes ``stat_frame_count`` (16 bits),
 ``stat_error_count`` (16 bits) and ``stat_busy``. It receives both raw
 resets and the synchronized core reset.
 
+Each crossing has a link reset on each side (``tdec_link_reset``). It
+asserts at once for the reset of the registers that load from the link's
+registers, and on a clock edge, through two stages, for every other
+reset. The receiver commits a captured value three edges after the
+capture, so a capture that a reset of the sender corrupted is cleared by
+the link reset before it is used. The hclk side has two link resets,
+because the sender of CTRL loads from registers on ``hresetn`` while the
+status copy (on ``hresetn``) and STATUS.CORE_RESET (on the core reset)
+both load from the status receiver.
+
 The two counters sit in frame control on ``core_clk``, where the events
-occur, but are reset by a copy of ``hresetn`` synchronized to ``core_clk``
-(``u_count_reset_sync`` in ``tdec``), not by the core reset. A core reset
-alone therefore keeps them, and an event counted just before it still
-crosses. ``sym_ready`` is registered and computed a cycle ahead, and the
-metric pipeline never stalls, so the front end needs no skid buffer.
+occur, but are reset by a copy of ``hresetn`` that asserts on a
+``core_clk`` edge (``u_count_reset_sync`` in ``tdec``), not by the core
+reset. A core reset alone therefore keeps them, and an event counted just
+before it still crosses. Each event reaches its counter through two stages
+on that reset (``u_frame_event`` and ``u_error_event``), so a core reset
+that clears the event's sources mid-cycle changes the count by one or not
+at all. ``sym_ready`` is registered and computed a cycle ahead from
+``cfg_enable_next``, so beat 0 is accepted only under the CTRL value whose
+settings it samples. The metric pipeline never stalls, so the front end
+needs no skid buffer.
 6 Registered hops and resets
 ============================
 

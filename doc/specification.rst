@@ -369,7 +369,16 @@ Frame at six iterations                          3,472
 ================================================ =======
 
 The limit is 3,700 cycles, or 119.6 Mb/s at 108 MHz. At 58 Mbaud a frame
-arrives every 3,814 core cycles. The next half-iteration starts only after
+arrives every 3,814 core cycles.
+
+The design takes fewer cycles than the budget. A frame of n iterations
+(ITERATIONS + 1) takes 575 n + 1 cycles with four engines and 1,150 n + 1
+with two, which is 3,451 and 6,901 cycles at six iterations. With idle
+engines and ``dec_ready`` high, word 0 of a frame is transferred 3,462
+cycles after its beat 1,023 at six iterations with four engines, and 6,910
+cycles with two. These figures come from the top-level testbench's run
+``test=frame_time`` on commit c84ce64, for every ITERATIONS value from 0
+to 7. The next half-iteration starts only after
 the last extrinsic write of the one before, so a read never meets a write
 to the same position. With two engines each half-iteration runs twice,
 once for sub-blocks 0 and 2 and once for 1 and 3.
@@ -449,7 +458,11 @@ interface specification.
 8 Clocks, resets and modes
 ==========================
 
-The clocks are listed below. They are asynchronous to each other.
+The clocks are listed below. They are asynchronous to each other. Either
+clock may run at any frequency up to the one given, and ``hclk`` may stop.
+The crossings are handshakes, so their bounds (interface specification,
+section 4.3) count cycles of each clock, and a crossing waits while its
+clock is stopped.
 
 =========== ========== =============== ==================================
 Clock       Frequency  Shift mode      Contents
@@ -461,8 +474,9 @@ hclk        50 MHz     25 MHz          Register block and its crossings
 ``core_rst_n`` is asserted asynchronously and released through a reset
 synchronizer on ``core_clk``, which ``scan_mode`` bypasses. ``hresetn`` is
 asserted asynchronously and released synchronously to ``hclk`` by the AHB
-system, so the register block uses it directly. Each reset has a
-synchronized copy in the other domain for the crossings.
+system, so the register block uses it directly. Each reset reaches the
+other domain through synchronizers, which assert the crossings' resets
+there on a clock edge of that domain.
 
 The functional mode has ``scan_en`` and ``scan_mode`` low. The shift mode
 has both high, and shifts 32 scan chains from ``scan_in`` to ``scan_out``
