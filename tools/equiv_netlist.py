@@ -7,7 +7,8 @@ internal wires and the instances of physical-only cells (taps, fill, decaps)
 left out, so that the equivalence checker sees the ports and cells of the
 reference. Copies of a clock gate that the clock tree made beside its
 registers are folded back into the gate they copy, once their clock, enable
-and test enable are shown to come from the same nets through buffers."""
+and test enable are shown to come from the same nets through buffers and
+pairs of inverters."""
 
 import argparse
 import re
@@ -17,6 +18,7 @@ from collections import Counter
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+")
 
 
 def fail(message):
@@ -44,22 +46,31 @@ def merge_gate_copies(text, gate_cells):
     gate = cell_patterns(gate_cells)
     instances = list(INSTANCE.finditer(text))
 
-    # Buffer chains, output net to input net
+    # Buffer chains, output net to input net. The routed repair also
+    # buffers with pairs of inverters, which are followed two at a time.
     source = {}
+    inverted = {}
     for instance in instances:
+        connection = pins(instance.group(3))
         if BUFFER.fullmatch(instance.group(1)):
-            connection = pins(instance.group(3))
             if "X" in connection and "A" in connection:
                 source[connection["X"]] = connection["A"]
+        elif INVERTER.fullmatch(instance.group(1)):
+            if "Y" in connection and "A" in connection:
+                inverted[connection["Y"]] = connection["A"]
 
     def root(net):
         seen = set()
-        while net in source:
+        while True:
             if net in seen:
                 fail(f"buffer loop at {net}")
             seen.add(net)
-            net = source[net]
-        return net
+            if net in source:
+                net = source[net]
+            elif net in inverted and inverted[net] in inverted:
+                net = inverted[inverted[net]]
+            else:
+                return net
 
     gates = {}
     for instance in instances:
