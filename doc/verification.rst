@@ -61,7 +61,9 @@ framing error. Beats that belong to no frame carry random data.
 2 Runs
 ======
 
-The bench has the twelve runs below. The findings named are those of the
+The bench has the twelve runs below. ``test=frame_time``, which is not in
+the list, decodes the ``frame_time`` case at ITERATIONS 0 to 7 and prints
+the frame time at each and the latency from beat 1,023 to word 0. The findings named are those of the
 Mendota-TDEC plan review that each run answers.
 
 .. list-table::
@@ -91,11 +93,8 @@ Mendota-TDEC plan review that each run answers.
      - Noisy frames that keep bit errors, then the saturating frames at
        ITERATIONS 1 and METRIC_SHIFT 5, then the three ``apriori`` frames
        (7.5 dB, ITERATIONS 5, METRIC_SHIFT 0), whose outer decisions depend
-       on a-priori values of 32 and more.
-     -
-   * - ``test=iterations``
-     - One iteration (ITERATIONS 0) and eight iterations (ITERATIONS 7,
-       METRIC_SHIFT 3).
+       on a-priori values of 32 and more, then one iteration (ITERATIONS 0)
+       and eight iterations (ITERATIONS 7, METRIC_SHIFT 3).
      -
    * - ``test=config``
      - Three frames with different settings, each written during the frame
@@ -104,6 +103,18 @@ Mendota-TDEC plan review that each run answers.
        settings, no beat 0 may be accepted for 400 cycles after it, and
        STATUS must read 0. Setting ENABLE again starts the waiting frame.
      - R2-3
+   * - ``test=enable_sweep``
+     - Beat 0 is offered one ``core_clk`` edge later at each step, 44 steps
+       around a CTRL write of 0x00040200 (ENABLE 0) after 0x00050001 and 39
+       around an ``hresetn`` pulse after 0x00010001, each step at a fixed
+       phase of the two clocks. Every accepted frame must decode at the old
+       settings, which the cases ``enable_write`` and ``enable_reset`` tell
+       apart from the new ones by their words. No beat 0 may be transferred
+       from the CTRL bound on (4 ``hclk`` plus 12 ``core_clk`` cycles after
+       the write's data phase or the release), and the accepted offers must
+       come before the refused ones up to the last edge at which
+       ``sym_ready`` was high.
+     - Issue of beat 0 under a cleared ENABLE
    * - ``test=registers``
      - Reset values (with the core held in reset, then released), writes to
        every read-only register, every bit of CTRL and IRQ_ENABLE, W1C of
@@ -191,6 +202,9 @@ asynchronous reset sees an edge before the first check.
      - ``sym_ready`` and ``dec_valid`` are low while ``core_rst_n`` is low
        and at the first two ``core_clk`` edges after it rises.
    * - core_clk
+     - In ``test=enable_sweep``, no frame decodes at the settings of a CTRL
+       value whose ENABLE is 0.
+   * - core_clk
      - ``sym_ready`` is low while the next beat is beat 0 and CTRL.ENABLE
        has been 0 for longer than the crossing bound (section 4).
    * - core_clk
@@ -254,8 +268,11 @@ STATUS         CORE_RESET must be 1 during a core reset once the synchronizer
 ============== ================================================================
 
 The bench's counts follow the interface specification (Resets). They return
-to 0 when ``hresetn`` falls, count events from the third ``core_clk`` edge
-after it rises, and keep their values through a core reset. An event whose
+to 0 when ``hresetn`` falls, count events from the fifth ``core_clk`` edge
+after it rises, and keep their values through a core reset. A count event
+at one of the first four edges, whose count the interface leaves free,
+fails the run as not judged. No run meets one, and this guard has not been
+seen to fail. An event whose
 crossing a reset interrupts must still arrive, within the restart bound of
 that reset's release. At the end of each step of a run, once the restart
 bound has passed, FRAME_COUNT, ERROR_COUNT and IRQ_STATUS are read and
@@ -264,12 +281,13 @@ compared exactly with the bench's counts and the causes that it expects.
 4 Bounds
 ========
 
-The interface specification (Crossings) gives 8 ``hclk`` plus 8
-``core_clk`` cycles for a value to cross. The bench adds two cycles of each
-for sampling and for the read path, so its crossing bound is 10 x 20 ns +
-10 x 9.259 ns = 292.6 ns. The specification gives no figure for the restart
-of a crossing after a reset, so the bench allows four crossing bounds
-(1,170 ns, about 126 ``core_clk`` cycles). After a core reset, beat 0 must be
+The interface specification (Crossings) gives 4 ``hclk`` plus 12
+``core_clk`` cycles for CTRL and 6 ``core_clk`` plus 11 ``hclk`` cycles for
+the counts and BUSY. The bench adds two cycles of each clock for sampling
+and the read path, so its bounds are 6 x 20 ns + 14 x 9.259 ns = 249.6 ns
+for CTRL and 13 x 20 ns + 8 x 9.259 ns = 334.1 ns for the counts. For the
+restart of a crossing after a reset the bench allows four times the longer
+bound (1,336 ns, about 144 ``core_clk`` cycles). After a core reset, beat 0 must be
 accepted within this restart bound of the release, and after ``hresetn`` a
 new CTRL must reach the core within it.
 
@@ -291,9 +309,9 @@ every outcome that it allows. These are listed below.
 * A write of 1 to an IRQ_STATUS bit while a change of its count may still be
   crossing leaves the bit free, because the bench cannot tell whether the
   set came before or after the clear.
-* STATUS.BUSY is free while the only frame held is partly received, because
-  the interface specification does not say whether such a frame is in a
-  frame buffer.
+* STATUS.BUSY is free while the only frame held is partly received. The
+  interface specification now makes it 1 from the transfer of beat 0, and
+  the bench does not yet check that.
 * The cycle in which ``sym_ready`` rises after a write of CTRL or after a
   reset is free within the bounds of section 4.
 
@@ -819,8 +837,17 @@ Check                       What it shows                              Result on
                             reset in four-state simulation
 ``check-xprop``             The same on the placed netlist             XPROP PASS
 ``check-xprop-fault``       A flip-flop whose reset was removed fails  Fails as planted
-``bench-two-engines``       The 12 runs with two engines               11 pass, and 12 after the
-                                                                       change below
+``check-reset-crossings``   No register loads from one that another    PASS on commit c85a476,
+                            asynchronous reset changes unless the      FAIL on six registers on
+                            same reset clears it or a commit chain     commit 8593316
+                            holds the capture off (RTL, Yosys). The
+                            fault target, a copy that counts frames
+                            without the event stages and commits one
+                            edge after capture, fails on five
+``check-power-sources``     The committed supply feed points are       Equal on commit 0dda9e1,
+                            those of the placed floorplan. The fault   and the fault changes
+                            target cuts a VDD strap short of the east  them
+                            edge
 =========================== ========================================== =========================
 
 On R23, run ``test=both_resets`` stopped with two engines on "watchdog: no

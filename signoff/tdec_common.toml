@@ -81,11 +81,9 @@ reason = "data of the toggle handshake, changed by the sender only while request
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-to     = ["u_count_reset_sync.catch_stage", "u_count_reset_sync.first_stage", "u_count_reset_sync.second_stage",
-          "u_register_block.u_link_core.catch_stage", "u_register_block.u_link_core.first_stage",
-          "u_register_block.u_link_core.second_stage"]
+to     = ["u_count_reset_sync.catch_stage", "u_register_block.u_link_core.catch_stage"]
 modes  = ["func"]
-reason = "hresetn reaches core_clk only through the synchronizers of the core-side link and of the count reset, which assert those resets on a core_clk edge"
+reason = "hresetn reaches core_clk only at the catch stages of the core-side link and of the count reset, whose two further stages assert those resets on a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
