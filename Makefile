@@ -264,8 +264,8 @@ ci-layout:
 	$(MAKE) early FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan-fault FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) check-power-sources
-	$(MAKE) check-power-sources-fault
+	$(MAKE) check-power-sources FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) check-power-sources-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-scan-fault FLOW_THREADS=$(CI_THREADS)
 	$(MAKE) check-xprop FLOW_THREADS=$(CI_THREADS)

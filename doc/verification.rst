@@ -844,7 +844,7 @@ Check                       What it shows                              Result on
                             fault target, a copy that counts frames
                             without the event stages and commits one
                             edge after capture, fails on five
-``check-power-sources``     The committed supply feed points are       Equal on commit 0dda9e1,
+``check-power-sources``     The committed supply feed points are       Equal in CI of f8b0d30,
                             those of the placed floorplan. The fault   and the fault changes
                             target cuts a VDD strap short of the east  them
                             edge
