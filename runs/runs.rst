@@ -163,6 +163,8 @@ R95f R95b without the trunks' rule               Groute -0.480  -9.7   -0.223  2
 R95g R95f, front-end column 60 um                Groute -1.471  -113.2 -0.915  46,439   n/a     n/a
 R95h R95 without the trunks' rule                Groute -0.711  -9.1   -0.209  25,296   n/a     1,268,001
 R96  Final revision routed on R95's flow         Route  n/a     n/a    n/a     n/a      19      n/a
+R97  Mended crossings, base from synthesis      Final  +0.027  0.0    -0.030  19,192   0       1,270,184
+R98  Final revision on R97's placed DEF         Final  -1.117  -38.5  -0.030  20,919   2       n/a
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -261,3 +263,10 @@ The runs that decided something have records of their own:
   clock checks on it in ``r95_signoff_excerpt.txt``; R95a, scan_mode free
   in the ECO stage; R95b to R95h, trials at the tree stage judged at
   global route; R96, the final revision's route on the same flow.
+* ``r97_reset_crossings_and_end_feeds.rst``: R97 and R98, both revisions
+  laid out from synthesis on the RTL with beat 0 gated by the CTRL value it
+  samples and the crossings and counts made safe against a reset of
+  either domain, with the base's whole sign-off run in
+  ``r97_signoff_excerpt.txt``, the final revision's in
+  ``r98_signoff_excerpt.txt``, the static drop with feeds at the strap
+  ends, and the DEF comparison of the two in ``r98_compare_def.txt``.

@@ -13,3 +13,18 @@ tdec,setup_slack_ns,0.154037
 tdec,synth_cells,98906
 tdec,timed_endpoints,121878
 tdec,wire_length_um,7.02414e+06
+tdec_final,bench_frame_cycles,3451
+tdec_final,cell_area_um2,1.55966e+06
+tdec_final,cell_growth,1.124
+tdec_final,core_area_um2,5.84878e+06
+tdec_final,die_area_um2,5.84878e+06
+tdec_final,excepted_endpoints,588
+tdec_final,exceptions,15
+tdec_final,hold_slack_ns,0.046625
+tdec_final,max_delays_ns,68.518
+tdec_final,period_ns,9.259
+tdec_final,power_mw,271.879
+tdec_final,setup_slack_ns,-1.05178
+tdec_final,synth_cells,111185
+tdec_final,timed_endpoints,122461
+tdec_final,wire_length_um,7.03516e+06
