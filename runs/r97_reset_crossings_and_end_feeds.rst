@@ -126,7 +126,35 @@ enable the routed repair had driven through two inverters; with inverter
 pairs followed (commit e444230) the routed netlist was proven equal to the
 RTL, and the planted fold fault still failed.
 
-4 Not run or not checked
+4 Sign-off of R98
+=================
+
+The whole sign-off run of R98 (the patched copy of commit c84ce64, with
+``--record``, 54 minutes on eight threads) is excerpted in
+``r98_signoff_excerpt.txt``. It wrote the final revision's rows of the
+record and then read FAIL on the pending row that said those rows were
+missing, which is removed; every other failed check stood on the pending
+list. The run was not repeated with the row removed.
+
+=========================== =================== ===================
+Figure                      R89                 R98
+=========================== =================== ===================
+Setup WNS at ss             -0.286 ns           -1.052 ns
+Hold WNS (worst corner)     -0.178 ns (ss)      +0.047 ns
+Router violations           1                   2
+Antenna nets                20                  4
+Slew over limit at ss       1,944 pins          1,515 pins
+Capacitance over limit      5 pins              13 pins
+Clock pin slew at tt        347 ps, 229 pins    400 ps, 89 pins
+Static drop                 not run             0.53% (strap ends)
+Cells, growth over base     1.146               1.124
+=========================== =================== ===================
+
+The slew figure is led by the decoded-bit memory's din0[11] (8.35 ns)
+and an antenna load cell of the diode rounds (6.26 ns); the routed repair
+that would mend them is the one whose rounds were undone.
+
+5 Not run or not checked
 ========================
 
 * The release run (``make signoff``) was not run; each step was run by

@@ -7,25 +7,22 @@ crossbar, an AHB-Lite register block on its own 50 MHz clock, 13 SRAM
 macros and about 99,000 standard cells after synthesis. It decodes a
 4,096-bit frame in 3,451 core cycles at six iterations, which is 128 Mb/s.
 
-![Routed layout of run R93: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
+![Routed layout of run R97: the lane rows of symbol memories and extrinsic banks in two pairs with the strip of logic between them, the engine region east of the banks with the decoded-bit memory, and the keep-out at the southeast corner](doc/pictures/tdec_routed.png)
 
 ## Status
 
 The block is **not signed off**. The base's figures below come from run
-R93 and, where sign-off's routing, antenna, slack, electrical and clock
-checks measured it, from run R95. R93 is the route of R90 taken through
-the ECO stage of commit b4b5187, the final stage, the GDS and a whole
-sign-off run (`runs/r94_sram_clock_buffers.rst`,
-`runs/r93_signoff_excerpt.txt`): SIGNOFF OPEN, every failed check in
-`signoff/pending`, routing, DRC and LVS clean. R95 is the same flow up to
-routing rebuilt on a new machine (its global route equal to R90's in every
-figure) and taken through the ECO stage of commit 6f93be0, which adds
-diode rounds driven by OpenROAD's antenna check
-(`runs/r95_antenna_pins_and_tree_trials.rst`,
-`runs/r95_signoff_excerpt.txt`). Sign-off run with `--only
-routing,antenna,slack,electrical,clocks` on R95 gave antenna nets 3 to 2
-and every other figure as on R93; R95 has had no whole sign-off run, so
-its DRC, LVS and the other checks are not measured.
+R97 and the final revision's from run R98 (`runs/r97_reset_crossings_and_end_feeds.rst`).
+Both were laid out from synthesis on the sources of commit c85a476, whose
+layout inputs are unchanged through the commits after it, and signed off
+on commit c84ce64 (base, `runs/r97_signoff_excerpt.txt`) and c84ce64's
+patched copy (final revision, `runs/r98_signoff_excerpt.txt`). The base's
+whole run read FAIL only on items of configuration (a crossing entry that
+named stages the RTL change had moved, a pending row whose check now
+passes, and the record of the older run); with those corrected, the
+crossing, slack and exception checks were run again with `--only` and
+`--record` on the same layout and passed. Every other failed check of
+both runs stands in `signoff/pending`.
 
 Closed:
 
@@ -33,66 +30,66 @@ Closed:
   and the review of the shared window buffer and the new floorplan
 - bit-exact reference model and generated test cases
 - RTL at full size, bit-exact against the model in every testbench run
-  with four engines and with two; long hops registered (R74)
-- testbench of 12 runs, three of them from a random start state with
-  resets in a pass and through the reset bypass in scan mode; coverage
-  passes; mutants 30 of 30 and 18 of 20 (survivors 91 and 104,
-  verification document)
+  with four engines and with two; long hops registered (R74); beat 0
+  accepted only under the CTRL value whose settings it takes, and the
+  crossings and counts safe against a reset of either domain alone
+- testbench of 12 runs, among them a sweep of beat 0 against a CTRL write
+  that clears ENABLE and against an `hresetn` pulse, and three runs from a
+  random start state with resets in a pass and through the reset bypass
+  in scan mode; coverage passes; mutants 30 of 30 and 18 of 20 (survivors
+  92 and 107 in R97's run, the stuck read_last enable and the stuck
+  forward slot decode, both shown equivalent in the verification document)
 - the flow from RTL to GDS by `make`: scan replacement and 32 stitched
   chains, clock trees with clock gates copied beside their registers,
   global and detailed routing, antenna repair, fill, an ECO stage that
   repairs the routed database in rounds and keeps a round only when it
   routes as cleanly, final timing and the GDS merge
-- routing, DRC and LVS clean by sign-off on R88 and R93 (the kit's DRC deck
-  without density)
-- equivalence: the synthesized netlist by sign-off, and the routed
+- base (R97): setup and hold met at every corner by sign-off (+0.154 ns
+  at ss, +0.066 ns hold at ff), routing, DRC and LVS clean (the kit's DRC
+  deck without density), static drop 0.53% with the chip's feeds at the
+  strap ends
+- equivalence: the synthesized netlist by sign-off, and R97's routed
   netlist with its clock gate copies folded by the equivalence check
 - the project's own checks, each seen to fail on a planted fault:
-  floorplan and scan targets, clock skew and insertion delay, keep-out and
-  routing layers, the routed-database gate, scan shift and four-state
-  reset on the routed netlist, equivalence and the gate-copy fold, the
-  hand-off views, the DEF comparison of the two revisions and the release
-  summary
-- the final revision's layout (R89) on the base's frozen floorplan, with
-  die, core, every pin and every SRAM identical to the base's
-  (`runs/r89_compare_def.txt`), its whole sign-off run, and its views
-  (`make views-final`, 31 checks passed)
-- `make signoff`, which rebuilds both revisions, signs off each and runs
-  the own checks (not yet run in full, see below)
+  reset-domain crossings of the RTL, floorplan and scan targets, supply
+  feed points, clock skew and insertion delay, keep-out and routing
+  layers, the routed-database gate, scan shift and four-state reset on the
+  routed netlist, equivalence and the gate-copy fold, the hand-off views,
+  the DEF comparison of the two revisions and the release summary
+- the final revision's layout (R98) on the base's frozen floorplan, with
+  die, core, every pin and every SRAM identical to R97's
+  (`runs/r98_compare_def.txt`), and its whole sign-off run
+- `make signoff`, which rebuilds both revisions, writes each one's feed
+  points from its own DEF, signs off each and runs the own checks (not
+  yet run in full, see below)
 - the paired decoding-gain measurement of the two revisions (see below)
 
 Open, each in `signoff/pending` with its figure where sign-off or an own
 check measures it:
 
-- setup -0.363 ns at ss (56 endpoints, worst engine 1's symbol to its
-  subset tree), and hold -0.186 ns at ss, -0.164 ns at tt and -0.122 ns
-  at ff on one scan hop in the west column (3 to 7 endpoints), whose
-  capture clock comes 1.2 ns late on a leaf drawn out to an SRAM clock pin
-- core_clk: slew 338 ps against 150 ps at tt on 121 clock pins, and a
-  spread of 0.516 ns by the own check (0.851 ns by sign-off's
-  count) against the plan's 0.3 ns; SRAM clock pins on buffers of their
-  own mended the leaves but cost 1.2 ns of setup (R94, not kept)
-- electrical: slew on 461 pins at ss, worst the reset bypass
-  multiplexers' select pins on the inverted scan_mode net, and capacitance
-  on 3 pins; freeing scan_mode in the ECO stage held its repair at -1.28
-  ns of setup (R95a, not kept)
-- 2 antenna nets at SRAM inputs on met4 (R95), whose met4 wire
-  sign-off's antenna check judges without the diodes that the ECO stage
-  puts beside them; the third of R93 (met3) is mended
+- base (R97): one antenna net at an SRAM input on met4 (lane 2's
+  extrinsic bank din0[9]), which the diode rounds cannot mend because
+  sign-off's check counts no diode for the met4 wire at the SRAM pin
+- base: core_clk pin slew 288 ps against 150 ps at tt on 69 clock pins,
+  and a spread of 0.650 ns by the own check (1.113 ns over all clock pins
+  by sign-off's count) against the plan's 0.3 ns
+- base: slew on 19 pins of the inverted `scan_mode` net into the reset
+  bypass multiplexers (1.228 ns against 0.75 ns), which the ECO stage does
+  not repair because it holds `scan_mode` constant
 - die area 5,848,784 um2 against the goal of 5,620,000 um2, and base
   utilization 48.7% against the specification's starting 52%
 - the engine regions over the plan's 70% budget in the final revision's
   model (lane 0 engine 81.9%, front-end channel 75.7%)
-- the final revision (R89): SIGNOFF FAIL with setup -0.286 ns, hold
-  -0.178 ns at ss, one router violation at the keep-out's edge, 20
-  antenna nets, 1,944 pins over the slew limit, clock pin slew on 229
-  pins, port skew 0.529 ns, 14.6% more cells than the base against about
-  8%, and no row of its own in `runs/signoff.csv`
-  (`runs/r89_signoff_excerpt.txt`); each now stands in `signoff/pending`
-  under tdec_final, the record row until a run with --record writes it;
-  no sign-off run of the final revision has been made since. Its route on
-  the current flow (R96) left 19 router violations, and its ECO stage did
-  not run to its end
+- the final revision (R98): setup -1.052 ns at ss (92 endpoints, engine 1's
+  window buffer read), 2 met1 spacing violations at the keep-out's west
+  edge, 4 antenna nets on met3, 1,515 pins over the slew limit and 13 over
+  capacitance at ss, clock pin slew 400 ps on 89 pins, and 12.4% more cells
+  than the base against about 8%; hold, DRC, LVS and the static drop
+  (0.53%) pass. The ECO stage's repair rounds on R98 were undone because
+  most of their cells did not route in its fuller engine regions. Its
+  whole run, made with `--record`, read FAIL only on the pending row of
+  the record that the run itself wrote; the row is removed, and the run
+  was not repeated
 - the floorplan review's open findings R3-3 to R3-5 and R4-1, R4-3
 - release 1.0 is not named: no clean `make signoff` of both revisions
   has run
@@ -108,40 +105,39 @@ and its table follow the final drop's definition, and the table's C(2) is
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-result. The base's layout and sign-off figures come from run R93 and its
-whole sign-off run, and from R95's sign-off run of five checks where the
-source names R95; the final revision's from R89 and its run.
+result. The base's layout and sign-off figures come from run R97 and its
+whole sign-off run, the final revision's from R98 and its run, both on
+commit c84ce64 with the layout of c85a476.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS -0.363 ns, 56 endpoints | sign-off, R93 and R95 |
-| Hold at ss, tt and ff | no negative slack | -0.186, -0.164 and -0.122 ns on one scan hop (R95: -0.185 at ss) | sign-off, R93 and R95 |
-| core_clk skew at ss | at most 0.3 ns | 0.516 ns (own check, R82's tree), 0.851 ns by sign-off's count; mean arrival 7.29 ns | R93 |
-| Clock pin slew at tt | at most 150 ps (sign-off) | 338 ps on 121 pins | sign-off, R93 and R95 |
-| Electrical limits | slew 0.75 ns, Liberty capacitance | 461 pins over slew and 3 over capacitance at ss | sign-off, R93 and R95 |
-| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R93 and R95 |
-| DRC, LVS | clean | clean (density not checked) | sign-off, R93 |
-| Antennas | clean | 2 nets | sign-off, R95 (`--only`) |
-| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles) | sign-off, R93 |
+| Core clock, setup at ss_100C_1v60 | 108 MHz (9.259 ns) | WNS +0.154 ns | sign-off, R97 |
+| Hold at ss, tt and ff | no negative slack | +0.298, +0.107 and +0.066 ns | sign-off, R97 |
+| core_clk skew at ss | at most 0.3 ns | 0.650 ns (own check), 1.113 ns by sign-off's count; port skew 0.407 ns against 0.5; mean arrival 6.59 ns | R97 |
+| Clock pin slew at tt | at most 150 ps (sign-off) | 288 ps on 69 pins | sign-off, R97 |
+| Electrical limits | slew 0.75 ns, Liberty capacitance | 19 pins over slew (inverted scan_mode net), none over capacitance, at ss | sign-off, R97 |
+| Routing | clean, met1 to met4 | 0 router violations, 0 unrouted nets | sign-off, R97 |
+| DRC, LVS | clean | clean (density not checked) | sign-off, R97 |
+| Antennas | clean | 1 net | sign-off, R97 |
+| Frame time at six iterations | at most 3,700 cycles | 3,451 cycles (FIGURE frame_cycles), 575 n + 1 at n iterations | sign-off, R97; bench |
 | Throughput | about 120 Mb/s | 128 Mb/s | bench |
-| Standard cells | about 85,000 | 98,906 after synthesis | sign-off, R93 |
-| Base utilization | 52% | 48.7% of the free core (A = 1,256,329 um2, floorplan check) | R82 |
-| Final revision cells | about 8% over the base | 14.6% (113,323 after synthesis) | sign-off, R89 |
-| Final revision, setup and hold at ss | no negative slack | -0.286 ns (25 endpoints) and -0.178 ns | sign-off, R89 |
-| Final revision, routing, DRC, LVS | clean | 1 router violation; DRC and LVS clean | sign-off, R89 |
+| Standard cells | about 85,000 | 98,601 after synthesis | sign-off, R97 |
+| Base utilization | 52% | 49.3% of the free core, the die less the SRAMs and keep-out (A = 1,270,184 um2) | floorplan report, R97 |
+| Final revision cells | about 8% over the base | 12.4% (111,185 after synthesis) | sign-off, R98 |
+| Final revision, setup and hold at ss | no negative slack | setup -1.052 ns (92 endpoints), hold +0.047 ns | sign-off, R98 |
+| Final revision, routing, DRC, LVS | clean | 2 router violations; DRC and LVS clean | sign-off, R98 |
 | Region utilization, final revision | under 70% | up to 81.9% (lane 0 engine) in the floorplan check's model | R82 |
-| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R93 |
-| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R93 |
-| Keep-out | 200 um, southeast, no cells or wires | clear of cells, wires and pins | R93 |
-| Pin sides | symbols W, decoded bits E, AHB-Lite N | all 219 pins on their edges | R93 |
-| Signal layers | met1 to met4 | no signal above met4 | R93 |
-| Scan | full scan, 32 chains, balanced | 31 chains of 948 to 949, hclk chain of 104; shift simulation passes | R93 |
-| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | sign-off, R93 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R93 |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R93 |
-| Power | at the workload | 270.3 mW, SRAMs estimated | sign-off, R93 |
-| IR drop | 3% per rail | 0.05% (0.96 mV), static, fed at every met5 pin shape; no chip supply points given yet | sign-off, R93 |
-| Final revision: die, core, pins, SRAMs | as the base | identical (DEF comparison) | R88, R89 |
+| Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R97 |
+| Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R97 |
+| Keep-out, signal layers | 200 um southeast, no cells or wires; met1 to met4 | clear of cells, wires and pins; no signal above met4 | own routing check, R97 |
+| Scan | full scan, 32 chains, balanced | 32 chains of 29,518 flip-flops, longest 949; shift simulation passes | own scan check, R97 |
+| Equivalence | netlist equal to RTL | proven for synthesis (sign-off) and the routed netlist (own check) | R97 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off, R97 |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R97 |
+| Power | at the workload | 270.3 mW, SRAMs estimated | sign-off, R97 |
+| IR drop | 3% per rail | 0.53% (9.56 mV) on VDD and 0.51% on VSS, static, fed at the met5 strap ends as the chip feeds them | sign-off, R97 |
+| IR drop, final revision | 3% per rail | 0.53% (9.60 mV), fed at its own DEF's strap ends | sign-off, R98 |
+| Final revision: die, core, pins, SRAMs | as the base | identical (DEF comparison) | R97, R98 |
 | Decoding gain of the final revision | about 0.2 dB expected | 0.015 dB (95%: -0.008 to 0.039) at BER 1e-4 | model, final revision document |
 
 ## Building and testing
@@ -150,10 +146,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, the sign-off checks of the RTL and
+It runs the reference model's tests, the reset-domain crossing check of
+the RTL with its planted fault, the sign-off checks of the RTL and
 the testbench (`signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants`),
 the flow at full size through placement with `signoff run --early` on the
-placed design, the floorplan and scan check, the scan-shift and four-state
+placed design, the floorplan and scan check, the check of the supply
+feed points against the placed floorplan, the scan-shift and four-state
 checks, then the clock trees and global routing, the clock check, the
 equivalence of the clock tree stage's netlist with the RTL (clock gate
 copies folded), the scan-shift and four-state checks on that netlist, each
@@ -162,26 +160,29 @@ two engines. A miss of an own check that `signoff/pending` lists is
 reported OPEN.
 
 CI does not run detailed routing: at this size detailed routing and the
-routed repair take about two and a half hours on eight threads (R90),
-which leaves no margin under CI's three hours. The routed base and the
+routed repair take from 45 minutes (R97, seven threads) to two and a half
+hours (R90, eight threads), which leaves too little margin under CI's
+three hours. The routed base and the
 checks that need its wires (routed-database gate, keep-out and layers,
 equivalence, scan shift and four-state of the routed netlist, each with
 its planted fault) run with
 
     make routed-checks
 
-and again in the release run below. On a clean checkout of commit
-b04855b with the environment reduced to PATH, CI passed in 15 minutes
-(R92, `runs/r94_sram_clock_buffers.rst`), and a clean checkout of commit
-5ff7d31 in 14 minutes, and of commit 6ab373b in 9 minutes beside two
-ECO runs. A clean checkout of commit 579b7a5 passed in 8 minutes; the commit after it changes this paragraph only.
-The routed checks passed on R93's database, each own check also failing
-on its planted fault; they have not been run on R95's.
+and again in the release run below. A clean checkout of commit
+f8b0d30, with the environment reduced to PATH, passed `.ci/run` in 13
+minutes (exit 0); the commits after it move the feed-point check onto
+CI's thread count and change documents and run records.
+The routed checks passed on R97's database, each own check also failing
+on its planted fault (run by hand with every stage file held with `-o`,
+`runs/r97_reset_crossings_and_end_feeds.rst`); they were not run on R98's.
 
 `signoff run signoff/tdec.toml` runs the whole sign-off on the routed
 design in `build/tdec`, in 40 to 85 minutes on seven to twelve cores
-(R82, R88, R93; R93's run took 81 minutes on seven, the kit's DRC deck
-finishing last).
+(R82, R88, R93, R97; R97's run took 61 minutes on eight, the kit's DRC deck
+finishing last). Before each run, `make power-sources-base` (or
+`power-sources-final` for the final revision's copy) writes the supply
+feed points from that revision's final DEF into the configuration.
 
 `make signoff` is the release run: it builds both revisions to GDS, ECO
 included, runs the whole sign-off on each and the own checks on each
