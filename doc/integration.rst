@@ -84,19 +84,20 @@ feed point at each strap end that meets an edge).
 
 The specification's limit is a static drop of 3% per rail, with 5 mW for
 each SRAM. The block's share of that limit at chip level is for the chip
-to set, since the chip's own drop adds to it. The whole sign-off run of
-R88 gave 0.96 mV (0.05%) with a feed at every met5 pin shape. The drop
-with feeds at the strap ends alone has not been run.
+to set, since the chip's own drop adds to it. With the feeds at the
+strap ends alone, the whole sign-off runs gave 9.56 mV (0.53%) on VDD and
+9.16 mV (0.51%) on VSS for the base (R97), and 9.60 mV (0.53%) for the
+final revision (R98).
 
 The power at the testbench's sustained workload, from the whole sign-off
-run of R88, is given below.
+run of R97, is given below.
 
 ======================== ==========
 Part                     Power mW
 ======================== ==========
-Total                    270.0
-SRAMs                    133.8
-Clock network            34.7
+Total                    270.3
+SRAMs                    133.7
+Clock network            34.6
 Leakage                  0.2
 ======================== ==========
 
