@@ -169,10 +169,10 @@ its planted fault) run with
 
     make routed-checks
 
-and again in the release run below. A clean checkout of commit
-f8b0d30, with the environment reduced to PATH, passed `.ci/run` in 13
-minutes (exit 0); the commits after it move the feed-point check onto
-CI's thread count and change documents and run records.
+and again in the release run below. Clean checkouts of commits
+f8b0d30 and 91fe0b2, with the environment reduced to PATH, passed
+`.ci/run` in 13 minutes each (exit 0); the commits after 91fe0b2 change
+documents only.
 The routed checks passed on R97's database, each own check also failing
 on its planted fault (run by hand with every stage file held with `-o`,
 `runs/r97_reset_crossings_and_end_feeds.rst`); they were not run on R98's.
