@@ -396,11 +396,18 @@ module tdec_frame_control
         end
     end
 
+    // A frame is held from its beat 0 to its last decoded word. receiving
+    // covers the beats, frame_received the cycle in which the last beat is
+    // handed to its buffer, buffer_full the buffer until the last inner pass
+    // has read it, state and half_busy the decoding and the decoded-bit half
+    // until its last word has left. Each term is set no later than the edge
+    // that clears the one before, so that no cycle between beat 0 and the
+    // last word reads as idle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stat_busy <= 1'b0;
         end else begin
-            stat_busy <= receiving || (|buffer_full) || (|half_busy) || (state != IDLE);
+            stat_busy <= receiving || frame_received || (|buffer_full) || (|half_busy) || (state != IDLE);
         end
     end
 
