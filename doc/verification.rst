@@ -31,6 +31,8 @@ AHB-Lite master      Issues queued transfers, acts as the interconnect for
                      ``hready`` and models other slaves with wait states
 Register poller      Reads STATUS, FRAME_COUNT, ERROR_COUNT and IRQ_STATUS in
                      turn every 23 ``hclk`` cycles while frames flow
+STATUS streamer      Reads STATUS in every ``hclk`` cycle during the BUSY
+                     sweep, as back-to-back NONSEQ transfers
 Response checker     Predicts ``hreadyout``, ``hresp``, ``hrdata`` and ``irq``
                      in every ``hclk`` cycle from a register model
 Stream checker       Checks both streams in every ``core_clk`` cycle and
@@ -38,6 +40,12 @@ Stream checker       Checks both streams in every ``core_clk`` cycle and
 Watchdogs            A cycle limit for each run, and a failure after 40,000
                      ``core_clk`` cycles without a beat or a word
 ==================== ==========================================================
+
+The simulator rounds each half period to the 1 ps precision, so Verilator
+runs ``core_clk`` at 9.260 ns for a ``+period_ns`` of 9.259 ns. The two
+clocks then repeat their phase every 1,000 ``core_clk`` cycles (9.26 us),
+and once in that time an ``hclk`` edge meets a ``core_clk`` edge exactly.
+The sweeps take the period from the edges that they see.
 
 Each run is one plusargs entry. Three runs start the simulation from a
 random state, with ``+verilator+rand+reset+2`` and a seed of their own. A
@@ -61,10 +69,12 @@ framing error. Beats that belong to no frame carry random data.
 2 Runs
 ======
 
-The bench has the twelve runs below. ``test=frame_time``, which is not in
-the list, decodes the ``frame_time`` case at ITERATIONS 0 to 7 and prints
-the frame time at each and the latency from beat 1,023 to word 0. The findings named are those of the
-Mendota-TDEC plan review that each run answers.
+The bench has the twelve runs below, the most that the sign-off command
+accepts. Two more runs are not in the list. ``test=frame_time`` decodes the
+``frame_time`` case at ITERATIONS 0 to 7 and prints the frame time at each
+and the latency from beat 1,023 to word 0. ``test=busy_handoff`` runs the
+BUSY sweep of ``test=enable_sweep`` alone. The findings named are those of
+the Mendota-TDEC plan review that each run answers.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +114,7 @@ Mendota-TDEC plan review that each run answers.
        STATUS must read 0. Setting ENABLE again starts the waiting frame.
      - R2-3
    * - ``test=enable_sweep``
-     - Beat 0 is offered one ``core_clk`` edge later at each step, 44 steps
+     - Beat 0 is offered one ``core_clk`` edge later at each step, 43 steps
        around a CTRL write of 0x00040200 (ENABLE 0) after 0x00050001 and 39
        around an ``hresetn`` pulse after 0x00010001, each step at a fixed
        phase of the two clocks. Every accepted frame must decode at the old
@@ -113,7 +123,11 @@ Mendota-TDEC plan review that each run answers.
        from the CTRL bound on (4 ``hclk`` plus 12 ``core_clk`` cycles after
        the write's data phase or the release), and the accepted offers must
        come before the refused ones up to the last edge at which
-       ``sym_ready`` was high.
+       ``sym_ready`` was high. The run ends with the BUSY sweep of section
+       4, which sends 30 single frames of ``iter1`` at CTRL 0x00040001
+       (ENABLE 1, ITERATIONS 0, METRIC_SHIFT 4) to an idle core with
+       ``dec_ready`` high, with beat 1,023 one ``core_clk`` edge later in
+       each frame and STATUS read in every ``hclk`` cycle.
      - Issue of beat 0 under a cleared ENABLE
    * - ``test=registers``
      - Reset values (with the core held in reset, then released), writes to
@@ -262,9 +276,12 @@ IRQ_STATUS     A bit must be 1 once a count change that sets it is older than
                set it since its last clear
 STATUS         CORE_RESET must be 1 during a core reset once the synchronizer
                has passed it, and 0 when neither reset has been active within
-               the restart bound. BUSY must be 1 while a received frame is
+               the restart bound. BUSY must be 1 while a frame is received or
                held over the whole crossing bound, and 0 while no frame is
-               held over it
+               received or held over it. A frame is received from the
+               transfer of its beat 0 to its beat 1,023 or its framing
+               error, and held until its word 127 is transferred or a core
+               reset clears it
 ============== ================================================================
 
 The bench's counts follow the interface specification (Resets). They return
@@ -291,6 +308,23 @@ bound (1,336 ns, about 144 ``core_clk`` cycles). After a core reset, beat 0 must
 accepted within this restart bound of the release, and after ``hresetn`` a
 new CTRL must reach the core within it.
 
+The BUSY sweep moves beat 1,023 of a frame over one count bound, 6 x
+9.260 ns + 11 x 20 ns = 275.6 ns or 29.8 ``core_clk`` cycles, so it has 30
+steps. A crossing that keeps the bound takes up a change of the busy flag
+within that time, so it samples the flag at least once in any 30
+consecutive ``core_clk`` edges. Each step begins with a core reset pulse,
+which restarts the crossings, from an ``hclk`` edge with exactly the lead to
+the next ``core_clk`` edge of the first step, or with a lead from which no
+edge of one clock, and no change of ``core_rst_n`` or ``hresetn``, passes an
+edge of the other over the step. The crossing then samples at the same
+edges in every step, so a drop of the flag for one cycle at a fixed
+distance from beat 1,023 meets a sample in at least one step. Beat 0 is
+offered at the restart bound after the release, so that the BUSY rule of
+section 3 judges every read from the crossing bound after beat 0 on. The
+bench checks that beat 0 is transferred at the same edge in every step and
+beat 1,023 one edge later each step, and that STATUS is read at least 14
+times in the 334.1 ns after beat 1,023.
+
 5 Outcomes left free
 ====================
 
@@ -309,9 +343,8 @@ every outcome that it allows. These are listed below.
 * A write of 1 to an IRQ_STATUS bit while a change of its count may still be
   crossing leaves the bit free, because the bench cannot tell whether the
   set came before or after the clear.
-* STATUS.BUSY is free while the only frame held is partly received. The
-  interface specification now makes it 1 from the transfer of beat 0, and
-  the bench does not yet check that.
+* STATUS.BUSY may read 0 within the crossing bound after ``hresetn``
+  rises, until the busy flag has crossed again (Registers).
 * The cycle in which ``sym_ready`` rises after a write of CTRL or after a
   reset is free within the bounds of section 4.
 
@@ -678,6 +711,77 @@ gate-level check and the four-state simulation were not run with the new
 bench. With two engines both resets in a pass fall in the inner pass,
 because a half then takes twice as long.
 
+6.2 BUSY over the last beat
+---------------------------
+
+The BUSY rule of section 3 and the BUSY sweep of section 4 were run on
+the RTL of commit dc4621e, whose busy flag left out ``frame_received``,
+and on that of commit c6051d5, which has it.
+
+The bench now requires BUSY from beat 0 on (section 3) and has the BUSY
+sweep (section 4). The sweep and the whole run list were built and run with
+the commands below, from the project's root. Each RTL copy lies in a build
+folder: the files of commit c6051d5, the same with ``tdec_frame_control.sv``
+of commit dc4621e, and both again with ``NUM_ENGINES`` set to 2 as
+``make bench-two-engines`` sets it.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       --top-module tdec_tb -Mdir OBJ RTL_FILES models/*.sv tb/tdec_tb.sv
+   OBJ/Vtdec_tb +test=busy_handoff +period_ns=9.259
+   signoff run signoff/tdec.toml --only bench --out build/bench_busy/signoff -j 2
+
+RTL_FILES are the files of ``designs/tdec.json``, in its order, taken from
+the copy. Each run of the list was run in the same way with its plusargs.
+The sign-off command ran on the working tree, whose RTL was that of commit
+c6051d5. The results are given below.
+
+========================= ==================== ========== =========================================
+RTL                       Run                  Result     Note
+========================= ==================== ========== =========================================
+dc4621e, 4 engines        ``busy_handoff``     Fail       Steps 2, 11 and 19 read BUSY 0, then the
+                                                          run stopped at ten failures (0.71 s)
+dc4621e, 2 engines        ``busy_handoff``     Fail       As with 4 engines
+dc4621e, 4 engines        ``enable_sweep``     Fail       Steps 4, 12 and 19 of the BUSY sweep
+                                                          read BUSY 0
+c6051d5, 4 engines        ``busy_handoff``     Pass       1.47 s
+c6051d5, 2 engines        ``busy_handoff``     Pass       1.30 s
+c6051d5, 4 engines        The twelve runs      Pass       10.0 s together, ``enable_sweep`` 4.74 s
+c6051d5, 2 engines        The twelve runs      Pass       11.1 s together, ``enable_sweep`` 4.98 s
+c6051d5, sign-off         The twelve runs      Pass       16 of 16 items, 9.0 s of simulation,
+                                                          ``bench_frame_cycles`` 3451
+========================= ==================== ========== =========================================
+
+The first failure on commit dc4621e, in step 2 with beat 1,023 at the
+1,179th ``core_clk`` edge after the start edge, reads as follows.
+
+.. code-block:: text
+
+   BENCH FAIL test=busy_handoff t=49927.900 ns core cycle 5392: STATUS.BUSY read 0 while a frame is held, 154.1 ns after the transfer of beat 1023
+
+The next three reads, up to 214.1 ns after beat 1,023, also returned 0.
+The failing steps are eight or nine edges apart, close to the round trip of
+the status handshake. In ``test=enable_sweep`` the sweep failed in steps 4,
+12 and 19, because its start edge has another lead. On the same copy the
+bench before these changes passed all twelve runs, and the new bench fails
+``test=enable_sweep`` alone, because no other run reads STATUS more often
+than once in 92 ``hclk`` cycles while frames flow. In each run, beat 0 was
+transferred at the same edge in every step (153 after the start edge in
+``test=busy_handoff`` and 154 in ``test=enable_sweep``), and STATUS was read
+16 or 17 times in the 334.1 ns after beat 1,023. ``test=busy_handoff`` was
+also run in the four-state simulator of ``make sim``, with the options of
+that target and one thread, on the same two copies with four engines. It
+passed on commit c6051d5 and failed on commit dc4621e with the same first
+message at the same time.
+
+With the measured period, the sweeps of ``test=enable_sweep`` also take
+their lead window from the conflicts that include the reset changes. The
+window moved from 1.588 to 1.771 ns before a ``core_clk`` edge to 3.380 to
+3.540 ns, and the write sweep has 43 steps, the last beat 0 taken 71.2 ns
+after the write, where 44 steps and 106.5 ns stood. The ``hresetn`` sweep
+kept its 39 steps, with the last beat 0 taken at 131.9 ns.
+
 7 Checks seen to fail
 =====================
 
@@ -774,6 +878,14 @@ results below.
      - Last section, the same message at 147,106 ns, after the first five
        sections passed
 
+The BUSY rule of section 3 and the BUSY sweep were seen to fail on the RTL
+of commit dc4621e (section 6.2). The sweep's two sequence checks were seen
+to fail on a copy of the bench outside the repository. With STATUS posted
+only in every third ``hclk`` cycle it read "11 reads of STATUS in the
+334.1 ns after beat 1023, expected 14 or more", and with any lead accepted
+for the start edge it read "step 2 has beat 0 at edge 154 and beat 1023 at
+edge 1180, expected 153 and 1179".
+
 Two planted defects were not caught, for the reasons below.
 
 * ``sym_ready`` rising one cycle early after a core reset. After the
@@ -818,6 +930,25 @@ The items below are not checked by this testbench.
 * Any synthesized or routed netlist. The bench has been run on the RTL
   only, and on the behavioural model from three random starts and from all
   ones.
+* A drop of STATUS.BUSY for one cycle while more than one frame is in
+  flight, for example when a frame passes to the engines while the next
+  one arrives, or with the output stalled. The BUSY sweep sends single
+  frames, whose events after beat 1,023 all move with it. Elsewhere STATUS
+  is read by the register poller once in 92 ``hclk`` cycles, so such a drop
+  is found only by chance.
+* A drop of STATUS.BUSY for one cycle at a fixed beat of a frame between
+  beat 0 and beat 1,022, which the sweep does not move against the
+  crossing.
+* That the status crossing samples at the same edges in every step of the
+  BUSY sweep. This rests on the crossing depending only on the clocks and
+  the resets, not on data or bus traffic. The bench checks that beat 0 is
+  transferred at the same edge in every step, which follows from the
+  restart of the CTRL crossing, but it cannot see the status crossing's
+  samples.
+* Both outcomes of an edge of one clock that meets an edge of the other,
+  once in 1,000 ``core_clk`` cycles (section 1). The simulator orders the
+  two edges the same way every time, so a synchronizer there sees only one
+  of the two outcomes.
 
 9 Checks beyond the bench
 =========================

@@ -77,7 +77,11 @@ module tdec_tb;
         settle_ns           = 4.0 * later(control_crossing_ns, status_crossing_ns);
     end
 
-    // Unrelated phases, so edges of the two clocks rarely meet
+    // Unrelated start phases. The simulator rounds each half period to the
+    // 1 ps precision, so core_clk may run slightly off +period_ns (9.260 ns
+    // for 9.259 ns in Verilator, where an hclk edge then meets a core_clk
+    // edge exactly once in 1,000 cycles). Phase arithmetic therefore uses
+    // the period measured between edges.
     initial begin
         #1.3;
         forever begin
@@ -101,9 +105,13 @@ module tdec_tb;
     always @(posedge core_clk) core_cycle <= core_cycle + 1;
     always @(posedge hclk)     hclk_cycle <= hclk_cycle + 1;
 
-    real core_edge_ns = 0.0;
+    real core_edge_ns     = 0.0;
+    real core_edge_period = 0.0;
 
-    always @(posedge core_clk) core_edge_ns = $realtime;
+    always @(posedge core_clk) begin
+        if (core_edge_ns > 0.0) core_edge_period = $realtime - core_edge_ns;
+        core_edge_ns = $realtime;
+    end
 
     // =======================================================================
     // Design under test
@@ -349,6 +357,9 @@ module tdec_tb;
     real        busy_time    [HISTORY];
     int         busy_value   [HISTORY];
     int         busy_newest = '0;
+    int         status_reads = '0;
+    real        beat_zero_ns = -NEVER;
+    real        last_frame_end_ns = -NEVER;
 
     // A crossing that a reset interrupts delivers after its restart
     function automatic real arrival_limit(input real event_time);
@@ -431,7 +442,7 @@ module tdec_tb;
         real now;
         real start;
         real valid_until;
-        bit  all_full;
+        bit  all_held;
         bit  all_none;
         bit  reset_must;
         bit  reset_must_not;
@@ -448,16 +459,29 @@ module tdec_tb;
 
         // BUSY against every state the core held within the window
         start = window_start(now);
-        all_full = 1;
+        all_held = 1;
         all_none = 1;
         for (int number = busy_newest; number >= 0 && number > busy_newest - HISTORY; number--) begin
             valid_until = (number == busy_newest) ? NEVER : busy_time[(number + 1) % HISTORY];
             if (valid_until <= start) break;
-            if (busy_value[number % HISTORY] != BUSY_FULL) all_full = 0;
+            if (busy_value[number % HISTORY] == BUSY_NONE) all_held = 0;
             if (busy_value[number % HISTORY] != BUSY_NONE) all_none = 0;
         end
-        if (all_full && !value[1]) fail("STATUS.BUSY read 0 while a received frame is held");
-        if (all_none && value[1])  fail("STATUS.BUSY read 1 while no frame is held");
+
+        // After hresetn the copy reads 0 until the busy flag has crossed again
+        if (now < last_bus_release_ns + status_crossing_ns) all_held = 0;
+
+        status_reads++;
+        if (all_held && !value[1]) begin
+            if (last_frame_end_ns > beat_zero_ns) begin
+                fail($sformatf("STATUS.BUSY read 0 while a frame is held, %0.1f ns after the transfer of beat 1023",
+                               now - last_frame_end_ns));
+            end else begin
+                fail($sformatf("STATUS.BUSY read 0 while a frame is received or held, %0.1f ns after the transfer of beat 0",
+                               now - beat_zero_ns));
+            end
+        end
+        if (all_none && value[1]) fail("STATUS.BUSY read 1 while no frame is held");
     endtask
 
     task automatic check_irq_status(input logic [31:0] value);
@@ -1002,7 +1026,6 @@ module tdec_tb;
     longint      last_progress_cycle = '0;
     int          word_mismatches = '0;
     int          beat_zero_count = '0;
-    real         beat_zero_ns = -NEVER;
     real         beat_zero_ready_ns = -NEVER;
     real         run_start_ns = 0.0;
     real         frame_start_ns [$];
@@ -1070,7 +1093,8 @@ module tdec_tb;
             if (!run_ok) fail("bench sequence error: a frame completed from beats of different frames");
             expected_frames.push_back(int'(run_frame));
             frame_start_ns.push_back(run_start_ns);
-            last_beat_cycle = core_cycle;
+            last_beat_cycle   = core_cycle;
+            last_frame_end_ns = $realtime;
             frames_received++;
             next_beat = 0;
         end else begin
@@ -1578,23 +1602,55 @@ module tdec_tb;
 
     // Every step starts on an hclk edge at nearly the same lead to the next
     // core_clk edge, so that all edges of the two clocks keep their order
-    // from step to step. Over SWEEP_SPAN_HCLK cycles two edges meet only
-    // where the lead equals one of the offsets below, so the lead is taken
-    // from the middle half of the widest gap between them. With periods
-    // whose phase never moves the search gives up and keeps the edge it is
-    // on, which then has the same lead in every step.
+    // from step to step. Over SWEEP_SPAN_HCLK cycles an edge of one clock
+    // meets an edge or a reset change of the other only where the lead
+    // equals one of the conflicts below, so the lead is taken from the
+    // middle half of the widest gap between them. With periods whose phase
+    // never moves the search gives up and keeps the edge it is on, which
+    // then has the same lead in every step.
     real sweep_lead_low  = 0.0;
     real sweep_lead_high = 0.0;
+
+    function automatic longint to_ps(input real time_ns);
+        return longint'($floor(time_ns * 1000.0 + 0.5));
+    endfunction
+
+    function automatic longint modulo(input longint value, input longint divisor);
+        return ((value % divisor) + divisor) % divisor;
+    endfunction
+
+    // Leads in ps, modulo the core_clk period, at which one of the next
+    // span_hclk hclk edges meets a core_clk edge or a core_rst_n change of
+    // core_reset_assert or core_reset_release, or a core_clk edge meets the
+    // hresetn fall of bus_reset_assert
+    longint lead_conflicts [$];
+
+    task automatic collect_lead_conflicts(input int span_hclk);
+        longint period;
+        longint hclk_ps;
+        longint bus_delay;
+        longint core_delays [3];
+        period      = to_ps(core_edge_period);
+        hclk_ps     = to_ps(HCLK_PERIOD);
+        bus_delay   = to_ps(HCLK_PERIOD * 0.35);
+        core_delays = '{0, to_ps(core_period * 0.3), to_ps(core_period * 0.45)};
+        lead_conflicts.delete();
+        for (int cycle = 0; cycle <= span_hclk; cycle++) begin
+            foreach (core_delays[index]) begin
+                lead_conflicts.push_back(modulo(cycle * hclk_ps - core_delays[index], period));
+            end
+            lead_conflicts.push_back(modulo(cycle * hclk_ps + bus_delay, period));
+        end
+        lead_conflicts.sort();
+    endtask
 
     task automatic choose_lead();
         real offsets [$];
         real gap;
         real widest;
-        for (int cycle = 0; cycle <= SWEEP_SPAN_HCLK; cycle++) begin
-            offsets.push_back(cycle * HCLK_PERIOD - core_period * $floor(cycle * HCLK_PERIOD / core_period));
-        end
-        offsets.sort();
-        offsets.push_back(offsets[0] + core_period);
+        collect_lead_conflicts(SWEEP_SPAN_HCLK);
+        foreach (lead_conflicts[index]) offsets.push_back(lead_conflicts[index] / 1000.0);
+        offsets.push_back(offsets[0] + core_edge_period);
         widest = 0.0;
         for (int index = 0; index + 1 < offsets.size(); index++) begin
             gap = offsets[index + 1] - offsets[index];
@@ -1604,9 +1660,9 @@ module tdec_tb;
                 sweep_lead_high = offsets[index] + 0.75 * gap;
             end
         end
-        if (sweep_lead_low >= core_period) begin
-            sweep_lead_low  -= core_period;
-            sweep_lead_high -= core_period;
+        if (sweep_lead_low >= core_edge_period) begin
+            sweep_lead_low  -= core_edge_period;
+            sweep_lead_high -= core_edge_period;
         end
         $display("enable_sweep: steps start %0.3f to %0.3f ns before a core_clk edge", sweep_lead_low, sweep_lead_high);
     endtask
@@ -1615,7 +1671,7 @@ module tdec_tb;
         real lead;
         for (int attempt = 0; attempt < 2000; attempt++) begin
             @(posedge hclk);
-            lead = core_edge_ns + core_period - $realtime;
+            lead = core_edge_ns + core_edge_period - $realtime;
             if (lead >= sweep_lead_low && lead < sweep_lead_high) break;
         end
         first_core_ns = $realtime + lead;
@@ -1679,7 +1735,7 @@ module tdec_tb;
             // Beat 0 is sampled first at core_clk edge first_offer + step,
             // counting the first edge after the aligned hclk edge as 0
             align_phase(first_core_ns);
-            offer_ns = first_core_ns + (first_offer + step) * core_period;
+            offer_ns = first_core_ns + (first_offer + step) * core_edge_period;
             fork
                 begin
                     if (!by_reset) begin
@@ -1720,7 +1776,7 @@ module tdec_tb;
             accepted[step]    = beat_zero_count != beats_before;
             offer_after[step] = offer_ns - event_ns;
             taken_after[step] = beat_zero_ns - event_ns;
-            ready_edge[step]  = int'((beat_zero_ready_ns - first_core_ns) / core_period);
+            ready_edge[step]  = int'((beat_zero_ready_ns - first_core_ns) / core_edge_period);
             if (accepted[step]) begin
                 $display("enable_sweep %s step %0d: beat 0 offered at %0.1f ns from %s, transferred at %0.1f ns",
                          name, step, offer_after[step], sweep_event, taken_after[step]);
@@ -1775,8 +1831,11 @@ module tdec_tb;
         int write_count;
         int reset_first;
         int reset_count;
+        int busy_first;
+        int busy_count;
         load_case("enable_write", write_first, write_count);
         load_case("enable_reset", reset_first, reset_count);
+        load_case("iter1", busy_first, busy_count);
 
         // The two settings of each case must give different words
         if (write_count != 2 || reset_count != 2) begin
@@ -1798,12 +1857,168 @@ module tdec_tb;
             return;
         end
         watchdog_cycles = 400000;
-        choose_lead();
         start_block();
+        choose_lead();
         enable_sweep(0, write_first);
         expect_counts({1'b0, frame_count_core != 0}, "after the sweep against a write");
         enable_sweep(1, reset_first);
         expect_counts({1'b0, frame_count_core != 0}, "after the sweep against hresetn");
+        busy_handoff(busy_first);
+    endtask
+
+    // =======================================================================
+    // Tests: STATUS.BUSY over the last beat of a frame
+    // =======================================================================
+
+    // The status crossing takes the busy flag at edges of its own handshake,
+    // so a flag that falls for one core_clk cycle reads 0 in some frames
+    // only. Each step restarts the crossings with a core reset from an hclk
+    // edge whose lead keeps every edge of the step in the order of the first
+    // step, so the crossing takes the flag at the same edges in every step,
+    // while beat 1023 moves one edge later. The count bound makes the
+    // crossing take up a change within 6 core_clk plus 11 hclk cycles, so
+    // that many edges are swept.
+    bit status_stream = 0;
+    int status_stream_last = -1;
+
+    // NONSEQ reads of STATUS in every hclk cycle
+    always @(posedge hclk) begin : status_streamer
+        int id;
+        if (status_stream && hresetn && !bus_release) begin
+            while (ahb_queue.size() < 2) begin
+                ahb_post(make_op(1, TRANS_NONSEQ, STATUS_OFFSET, 0, 3'd2, 0, 0), id);
+                status_stream_last = id;
+            end
+        end
+    end
+
+    function automatic bit keeps_order(input longint lead, input longint reference);
+        longint low;
+        longint high;
+        if (lead == reference) return 1;
+        low  = (lead < reference) ? lead : reference;
+        high = (lead < reference) ? reference : lead;
+        foreach (lead_conflicts[index]) begin
+            if (lead_conflicts[index] >= low && lead_conflicts[index] <= high) return 0;
+        end
+        return 1;
+    endfunction
+
+    task automatic busy_handoff(input int frame);
+        logic [31:0] value;
+        longint      period;
+        longint      reference;
+        longint      lead;
+        longint      limit;
+        real         first_core_ns;
+        real         last_beat_ns;
+        int          steps;
+        int          span_cycles;
+        int          attempts;
+        int          received;
+        int          delivered;
+        int          reads_before;
+        int          reads_after;
+        int          reads_expected;
+        int          first_edge;
+        int          last_edge;
+        int          first_edge_step0;
+        int          last_edge_step0;
+
+        steps       = int'($ceil((6.0 * core_edge_period + 11.0 * HCLK_PERIOD) / core_edge_period));
+        span_cycles = 8 + int'($ceil(settle_ns / core_edge_period)) + 2 + BEATS + steps + 4;
+        collect_lead_conflicts(int'($ceil(span_cycles * core_edge_period / HCLK_PERIOD)) + 1);
+        period          = to_ps(core_edge_period);
+        reference       = -1;
+        reads_expected  = int'($floor(status_crossing_ns / HCLK_PERIOD)) - 2;
+        watchdog_cycles = core_cycle + longint'(steps) * 8000;
+
+        value = ctrl_value(frame_config[frame], 1'b1);
+        if (ctrl_model != value) reg_write(CTRL_OFFSET, value);
+        wait_until(ctrl_settled_at);
+
+        for (int step = 0; step < steps; step++) begin
+            wait_idle();
+            received  = frames_received;
+            delivered = frames_delivered;
+
+            // Start edge, at the lead of the first step or in the same order
+            attempts = 0;
+            forever begin
+                @(posedge hclk);
+                lead = modulo(to_ps(core_edge_ns) - to_ps($realtime), period);
+                if (reference < 0 && lead != 0) reference = lead;
+                if (reference >= 0 && keeps_order(lead, reference)) break;
+                attempts++;
+                if (attempts > 20000) begin
+                    fail($sformatf("busy_handoff: no hclk edge in 20000 cycles keeps the edge order of a lead of %0d ps", reference));
+                    finish_run();
+                end
+            end
+            first_core_ns = $realtime + lead / 1000.0;
+            status_stream = 1;
+
+            // Crossings restarted, and the frame sent after the restart bound
+            core_reset_assert();
+            wait_core(4);
+            core_reset_release();
+            wait_ns(settle_ns);
+            @(posedge core_clk);
+            #1;
+            push_beats(frame, 0, BEATS - 1, -1, 0);
+
+            // Beat 1023 offered step cycles after the transfer of beat 1022
+            limit = core_cycle + 4 * BEATS;
+            do begin
+                @(posedge core_clk);
+                #1;
+                if (core_cycle > limit) begin
+                    fail("busy_handoff: beat 1022 was never accepted");
+                    finish_run();
+                end
+            end while (next_beat != BEATS - 1);
+            repeat (step) @(posedge core_clk);
+            #1;
+            push_beats(frame, BEATS - 1, 1, -1, 0);
+            wait_received(received + 1);
+            last_beat_ns = last_frame_end_ns;
+
+            // STATUS read in every hclk cycle of the allowance
+            reads_before = status_reads;
+            wait_ns(status_crossing_ns);
+            reads_after = status_reads - reads_before;
+            if (reads_after < reads_expected) begin
+                fail($sformatf("bench sequence error: %0d reads of STATUS in the %0.1f ns after beat 1023, expected %0d or more",
+                               reads_after, status_crossing_ns, reads_expected));
+            end
+
+            // Every step starts alike and moves beat 1023 by one edge
+            first_edge = int'((beat_zero_ns - first_core_ns) / core_edge_period);
+            last_edge  = int'((last_beat_ns - first_core_ns) / core_edge_period);
+            if (step == 0) begin
+                first_edge_step0 = first_edge;
+                last_edge_step0  = last_edge;
+            end else if (first_edge != first_edge_step0 || last_edge != last_edge_step0 + step) begin
+                fail($sformatf("bench sequence error: step %0d has beat 0 at edge %0d and beat 1023 at edge %0d, expected %0d and %0d",
+                               step, first_edge, last_edge, first_edge_step0, last_edge_step0 + step));
+            end
+
+            wait_delivered(delivered + 1);
+            wait_ns(status_crossing_ns + 2.0 * HCLK_PERIOD);
+            status_stream = 0;
+            ahb_wait(status_stream_last);
+            $display("busy_handoff step %0d: lead %0.3f ns, beat 0 at core_clk edge %0d, beat 1023 at edge %0d, %0d reads of STATUS in the %0.1f ns after it",
+                     step, lead / 1000.0, first_edge, last_edge, reads_after, status_crossing_ns);
+        end
+        expect_counts(2'b01, "after the BUSY sweep");
+    endtask
+
+    task automatic test_busy_handoff();
+        int first;
+        int count;
+        load_case("iter1", first, count);
+        start_block();
+        busy_handoff(first);
     endtask
 
     // =======================================================================
@@ -2519,6 +2734,7 @@ module tdec_tb;
             "frame_time":   test_frame_time();
             "config":       test_config();
             "enable_sweep": test_enable_sweep();
+            "busy_handoff": test_busy_handoff();
             "registers":    test_registers();
             "ahb":          test_ahb();
             "core_reset":   test_core_reset();
