@@ -15,7 +15,6 @@ set_dont_use $flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_REPORTS)
 set block   [ord::get_db_block]
-set dbu     [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -132,18 +131,7 @@ proc nearest_leaf {iterm leaves} {
 }
 
 # The read clock joins the leaf of the capture registers where that leaf is
-# free of clock gates and its driver stands within reach of the pin. Every
-# other SRAM clock pin joins the nearest free leaf. The capture registers of
-# column A lie in the front-end channel, up to 760 um from the read clock
-# pin, and a leaf that far brought the pin 0.3 ns after the mean (R99).
-set sram_capture_reach 150.0
-proc leaf_distance {iterm net} {
-    set box [$iterm getBBox]
-    set driver [[$net getFirstOutput] getInst]
-    lassign [inst_centre $driver] x y
-    expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
-}
-
+# free of clock gates. Every other SRAM clock pin joins the nearest free leaf.
 set hang_report [open $reports/cts_sram_clocks.txt w]
 puts $hang_report [format "%-40s %-5s %-9s  %s" Macro Pin Source "Leaf net"]
 foreach entry $macro_clocks {
@@ -158,7 +146,7 @@ foreach entry $macro_clocks {
         }
         if {[dict size $counts]} {
             set shared [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
-            if {[dict exists $leaves $shared] && [leaf_distance $iterm $shared] <= $sram_capture_reach * $dbu} {
+            if {[dict exists $leaves $shared]} {
                 set leaf $shared
                 set source capture
             }
@@ -250,6 +238,7 @@ set summary [open $reports/cts_summary.txt w]
 puts $summary [format "%-24s %10d" "Trunk nets with the rule" $trunks]
 set cell_area 0.0
 set cells 0
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
