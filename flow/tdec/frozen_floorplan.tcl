@@ -93,6 +93,51 @@ foreach tap $taps {
 }
 
 # ---------------------------------------------------------------------------
+# Margin at the keep-out
+# ---------------------------------------------------------------------------
+
+# Cells placed against the keep-out's obstructions left router violations
+# in every final-revision layout (R89 one, R98 two, R101 five), all on met1
+# and met2 pins hemmed in at its west and north edges. The final revision
+# keeps its cells six sites from the west edge and two rows from the north
+# edge.
+set keep_out_margin_x [expr {6 * $site_width}]
+set keep_out_margin_y [expr {2 * $row_height}]
+set keep_out_x0 [expr {round(([lindex $frozen_outline 0] - $keep_out_size) * $dbu)}]
+set keep_out_y1 [expr {round($keep_out_size * $dbu)}]
+set band_x0     [expr {$keep_out_x0 - round($keep_out_margin_x * $dbu)}]
+set band_x1     [expr {round([lindex $frozen_outline 0] * $dbu)}]
+set band_y1     [expr {$keep_out_y1 + round($keep_out_margin_y * $dbu)}]
+
+# The taps in the band stay, so each row's part of the band is blocked
+# between them
+set band_taps {}
+foreach tap [$block getInsts] {
+    if {[[$tap getMaster] getName] ne $tap_cell} continue
+    set tap_box [$tap getBBox]
+    if {[$tap_box yMin] >= $band_y1 || [$tap_box xMax] <= $band_x0} continue
+    lappend band_taps [list [$tap_box yMin] [$tap_box xMin] [$tap_box xMax]]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_y1 || [$box xMax] <= $band_x0} continue
+    set x_end [expr {[$box yMin] < $keep_out_y1 ? min($keep_out_x0, [$box xMax]) : min($band_x1, [$box xMax])}]
+    set edges {}
+    foreach tap $band_taps {
+        lassign $tap tap_y tap_x0 tap_x1
+        if {$tap_y != [$box yMin] || $tap_x0 >= $x_end} continue
+        lappend edges [list $tap_x0 $tap_x1]
+    }
+    set x $band_x0
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge tap_x0 tap_x1
+        if {$tap_x0 > $x} { odb::dbBlockage_create $block $x [$box yMin] $tap_x0 [$box yMax] }
+        set x [expr {max($x, $tap_x1)}]
+    }
+    if {$x_end > $x} { odb::dbBlockage_create $block $x [$box yMin] $x_end [$box yMax] }
+}
+
+# ---------------------------------------------------------------------------
 # Pins and macros as the base has them
 # ---------------------------------------------------------------------------
 
