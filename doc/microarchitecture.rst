@@ -182,6 +182,14 @@ the next edge. From the core it takes ``stat_frame_count`` (16 bits),
 ``stat_error_count`` (16 bits) and ``stat_busy``. It receives both raw
 resets and the synchronized core reset.
 
+``stat_busy`` is a register in frame control. It is set while the front
+end receives a frame (``receiving``), in the cycle after the last beat
+(``frame_received``), while either frame buffer is full, while the
+sequencer is not idle and while either decoded-bit half is held. Each of
+these is set no later than the edge that clears the one before it, so the
+flag stays 1 from the edge after beat 0 to the edge after the last word of
+the last frame held.
+
 Each crossing has a link reset on each side (``tdec_link_reset``). It
 asserts at once for the reset of the registers that load from the link's
 registers, and on a clock edge, through two stages, for every other
