@@ -77,7 +77,12 @@ final-function:
 	signoff run signoff/$(DESIGN_TOP)_final.toml --only lock --out build/signoff/$(DESIGN_TOP)_final-lock
 	cd $(BUILD_FINAL) && signoff run signoff/$(DESIGN_TOP)_final.toml --only design,bench -j $(FLOW_THREADS)
 
-.PHONY: final-revision final-function
+# The busy flag's frame_received term as an ECO on a routed database of
+# the final revision before it (ECO_FROM), as busy-eco does for the base
+busy-eco-final:
+	$(FINAL_MAKE) busy-eco ECO_FROM=$(abspath $(ECO_FROM))
+
+.PHONY: final-revision final-function busy-eco-final
 
 endif
 

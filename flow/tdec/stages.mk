@@ -70,12 +70,18 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	  --output $@ --report $(BUILD)/reports/gds_summary.txt > $(BUILD)/logs/gds.log 2>&1 || { tail -n 5 $(BUILD)/logs/gds.log; exit 1; }
 	cat $(BUILD)/reports/gds_summary.txt
 
+# The busy flag's frame_received term as an ECO on a routed database of the
+# RTL before it (ECO_FROM), written as this build's ECO stage
+busy-eco:
+	@test -s "$(ECO_FROM)" || { echo "ECO_FROM names no routed database"; exit 1; }
+	$(call layout_stage,eco,flow/tdec/eco_busy.tcl,$(ECO_FROM))
+
 route: $(BUILD)/route.odb
 eco:   $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/netlist/final.v
 gds:   $(BUILD)/final.gds
 
-.PHONY: route eco final gds
+.PHONY: route eco final gds busy-eco
 
 # ---------------------------------------------------------------------------
 # Routed check
