@@ -146,14 +146,14 @@ R87c R82's route, routed repair, 8 rounds        Route  -0.453  -2.2   -0.120  n
 R88a R87c with clock leaf edits first            Route  -1.191  -7.4   -0.479  n/a      n/a     1,268,001
 R88  R82's route, ECO stage of commit ccd5b8e    Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
 R89  Final revision, R85's routes and ECO        Final  -0.260  n/a    -0.053  20,846   1       n/a
-R90  Clean checkout of 35620e0, as R88         Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
-R91  R90's route, clock leaves sized, ECO       Final  -1.143  -5.9   -0.197  n/a      0       1,268,001
-R92  CI of b04855b, through global route       Groute -0.795  -39.4  -0.353  22,883   n/a     1,268,001
-R93  R90's route, ECO under the sign-off aim    Final  -0.417  -13.1  -0.190  n/a      0       1,268,001
-R93a R90's ECO, delay cells at hold ends        Route  n/a     n/a    +0.182  n/a      8,747   1,268,001
-R94a R90's placement, builder takes SRAM pins   Groute -1.401  -90.5  -0.914  24,172   n/a     1,268,001
-R94b R94's tree, repair on the global routes    Groute -6.857  -178.3 -0.915  n/a      n/a     1,268,001
-R94  SRAM clock pins on own buffers, ECO        ECO    -1.602  -30.2  -0.164  22,620   1       1,268,001
+R90  Clean checkout of 35620e0, as R88           Final  -0.452  -2.1   -0.068  n/a      0       1,268,001
+R91  R90's route, clock leaves sized, ECO        Final  -1.143  -5.9   -0.197  n/a      0       1,268,001
+R92  CI of b04855b, through global route         Groute -0.795  -39.4  -0.353  22,883   n/a     1,268,001
+R93  R90's route, ECO under the sign-off aim     Final  -0.417  -13.1  -0.190  n/a      0       1,268,001
+R93a R90's ECO, delay cells at hold ends         Route  n/a     n/a    +0.182  n/a      8,747   1,268,001
+R94a R90's placement, builder takes SRAM pins    Groute -1.401  -90.5  -0.914  24,172   n/a     1,268,001
+R94b R94's tree, repair on the global routes     Groute -6.857  -178.3 -0.915  n/a      n/a     1,268,001
+R94  SRAM clock pins on own buffers, ECO         ECO    -1.602  -30.2  -0.164  22,620   1       1,268,001
 R95  R90's flow rebuilt, ECO with diode rounds   Final  -0.417  -13.1  -0.190  22,883   0       1,268,001
 R95a R95's route, ECO with scan_mode free        ECO    -1.278  n/a    -0.208  n/a      n/a     1,268,001
 R95b Test ports free in the tree stage's repair  Groute -1.365  -61.4  -0.095  24,548   n/a     1,268,001
@@ -163,8 +163,17 @@ R95f R95b without the trunks' rule               Groute -0.480  -9.7   -0.223  2
 R95g R95f, front-end column 60 um                Groute -1.471  -113.2 -0.915  46,439   n/a     n/a
 R95h R95 without the trunks' rule                Groute -0.711  -9.1   -0.209  25,296   n/a     1,268,001
 R96  Final revision routed on R95's flow         Route  n/a     n/a    n/a     n/a      19      n/a
-R97  Mended crossings, base from synthesis      Final  +0.027  0.0    -0.030  19,192   0       1,270,184
-R98  Final revision on R97's placed DEF         Final  -1.117  -38.5  -0.030  20,919   2       n/a
+R97  Mended crossings, base from synthesis       Final  +0.027  0.0    -0.030  19,192   0       1,270,184
+R98  Final revision on R97's placed DEF          Final  -1.117  -38.5  -0.030  20,919   2       n/a
+R99  Busy flag mended, flow of dc4621e           Groute -1.258  -101.1 -0.471  18,927   n/a     n/a
+R100 R99, read clocks on the nearest leaf        ECO    -0.634  n/a    -0.286  n/a      0       n/a
+R101 Final revision, as R100                     ECO    -1.777  -97.7  -0.251  18,497   5       n/a
+R102 R101, limit repair on routes, margin        Groute -2.139  -175.3 -0.234  18,663   n/a     n/a
+R103 R101 with the keep-out margin               Groute -1.337  -132.8 -0.153  n/a      n/a     n/a
+R104 As R99, through detailed route              Route  n/a     n/a    n/a     18,927   5,315   n/a
+R105 Final revision, R99's tree, margin          Groute -2.123  -132.9 -0.777  18,871   n/a     n/a
+R106 R97's routed base, busy flag by ECO         Final  +0.026  0.0    -0.030  n/a      0       1,270,184
+R107 R98's routed final, busy flag by ECO        Final  -1.117  -38.5  -0.030  n/a      2       n/a
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -270,3 +279,11 @@ The runs that decided something have records of their own:
   ``r97_signoff_excerpt.txt``, the final revision's in
   ``r98_signoff_excerpt.txt``, the static drop with feeds at the strap
   ends, and the DEF comparison of the two in ``r98_compare_def.txt``.
+* ``r99_busy_flag_and_layout_trials.rst``: R99 to R107, the busy flag's
+  mend and its test, the trials of the tree stage (read clocks on the
+  nearest leaf), of repair on the global routes and of a cell margin at
+  the keep-out, the base's route on the new netlist that did not close,
+  and the change made as an ECO on R97's and R98's routed databases (R106,
+  R107), with their whole sign-off runs in ``r106_signoff_excerpt.txt`` and
+  ``r107_signoff_excerpt.txt`` and the DEF comparison in
+  ``r107_compare_def.txt``.

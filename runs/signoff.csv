@@ -1,18 +1,18 @@
 name,figure,value
 tdec,bench_frame_cycles,3451
-tdec,cell_area_um2,1.48907e+06
+tdec,cell_area_um2,1.50147e+06
 tdec,core_area_um2,5.84878e+06
 tdec,die_area_um2,5.84878e+06
 tdec,excepted_endpoints,588
 tdec,exceptions,15
-tdec,hold_slack_ns,0.066344
+tdec,hold_slack_ns,0.065844
 tdec,max_delays_ns,68.518
 tdec,period_ns,9.259
-tdec,power_mw,270.037
-tdec,setup_slack_ns,0.154037
-tdec,synth_cells,98906
-tdec,timed_endpoints,121878
-tdec,wire_length_um,7.02414e+06
+tdec,power_mw,270.271
+tdec,setup_slack_ns,0.152893
+tdec,synth_cells,97973
+tdec,timed_endpoints,121571
+tdec,wire_length_um,7.15463e+06
 tdec_final,bench_frame_cycles,3451
 tdec_final,cell_area_um2,1.55966e+06
 tdec_final,cell_growth,1.124
