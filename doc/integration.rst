@@ -16,18 +16,16 @@ which are asynchronous to each other, and two resets. The interface
 specification gives the behaviour at the ports.
 
 The block is **not signed off**. The views described here are built from
-the best routed database at the time of writing, that of run R88 (R82's
-route, the flow of commit 15c4dc9 from a clean checkout, taken through the
-ECO stage of commit ccd5b8e with the fill fix of commit c5b09e7). Its
-final database has no router violation, one antenna violation by the
-router's count and no unrouted net, and its whole sign-off run was
-SIGNOFF OPEN, with routing, DRC and LVS clean. The views were made by
-``make views`` on that database, called the views run below. Every
-figure in these notes comes from the views run unless another run is
-named. Its misses stand in ``signoff/pending`` and in section 11.
-A chip that takes these views
-before sign-off must expect the timing model, the parasitics and the
-abstract to change.
+the routed database of run R106: the layout of R97 (the flow of commit
+dc4621e) with the busy flag's ``frame_received`` term added by ``make
+busy-eco`` (commit d3a23dd), so that it matches the RTL of commit c6051d5.
+Its final database has no router violation, no antenna violation by the
+router's count and no unrouted net. The views were made by ``make views``
+on that database, called the views run below, and ``make check-views``
+passed (31 checks). Every figure in these notes comes from the views run
+unless another run is named. Its misses stand in ``signoff/pending`` and
+in section 11. A chip that takes these views before sign-off must expect
+the timing model, the parasitics and the abstract to change.
 
 2 Outline and keep-out
 ======================
@@ -85,12 +83,13 @@ feed point at each strap end that meets an edge).
 The specification's limit is a static drop of 3% per rail, with 5 mW for
 each SRAM. The block's share of that limit at chip level is for the chip
 to set, since the chip's own drop adds to it. With the feeds at the
-strap ends alone, the whole sign-off runs gave 9.56 mV (0.53%) on VDD and
-9.16 mV (0.51%) on VSS for the base (R97), and 9.60 mV (0.53%) for the
-final revision (R98).
+strap ends alone, the whole sign-off runs gave 9.56 mV (0.53%) on the
+worse rail for the base (R106), and no figure yet for the final revision (R107), whose
+drop check had not finished; R98, the same layout but for one gate, read
+9.60 mV (0.53%).
 
 The power at the testbench's sustained workload, from the whole sign-off
-run of R97, is given below.
+run of R106, is given below.
 
 ======================== ==========
 Part                     Power mW
@@ -120,17 +119,18 @@ give the earliest and latest SRAM clock pin against the flip-flops' mean.
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 Clock        Corner       Flip-flops Min ns Mean ns Max ns Skew ns SRAM min ns SRAM max ns
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
-``core_clk`` ss_100C_1v60 29,400     6.830  7.246   7.670  0.840   -0.338      0.424
-``hclk``     ss_100C_1v60 104        0.711  0.714   0.720  0.009   -           -
-``core_clk`` tt_025C_1v80 29,400     3.733  3.918   4.150  0.417   -0.120      0.251
-``hclk``     tt_025C_1v80 104        0.402  0.404   0.407  0.004   -           -
-``core_clk`` ff_n40C_1v95 29,400     2.421  2.544   2.715  0.294   -0.064      0.185
-``hclk``     ff_n40C_1v95 104        0.276  0.277   0.279  0.003   -           -
+``core_clk`` ss_100C_1v60 29,408     6.073  6.551   7.242  1.169   -0.466      0.211
+``hclk``     ss_100C_1v60 110        0.690  0.696   0.702  0.013   -           -
+``core_clk`` tt_025C_1v80 29,408     3.304  3.548   3.905  0.600   -0.211      0.135
+``hclk``     tt_025C_1v80 110        0.386  0.390   0.394  0.008   -           -
+``core_clk`` ff_n40C_1v95 29,408     2.157  2.312   2.503  0.346   -0.115      0.093
+``hclk``     ff_n40C_1v95 110        0.262  0.265   0.269  0.006   -           -
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 
 The plan's skew target for ``core_clk`` is 0.3 ns at the slow corner.
-The views run measured 0.840 ns, so the target is missed, and the
-miss stands in ``signoff/pending`` (clock-skew).
+The views run measured 1.169 ns over the flip-flops on the extracted
+wires, and the project's own check 0.650 ns on R97's tree stage, so the
+target is missed, and the miss stands in ``signoff/pending`` (clock-skew).
 
 6 Resets
 ========
@@ -170,25 +170,27 @@ scan_* (func)       both         1 ns          1 ns
 =================== ============ ============= ==========================
 
 The worst slack of the paths that start or end at each interface, with
-those budgets and the views run's parasitics, is given below in ns. A
-dash marks an interface with no timed path in the mode (``scan_out`` is
-held low in the functional mode).
+those budgets and the views run's parasitics, is given below in ns. The
+slow corner of each mode comes from the session of that mode's
+constraints, and the typical and fast corners from the sessions that
+write the timing models. A dash marks an interface with no timed path in
+the mode (``scan_out`` is held low in the functional mode).
 
 Setup slack, and recovery for the resets, is given first.
 
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       -0.241  2.406   3.451   24.143
-Symbol ready        2.427   3.676   4.241   26.868
-Decoded-bit ready   0.132   2.429   3.262   25.006
-Decoded-bit outputs 1.178   2.774   3.471   26.119
-AHB-Lite inputs     7.318   8.536   9.001   27.276
-AHB-Lite outputs    6.702   8.177   8.783   26.702
-hresetn             7.013   8.024   8.433   26.303
-core_rst_n          2.332   5.545   6.826   16.831
-Scan inputs         4.625   6.365   6.948   26.175
-Scan outputs        -       -       -       24.332
+Symbol inputs       0.256   2.613   3.468   24.697
+Symbol ready        3.498   4.268   4.593   27.939
+Decoded-bit ready   -0.034  2.276   3.077   24.907
+Decoded-bit outputs 1.307   2.896   3.676   26.248
+AHB-Lite inputs     7.105   8.441   8.939   27.105
+AHB-Lite outputs    6.558   8.090   8.690   26.558
+hresetn             6.616   7.875   8.332   19.953
+core_rst_n          5.000   7.088   7.847   15.263
+Scan inputs         4.398   6.291   6.847   26.139
+Scan outputs        -       -       -       24.652
 =================== ======= ======= ======= ========
 
 Hold slack, and removal for the resets, is given below.
@@ -196,16 +198,16 @@ Hold slack, and removal for the resets, is given below.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.131   -0.126  -0.155  0.459
-Symbol ready        1.332   0.758   0.481   1.332
-Decoded-bit ready   0.454   0.119   0.065   0.475
-Decoded-bit outputs 0.714   0.432   0.248   0.714
-AHB-Lite inputs     0.608   0.268   0.140   0.631
-AHB-Lite outputs    0.978   0.466   0.272   0.978
-hresetn             0.430   0.236   0.143   0.522
-core_rst_n          -       -       -       2.115
-Scan inputs         0.648   0.203   0.129   0.665
-Scan outputs        -       -       -       0.686
+Symbol inputs       0.937   0.340   0.135   0.937
+Symbol ready        0.309   0.142   -0.000  0.309
+Decoded-bit ready   0.813   0.312   0.148   0.813
+Decoded-bit outputs 0.499   0.221   0.193   0.499
+AHB-Lite inputs     0.619   0.275   0.144   0.619
+AHB-Lite outputs    0.895   0.420   0.247   0.895
+hresetn             0.446   0.268   0.176   0.446
+core_rst_n          -       -       -       1.918
+Scan inputs         0.866   0.282   0.131   0.866
+Scan outputs        -       -       -       0.492
 =================== ======= ======= ======= ========
 
 8 Scan
@@ -241,16 +243,16 @@ routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
 revision has about 15% more cells, all in the engines' subset trees, so
 its timing model, parasitics and netlist differ from the base's.
 
-The final revision's layout is run R89, on the base's frozen floorplan,
-and ``make compare-def`` found its die, core, pins and SRAMs identical to
-R88's. ``make views-final`` built its views from R89's final database in
-the same way as the base's, and ``make check-views-final`` passed (31
-checks). Its ``core_clk`` arrives at a mean of 6.504 ns at ss with 1.097 ns
-of spread over the flip-flops, against 7.246 and 0.840 ns in the base, so
-a chip that takes both revisions must balance its tree to each. R89's
-layout is not clean: one router violation stands at the keep-out's west
-edge, and its sign-off run is described in the run record
-(``runs/r87_routed_repair.rst``).
+The final revision's layout is run R107, R98's routed database on the
+base's frozen floorplan with the same ECO as the base, and ``make
+compare-def`` found its die, core, pins and SRAMs identical to R106's.
+``make views-final`` built its views from R107's final database in the
+same way as the base's, and ``make check-views-final`` passed (31
+checks). Its ``core_clk`` arrives at a mean of 5.838 ns at ss with 1.293 ns
+of spread over the flip-flops, against 6.551 and 1.169 ns in the base, so
+a chip that takes both revisions must balance its tree to each. R107's
+layout is not clean: two router violations stand at the keep-out's west
+edge, and its sign-off figures are those of section 11.
 
 10 Views
 ========
@@ -341,27 +343,37 @@ is summarized below for each mode and corner, on its extracted parasitics.
 ===== ============ ============ ============ =========== ===========
 Mode  Corner       Setup WNS ns Setup TNS ns Hold WNS ns Hold TNS ns
 ===== ============ ============ ============ =========== ===========
-func  ss_100C_1v60 -0.452       -2.071       -0.045       -0.045
-func  tt_025C_1v80 1.822        0.000        -0.126       -0.504
-func  ff_n40C_1v95 2.518        0.000        -0.155       -0.980
-shift ss_100C_1v60 15.533       0.000        -0.045       -0.045
+func  ss_100C_1v60 -0.034       -0.064       0.281       0.000
+func  tt_025C_1v80 1.885        0.000        0.067       0.000
+func  ff_n40C_1v95 2.562        0.000        -0.030      -0.030
+shift ss_100C_1v60 15.263       0.000        0.309       0.000
 ===== ============ ============ ============ =========== ===========
+
+The functional mode at ss reads the mode's own constraints, with the
+driving cells of the inputs, and misses setup by 0.034 ns at the
+decoded-bit ready input (section 7). The corner sessions, which leave the
+driving cells out for the timing models, read +0.033 ns there, and
+sign-off reads +0.153 ns.
 
 The open items that bear on integration are listed below.
 
 ====================================== =====================================================
 Item                                   State
 ====================================== =====================================================
-Sign-off                               SIGNOFF OPEN on R88: setup -0.374 ns at ss, hold
-                                       -0.188 / -0.167 / -0.123 ns at ss / tt / ff, clock
-                                       pin slew, electrical limits, 3 antenna nets and the
-                                       die area goal (``signoff/pending``)
-Setup at ss_100C_1v60                  Missed inside the block and at the symbol inputs
+Sign-off                               SIGNOFF OPEN on R106 with no failed check: clock pin
+                                       slew, 22 pins over the slew limit, 1 antenna net
+                                       and the die area goal (``signoff/pending``); setup
+                                       +0.153 ns at ss and hold +0.066 ns at ff by sign-off
+Setup at ss_100C_1v60                  Met by sign-off; the views run's mode session
+                                       misses by 0.034 ns at the decoded-bit ready input
                                        (section 7)
-Hold                                   Missed at every corner, and at the symbol inputs at
-                                       tt_025C_1v80 and ff_n40C_1v95 (section 7)
+Hold                                   Met at every corner by sign-off; the views run
+                                       reads -0.030 ns inside the block at ff and -0.000
+                                       at the symbol ready output at ff (section 7)
 ``core_clk`` skew                      Over the plan's 0.3 ns (section 5)
 Timing model of the shift mode         Not written; the models are of the functional mode
-Final revision                         R89: one router violation at the keep-out's edge,
-                                       setup -0.286 ns and hold -0.178 ns at ss by sign-off
+Final revision                         R107: setup -1.052 ns at ss by sign-off, two router
+                                       violations at the keep-out's edge, 4 antenna nets,
+                                       1,522 pins over the slew limit and 14 over
+                                       capacitance at ss
 ====================================== =====================================================
