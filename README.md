@@ -19,7 +19,7 @@ of R97 and R98 (flow of commit dc4621e) with the busy flag's
 (`make busy-eco` and `make busy-eco-final`, commit d3a23dd), so that both
 match the RTL of commit c6051d5. Both were signed off on commit d3a23dd
 (`runs/r106_signoff_excerpt.txt`, `runs/r107_signoff_excerpt.txt`).
-The base's whole run read SIGNOFF OPEN with no failed check. The final revision's whole run was stopped by the machine's memory limit (exit 137) while the two runs shared it, after 20 of its checks; frozen, routing, LVS, DRC, power, gate simulation, IR drop and mutants were run again with `--only`, and at this commit frozen, power and LVS had passed there and the others had not finished. Every failed check of both runs stands in `signoff/pending`.
+The base's whole run read SIGNOFF OPEN with no failed check. The final revision's whole run was stopped by the machine's memory limit (exit 137) while the two runs shared it, after 20 of its checks; frozen, routing, LVS, DRC, power, gate simulation, IR drop and mutants were run again with `--only`, of which frozen, power, LVS, DRC and IR drop passed and routing is open on the two met1 spacing violations at the keep-out (pending); gate simulation and mutants had not finished at this commit. Every failed check of both runs stands in `signoff/pending`.
 
 The flow at this commit does not rebuild R106 from synthesis. R97 was
 built from synthesis at commit dc4621e (`make final gds
@@ -102,7 +102,7 @@ check measures it:
   pins over the slew limit and 14 over capacitance at ss (among them the
   `frame_received` register's Q, 334 fF against 115 fF, which the ECO
   extends to its gate 1,720 um away), clock pin slew 400 ps on 89 pins, and
-  12.4% more cells than the base against about 8%. Its hold (+0.047 ns at ff), LVS, power and frozen pins pass; its routing, DRC, gate-simulation, IR-drop and mutant checks had not finished at this commit. The
+  12.4% more cells than the base against about 8%. Its hold (+0.047 ns at ff), LVS, DRC, power, the static drop (0.53%) and the frozen pins pass; its gate-simulation and mutant checks had not finished at this commit. The
   figures of R98 that the issue of this round asked to bring back to R89's
   (setup -0.286 ns, one router violation, worst slew 3.326 ns, 5 pins over
   capacitance) were not reached: the trials of R101 to R105 did not close
@@ -142,7 +142,7 @@ sign-off runs on the same commit.
 | Base utilization | 52% | 49.3% of the free core, the die less the SRAMs and keep-out (A = 1,270,184 um2) | floorplan report, R97 |
 | Final revision cells | about 8% over the base | 12.4% | sign-off, R98 |
 | Final revision, setup and hold at ss | no negative slack | setup -1.052 ns (92 endpoints); hold +0.047 ns (ff) | sign-off, R107 |
-| Final revision, routing, DRC, LVS | clean | 2 router violations by the flow's count; LVS clean; the routing and DRC checks had not finished at this commit | sign-off, R107 |
+| Final revision, routing, DRC, LVS | clean | 2 router violations (met1 spacing at the keep-out); DRC and LVS clean | sign-off, R107 |
 | Region utilization, final revision | under 70% | up to 81.9% (lane 0 engine) in the floorplan check's model | R82 |
 | Outline | about 1.3:1 | die and core 2,756.78 x 2,121.60 um, 1.299:1 | R106 |
 | Die area goal | at most 5,620,000 um2 | 5,848,784 um2 | sign-off, R106 |
@@ -153,7 +153,7 @@ sign-off runs on the same commit.
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off, R106 |
 | Power | at the workload | 270.3 mW, SRAMs estimated | sign-off, R106 |
 | IR drop | 3% per rail | 0.53% (9.56 mV) on VDD, static, fed at the met5 strap ends as the chip feeds them | sign-off, R106 |
-| IR drop, final revision | 3% per rail | not finished at this commit (R98, the same layout but for one gate, read 0.53%) | sign-off, R107 |
+| IR drop, final revision | 3% per rail | 0.53% (9.60 mV) on VDD, fed at its own DEF's strap ends | sign-off, R107 |
 | Final revision: die, core, pins, SRAMs | as the base | identical (DEF comparison) | R106, R107 |
 | Decoding gain of the final revision | about 0.2 dB expected | 0.015 dB (95%: -0.008 to 0.039) at BER 1e-4 | model, final revision document |
 
