@@ -76,14 +76,15 @@ power-sources-final:
 
 # The checks take the stages as built, as the final revision's views do.
 # A stage that failed is then not run again by every check, and the base's
-# floorplan rule never runs on the final build.
+# floorplan rule never runs on the final build. The clock check reads the
+# delivered tree, with the ECO stage's changes, from the final DEF.
 $(addsuffix -base,$(RELEASE_CHECKS)): %-base:
 	@test -s $(BUILD)/final.odb || { echo "$(BUILD) holds no routed database: run make final first"; exit 1; }
-	$(MAKE) --no-print-directory $(call as_built,$(BUILD)) $(call ROUTED_NET,$(BUILD)) $*
+	$(MAKE) --no-print-directory $(call as_built,$(BUILD)) $(call ROUTED_NET,$(BUILD)) CLOCK_DB=$(BUILD)/final $*
 
 $(addsuffix -final,$(RELEASE_CHECKS)): %-final:
 	@test -s $(FINAL_BUILD)/final.odb || { echo "$(FINAL_BUILD) holds no routed database: run make final-revision first"; exit 1; }
-	$(FINAL_MAKE) $(call as_built,$(FINAL_BUILD)) $(call ROUTED_NET,$(FINAL_BUILD)) $*
+	$(FINAL_MAKE) $(call as_built,$(FINAL_BUILD)) $(call ROUTED_NET,$(FINAL_BUILD)) CLOCK_DB=$(FINAL_BUILD)/final $*
 
 .PHONY: signoff power-sources-base power-sources-final $(addsuffix -base,$(RELEASE_CHECKS)) $(addsuffix -final,$(RELEASE_CHECKS))
 

@@ -24,11 +24,12 @@ gds   = "build/tdec/final.gds"
 # Frozen floorplan
 # ---------------------------------------------------------------------------
 
-# The base's placed DEF, where the stitch stage has put the scan pins at the
+# The delivered base's final DEF: its outline and pins are those of the
+# base's placement, where the stitch stage has put the scan pins at the
 # chains' ends and every other pin stands as the grid stage placed it.
 # Cells, buffers, the clock tree and every wire may change.
 [frozen]
-start = "$base/placed.def"
+start = "$base/final.def"
 keep  = ["pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------------------

@@ -78,11 +78,15 @@ final-function:
 	cd $(BUILD_FINAL) && signoff run signoff/$(DESIGN_TOP)_final.toml --only design,bench -j $(FLOW_THREADS)
 
 # The busy flag's frame_received term as an ECO on a routed database of
-# the final revision before it (ECO_FROM), as busy-eco does for the base
+# the final revision before it (ECO_FROM), as busy-eco and layout-eco do for
+# the base
 busy-eco-final:
 	$(FINAL_MAKE) busy-eco ECO_FROM=$(abspath $(ECO_FROM))
 
-.PHONY: final-revision final-function busy-eco-final
+layout-eco-final:
+	$(FINAL_MAKE) layout-eco ECO_FROM=$(abspath $(ECO_FROM)) ECO_MOVE_REACH=30 ECO_LIMIT_PASSES=2
+
+.PHONY: final-revision final-function busy-eco-final layout-eco-final
 
 endif
 

@@ -47,7 +47,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE   ?= python3
 
 $(eval $(call stamp,route,$(BUILD)/groute.odb $(FLOW_CORNERS) flow/common/route_finish.tcl flow/tdec/detail_route.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
-$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/clock_report.tcl flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/antenna_pins.tcl flow/common/antenna_pins_check.tcl flow/tdec/eco.tcl tools/hooks/extraction.tcl tools/hooks/routed_repair.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/clock_report.tcl flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/antenna_pins.tcl flow/common/antenna_pins_check.tcl flow/common/cell_changes.tcl flow/tdec/eco.tcl tools/hooks/extraction.tcl tools/hooks/routed_repair.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
 $(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/common/extraction.tcl flow/tdec/final.tcl tools/hooks/extraction.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/tdec/merge_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN_TOP)))
 
@@ -71,17 +71,29 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	cat $(BUILD)/reports/gds_summary.txt
 
 # The busy flag's frame_received term as an ECO on a routed database of the
-# RTL before it (ECO_FROM), written as this build's ECO stage
+# RTL before it (ECO_FROM), written as this build's ECO stage: busy-eco
+# made R106 and R107 at commit d3a23dd; layout-eco adds repeaters to the
+# term, sizing for the limits and setup repair (eco_layout.tcl)
 busy-eco:
 	@test -s "$(ECO_FROM)" || { echo "ECO_FROM names no routed database"; exit 1; }
 	$(call layout_stage,eco,flow/tdec/eco_busy.tcl,$(ECO_FROM))
+
+# How far the ECO may move a cell that it sizes up (um, 0 in place) and how
+# many passes of sizing it makes; the final revision's target sets both
+ECO_MOVE_REACH   ?= 0
+ECO_LIMIT_PASSES ?= 1
+export ECO_MOVE_REACH ECO_LIMIT_PASSES
+
+layout-eco:
+	@test -s "$(ECO_FROM)" || { echo "ECO_FROM names no routed database"; exit 1; }
+	$(call layout_stage,eco,flow/tdec/eco_layout.tcl,$(ECO_FROM))
 
 route: $(BUILD)/route.odb
 eco:   $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/netlist/final.v
 gds:   $(BUILD)/final.gds
 
-.PHONY: route eco final gds busy-eco
+.PHONY: route eco final gds busy-eco layout-eco
 
 # ---------------------------------------------------------------------------
 # Routed check
