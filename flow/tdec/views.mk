@@ -42,9 +42,13 @@ define views_session
 	$(call layout,$(BUILD)/logs/views_$(1),$(2))
 endef
 
-$(HANDOFF)/tdec.gds: $(BUILD)/final.gds
+# The views take the layout stages as they stand (as_built gives make -o on
+# their outputs, final.gds too), so the GDS is compared and copied on every
+# call: as a prerequisite of final.gds it stayed the old layout's (R108)
+$(HANDOFF)/tdec.gds: FORCE
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	@test -s $(BUILD)/final.gds || { echo "$(BUILD) holds no final.gds"; exit 1; }
+	cmp -s $(BUILD)/final.gds $@ || cp $(BUILD)/final.gds $@
 
 $(HANDOFF)/tdec.lef $(HANDOFF)/tdec.v $(HANDOFF)/tdec_pg.v &: $(BUILD)/final.odb flow/tdec/views_abstract.tcl flow/tdec/config.tcl
 	$(call views_session,abstract,flow/tdec/views_abstract.tcl)
