@@ -86,7 +86,10 @@ busy-eco-final:
 layout-eco-final:
 	$(FINAL_MAKE) layout-eco ECO_FROM=$(abspath $(ECO_FROM)) ECO_MOVE_REACH=30 ECO_LIMIT_PASSES=2
 
-.PHONY: final-revision final-function busy-eco-final layout-eco-final
+hold-eco-final:
+	$(FINAL_MAKE) hold-eco
+
+.PHONY: final-revision final-function busy-eco-final layout-eco-final hold-eco-final
 
 endif
 

@@ -7,17 +7,17 @@
 #   1. the flag's register takes the OR of its old input and frame_received,
 #      whose new branch is driven by a chain of repeaters;
 #   2. the drivers of nets over a slew or capacitance limit at the slow
-#      corner are sized up, with the scan inputs free, as sign-off reads
-#      them, and the wires at the router's violations are routed again;
+#      corner are sized up, or moved, or given a buffer, with the scan
+#      inputs free, as sign-off reads them, and cells at the router's
+#      violations beside the keep-out move out of its margin;
 #   3. where setup fails, the layout tool repairs it on the extracted routes
-#      by sizing alone (hook routed_setup.tcl).
+#      by sizing, buffer removal and pin swaps (hook routed_setup.tcl).
 # The stage fails unless the result routes as cleanly as its input.
 
 source flow/tdec/config.tcl
 source flow/common/route_finish.tcl
 source flow/common/corners.tcl
 source flow/common/cell_changes.tcl
-source flow/common/fanout_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -270,13 +270,10 @@ proc place_near {inst width {reach_um ""} {rows_near ""}} {
 
 # A driver with no room to grow, or a port, gets a buffer beside it that
 # takes all its loads, where the net breaks a capacitance limit or a slew
-# over buffer_slew; one buffer or tree a net
+# over buffer_slew; one buffer a net. A tree of buffers for nets of many
+# loads (R109e, R109f) took setup and the worst slew further from met.
 set buffer_cell  sky130_fd_sc_hd__buf_8
 set buffer_slew  1.0
-# A net with more loads than split_fanout gets a tree instead
-set split_cell   sky130_fd_sc_hd__buf_4
-set split_fanout 16
-set split_count  0
 # The layout tool's extraction read up to 4% less slew than sign-off's on
 # R97 (0.75 against 0.78 ns), so the sizing aims 0.05 ns under the limit.
 # A second pass sizes again on the extraction of the first pass's route,
@@ -361,28 +358,16 @@ for {set pass 1} {$pass <= $limit_passes} {incr pass} {
                 incr changed
                 continue
             }
-            set new_net [expr {[string match eco_limit_net* [$net getName]] || [string match eco_split_* [$net getName]]}]
+            set new_net [string match eco_limit_net* [$net getName]]
             if {!$worthy || $new_net || [dict exists $buffered [$net getName]]} {
                 dict set unsized $name [expr {$kind eq "port" ? "input port" : ($larger eq "" ? "largest size" : "no room")}]
                 continue
             }
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} { lappend loads $iterm }
-            }
-            if {[llength $loads] > $split_fanout} {
-                # Many loads: a tree of buffers, each at the middle of a group
-                # of loads that lie close together (fanout_tree.tcl)
-                incr split_count
-                lassign [build_fanout_tree $net $loads [$db findMaster $split_cell] $split_fanout eco_split_$split_count] count depth
-                dict set buffered [$net getName] "tree of $count"
-            } else {
-                set box [$object getBBox]
-                set at [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-                set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::db_net_to_sta $net] -location $at \
-                                -buffer_name eco_limit -net_name eco_limit_net]
-                dict set buffered [$net getName] [get_full_name $buffer]
-            }
+            set box [$object getBBox]
+            set at [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::db_net_to_sta $net] -location $at \
+                            -buffer_name eco_limit -net_name eco_limit_net]
+            dict set buffered [$net getName] [get_full_name $buffer]
             dict unset unsized $name
             incr changed
         }
@@ -429,7 +414,7 @@ for {set pass 1} {$pass <= $limit_passes} {incr pass} {
 }
 
 note "Limit pins under the aim, by round" [join $limit_history /]
-note "Drivers sized up, nets buffered" "[dict size $sized], [dict size $buffered] ($split_count with a tree)"
+note "Drivers sized up, nets buffered" "[dict size $sized], [dict size $buffered]"
 note "Pins or drivers left as they are" [dict size $unsized]
 set out [open $reports/eco_layout_unsized.txt w]
 dict for {name reason} $unsized { puts $out "$name: $reason" }

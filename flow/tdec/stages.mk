@@ -88,12 +88,21 @@ layout-eco:
 	@test -s "$(ECO_FROM)" || { echo "ECO_FROM names no routed database"; exit 1; }
 	$(call layout_stage,eco,flow/tdec/eco_layout.tcl,$(ECO_FROM))
 
+# Delay cells at the hold ends that the layout ECO left short, on this
+# build's ECO database, which it writes again (eco_hold.tcl)
+hold-eco:
+	@test -s $(BUILD)/eco.odb || { echo "$(BUILD) holds no ECO database"; exit 1; }
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FLOW_OUTPUT=$(BUILD)/eco FLOW_REPORTS=$(BUILD)/reports FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=$(FUNC_SDC) FLOW_INPUT_DB=$(BUILD)/eco.odb \
+	$(call layout,$(BUILD)/logs/eco_hold,flow/tdec/eco_hold.tcl)
+
 route: $(BUILD)/route.odb
 eco:   $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/netlist/final.v
 gds:   $(BUILD)/final.gds
 
-.PHONY: route eco final gds busy-eco layout-eco
+.PHONY: route eco final gds busy-eco layout-eco hold-eco
 
 # ---------------------------------------------------------------------------
 # Routed check
