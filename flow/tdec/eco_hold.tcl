@@ -2,11 +2,11 @@
 # eco_hold.tcl : delay cells at the last hold misses of a routed database
 # ===========================================================================
 
-# The layout ECO's setup repair may leave a few hold ends short at the fast
-# corner, where its hold repair moved too many cells in the final
-# revision's engine region (R109f). This stage puts one delay cell before
-# the data pin of each end whose hold slack at fast is under hold_floor
-# under the sign-off aim and whose setup slack at slow leaves room for it,
+# The layout ECO's setup repair may leave a few hold ends short, where its
+# hold repair moved too many cells in the final revision's engine region
+# (R109f). This stage puts one delay cell before the data pin of each end
+# whose hold slack under the sign-off aim is under its corner's floor and
+# whose setup slack at slow leaves room for it,
 # routes the changed nets, and fails unless the result routes as cleanly as
 # its input.
 
@@ -36,8 +36,8 @@ foreach {layer adjustment} $layer_adjustments {
 
 # The aim read R109c's worst hold end at ff 0.068 ns below sign-off
 # (-0.078 against -0.010 ns at dec_ready to slot_valid[3]); ends under the
-# floor get a delay cell, where setup keeps setup_room at slow after it
-set hold_floor  -0.040
+# floor of a corner get a delay cell, where setup keeps setup_room at slow
+set hold_floors {slow -0.040 fast -0.040}
 set setup_room   0.500
 set delay_cell   sky130_fd_sc_hd__dlygate4sd1_1
 
@@ -48,17 +48,21 @@ set antenna_before [check_antennas -report_file $reports/eco_hold_antennas_befor
 
 load_parasitics $::env(FLOW_OUTPUT)_before
 
-# Hold ends at fast under the floor, with their slacks
+# Hold ends under the floor of either corner, with their slacks
 set ends {}
-foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    lappend ends [list [get_full_name $pin] [get_property $path slack]]
+foreach {corner floor} $hold_floors {
+    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $floor] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        if {[lsearch -exact -index 0 $ends $name] >= 0} continue
+        lappend ends [list $name [get_property $path slack] $corner]
+    }
 }
 
 set summary [open $reports/eco_hold_summary.txt w]
 if {![llength $ends]} {
-    puts $summary "No hold end at fast under [format %.3f $hold_floor] ns: the database is written unchanged"
+    puts $summary "No hold end under the floors ($hold_floors): the database is written unchanged"
     close $summary
     source flow/common/save.tcl
     exit
@@ -68,10 +72,10 @@ set cells_before [cell_snapshot $block]
 global_route -start_incremental -allow_congestion
 set padded {}
 foreach end $ends {
-    lassign $end pin_name slack
+    lassign $end pin_name slack corner
     set setup [get_property [get_pins $pin_name] slack_max]
     if {$setup eq "" || $setup < $setup_room} {
-        puts $summary [format "%-70s hold %7.3f setup %7s: left, no setup room" $pin_name $slack $setup]
+        puts $summary [format "%-70s hold %7.3f at %s, setup %7s: left, no setup room" $pin_name $slack $corner $setup]
         continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
@@ -81,7 +85,7 @@ foreach end $ends {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_hold -net_name eco_hold_net
     lappend padded $pin_name
-    puts $summary [format "%-70s hold %7.3f setup %7.3f: delay cell" $pin_name $slack $setup]
+    puts $summary [format "%-70s hold %7.3f at %s, setup %7.3f: delay cell" $pin_name $slack $corner $setup]
 }
 
 set changes [compare_snapshots $cells_before [cell_snapshot $block]]
@@ -103,7 +107,7 @@ set unrouted  [unrouted_nets $block]
 
 load_parasitics $::env(FLOW_OUTPUT)_after
 puts $summary ""
-puts $summary [format "%-36s %d of %d ends under %.3f ns" "Delay cells" [llength $padded] [llength $ends] $hold_floor]
+puts $summary [format "%-36s %d of %d ends under the floors (%s)" "Delay cells" [llength $padded] [llength $ends] $hold_floors]
 puts $summary [format "%-36s %d" "Wires taken out" $destroyed]
 puts $summary [format "%-36s %d before, %d after" "Router violations" $drc_before $drc_count]
 puts $summary [format "%-36s %d before, %d after" "Antenna violations" $antenna_before $antenna_count]
