@@ -16,16 +16,18 @@ which are asynchronous to each other, and two resets. The interface
 specification gives the behaviour at the ports.
 
 The block is **not signed off**. The views described here are built from
-the routed database of run R106: the layout of R97 (the flow of commit
-dc4621e) with the busy flag's ``frame_received`` term added by ``make
-busy-eco`` (commit d3a23dd), so that it matches the RTL of commit c6051d5.
-Its final database has no router violation, no antenna violation by the
-router's count and no unrouted net. The views were made by ``make views``
-on that database, called the views run below, and ``make check-views``
-passed (31 checks). Every figure in these notes comes from the views run
-unless another run is named. Its misses stand in ``signoff/pending`` and
-in section 11. A chip that takes these views before sign-off must expect
-the timing model, the parasitics and the abstract to change.
+the routed database of run R108: the layout of R97 (the flow of commit
+dc4621e) through the layout ECO of ``make layout-eco`` (commit 8310683),
+which adds the busy flag's ``frame_received`` term, so that it matches
+the RTL of commit c6051d5, and sizes the drivers of nets over the slew
+limit. Its final database has no router violation, no antenna violation
+by the router's count and no unrouted net. The views were made by ``make
+views`` on that database, called the views run below, and ``make
+check-views`` passed (31 checks). Every figure in these notes comes from
+the views run unless another run is named. Its misses stand in
+``signoff/pending`` and in section 11. A chip that takes these views
+before sign-off must expect the timing model, the parasitics and the
+abstract to change.
 
 2 Outline and keep-out
 ======================
@@ -84,15 +86,16 @@ The specification's limit is a static drop of 3% per rail, with 5 mW for
 each SRAM. The block's share of that limit at chip level is for the chip
 to set, since the chip's own drop adds to it. With the feeds at the
 strap ends alone, the whole sign-off runs gave 9.56 mV (0.53%) on the
-worse rail for the base (R106), and 9.60 mV (0.53%) on VDD for the final revision (R107).
+worse rail for the base (R108), and 9.61 mV (0.53%) on VDD for the final revision
+(R109).
 
 The power at the testbench's sustained workload, from the whole sign-off
-run of R106, is given below.
+run of R108, is given below.
 
 ======================== ==========
 Part                     Power mW
 ======================== ==========
-Total                    270.3
+Total                    270.2
 SRAMs                    133.7
 Clock network            34.6
 Leakage                  0.2
@@ -117,18 +120,19 @@ give the earliest and latest SRAM clock pin against the flip-flops' mean.
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 Clock        Corner       Flip-flops Min ns Mean ns Max ns Skew ns SRAM min ns SRAM max ns
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
-``core_clk`` ss_100C_1v60 29,408     6.073  6.551   7.242  1.169   -0.466      0.211
-``hclk``     ss_100C_1v60 110        0.690  0.696   0.702  0.013   -           -
-``core_clk`` tt_025C_1v80 29,408     3.304  3.548   3.905  0.600   -0.211      0.135
+``core_clk`` ss_100C_1v60 29,408     6.071  6.547   7.222  1.151   -0.464      0.213
+``hclk``     ss_100C_1v60 110        0.690  0.696   0.702  0.012   -           -
+``core_clk`` tt_025C_1v80 29,408     3.304  3.547   3.896  0.592   -0.211      0.138
 ``hclk``     tt_025C_1v80 110        0.386  0.390   0.394  0.008   -           -
-``core_clk`` ff_n40C_1v95 29,408     2.157  2.312   2.503  0.346   -0.115      0.093
+``core_clk`` ff_n40C_1v95 29,408     2.157  2.312   2.498  0.341   -0.114      0.095
 ``hclk``     ff_n40C_1v95 110        0.262  0.265   0.269  0.006   -           -
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 
 The plan's skew target for ``core_clk`` is 0.3 ns at the slow corner.
-The views run measured 1.169 ns over the flip-flops on the extracted
-wires, and the project's own check 0.650 ns on R97's tree stage, so the
-target is missed, and the miss stands in ``signoff/pending`` (clock-skew).
+The views run measured 1.151 ns over the flip-flops on the extracted
+wires, and the project's own check 0.504 ns over every clock pin on the
+delivered layout's tree with placement estimates, so the target is missed,
+and the miss stands in ``signoff/pending`` (clock-skew).
 
 6 Resets
 ========
@@ -179,16 +183,16 @@ Setup slack, and recovery for the resets, is given first.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.256   2.613   3.468   24.697
-Symbol ready        3.498   4.268   4.593   27.939
-Decoded-bit ready   -0.034  2.276   3.077   24.907
-Decoded-bit outputs 1.307   2.896   3.676   26.248
+Symbol inputs       0.264   2.605   3.460   24.705
+Symbol ready        3.491   4.266   4.589   27.932
+Decoded-bit ready   -0.038  2.271   3.072   24.903
+Decoded-bit outputs 1.309   2.895   3.674   26.250
 AHB-Lite inputs     7.105   8.441   8.939   27.105
 AHB-Lite outputs    6.558   8.090   8.690   26.558
-hresetn             6.616   7.875   8.332   19.953
-core_rst_n          5.000   7.088   7.847   15.263
-Scan inputs         4.398   6.291   6.847   26.139
-Scan outputs        -       -       -       24.652
+hresetn             6.615   7.875   8.332   19.952
+core_rst_n          4.995   7.085   7.845   15.266
+Scan inputs         4.404   6.291   6.845   26.145
+Scan outputs        -       -       -       24.647
 =================== ======= ======= ======= ========
 
 Hold slack, and removal for the resets, is given below.
@@ -196,16 +200,16 @@ Hold slack, and removal for the resets, is given below.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.937   0.340   0.135   0.937
-Symbol ready        0.309   0.142   -0.000  0.309
-Decoded-bit ready   0.813   0.312   0.148   0.813
-Decoded-bit outputs 0.499   0.221   0.193   0.499
+Symbol inputs       0.928   0.337   0.130   0.928
+Symbol ready        0.316   0.144   -0.002  0.316
+Decoded-bit ready   0.812   0.308   0.142   0.812
+Decoded-bit outputs 0.493   0.217   0.193   0.493
 AHB-Lite inputs     0.619   0.275   0.144   0.619
 AHB-Lite outputs    0.895   0.420   0.247   0.895
 hresetn             0.446   0.268   0.176   0.446
 core_rst_n          -       -       -       1.918
-Scan inputs         0.866   0.282   0.131   0.866
-Scan outputs        -       -       -       0.492
+Scan inputs         0.865   0.279   0.129   0.865
+Scan outputs        -       -       -       0.497
 =================== ======= ======= ======= ========
 
 8 Scan
@@ -241,16 +245,18 @@ routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
 revision has about 15% more cells, all in the engines' subset trees, so
 its timing model, parasitics and netlist differ from the base's.
 
-The final revision's layout is run R107, R98's routed database on the
-base's frozen floorplan with the same ECO as the base, and ``make
-compare-def`` found its die, core, pins and SRAMs identical to R106's.
-``make views-final`` built its views from R107's final database in the
-same way as the base's, and ``make check-views-final`` passed (31
-checks). Its ``core_clk`` arrives at a mean of 5.838 ns at ss with 1.293 ns
-of spread over the flip-flops, against 6.551 and 1.169 ns in the base, so
-a chip that takes both revisions must balance its tree to each. R107's
-layout is not clean: two router violations stand at the keep-out's west
-edge, and its sign-off figures are those of section 11.
+The final revision's layout is run R109, R98's routed database on the
+base's frozen floorplan through the same layout ECO as the base (with
+cells free to move up to 30 um) and a stage that puts delay cells before
+four output-stream registers for hold. ``make compare-def`` found its
+die, core, pins and SRAMs identical to R108's. ``make views-final`` built
+its views from R109's final database in the same way as the base's, and
+``make check-views-final`` passed (31 checks). Its
+``core_clk`` arrives at a mean of 5.835 ns at ss with 1.365 ns
+of spread over the flip-flops, against 6.547 and 1.151 ns in the base, so
+a chip that takes both revisions must balance its tree to each. R109's
+layout has no router violation; its sign-off figures are those of
+section 11.
 
 10 Views
 ========
@@ -341,37 +347,38 @@ is summarized below for each mode and corner, on its extracted parasitics.
 ===== ============ ============ ============ =========== ===========
 Mode  Corner       Setup WNS ns Setup TNS ns Hold WNS ns Hold TNS ns
 ===== ============ ============ ============ =========== ===========
-func  ss_100C_1v60 -0.034       -0.064       0.281       0.000
-func  tt_025C_1v80 1.885        0.000        0.067       0.000
-func  ff_n40C_1v95 2.562        0.000        -0.030      -0.030
-shift ss_100C_1v60 15.263       0.000        0.309       0.000
+func  ss_100C_1v60 -0.038       -0.080       0.290       0.000
+func  tt_025C_1v80 1.884        0.000        0.057       0.000
+func  ff_n40C_1v95 2.561        0.000        -0.035      -0.037
+shift ss_100C_1v60 15.266       0.000        0.316       0.000
 ===== ============ ============ ============ =========== ===========
 
 The functional mode at ss reads the mode's own constraints, with the
-driving cells of the inputs, and misses setup by 0.034 ns at the
-decoded-bit ready input (section 7). The corner sessions, which leave the
-driving cells out for the timing models, read +0.033 ns there, and
-sign-off reads +0.153 ns.
+driving cells of the inputs, and misses setup by 0.038 ns at the
+decoded-bit ready input (section 7). The corner session at ss, which
+leaves the driving cells out for the timing models, reads +0.028 ns, and
+sign-off reads +0.154 ns.
 
 The open items that bear on integration are listed below.
 
 ====================================== =====================================================
 Item                                   State
 ====================================== =====================================================
-Sign-off                               SIGNOFF OPEN on R106 with no failed check: clock pin
-                                       slew, 22 pins over the slew limit, 1 antenna net
+Sign-off                               SIGNOFF OPEN on R108 with no failed check: clock pin
+                                       slew, 7 pins over the slew limit, 1 antenna net
                                        and the die area goal (``signoff/pending``); setup
-                                       +0.153 ns at ss and hold +0.066 ns at ff by sign-off
+                                       +0.154 ns at ss and hold +0.063 ns at ff by sign-off
 Setup at ss_100C_1v60                  Met by sign-off; the views run's mode session
-                                       misses by 0.034 ns at the decoded-bit ready input
+                                       misses by 0.038 ns at the decoded-bit ready input
                                        (section 7)
 Hold                                   Met at every corner by sign-off; the views run
-                                       reads -0.030 ns inside the block at ff and -0.000
+                                       reads -0.035 ns inside the block at ff and -0.002
                                        at the symbol ready output at ff (section 7)
 ``core_clk`` skew                      Over the plan's 0.3 ns (section 5)
 Timing model of the shift mode         Not written; the models are of the functional mode
-Final revision                         R107: setup -1.052 ns at ss by sign-off, two router
-                                       violations at the keep-out's edge, 4 antenna nets,
-                                       1,522 pins over the slew limit and 14 over
-                                       capacitance at ss
+Final revision                         R109: SIGNOFF OPEN with no failed check: setup
+                                       -0.142 ns at ss on 9 endpoints, 1,305 pins over
+                                       the slew limit and 1 over capacitance at ss, clock
+                                       pin slew 400 ps on 104 pins; hold +0.034 ns at ff,
+                                       no router violation, DRC and LVS clean
 ====================================== =====================================================

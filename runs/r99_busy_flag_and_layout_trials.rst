@@ -58,8 +58,12 @@ R104   base      none                                                  route lef
                                                                        violations; stopped
 R105   final     keep-out margin                                       stopped in detailed route
                                                                        for R107
-R106   base      the ECO of section 5 on R97's routed database         signed off
-R107   final     the ECO of section 5 on R98's routed database         signed off
+R106   base      the ECO of section 5 on R97's routed database         whole sign-off run:
+                                                                       SIGNOFF OPEN
+R107   final     the ECO of section 5 on R98's routed database         whole sign-off run
+                                                                       stopped by memory;
+                                                                       gatesim and mutants
+                                                                       not run to the end
 ====== ========= ===================================================== ==========================
 
 3 Read clocks on the nearest leaf (R100, R101)

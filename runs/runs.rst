@@ -174,6 +174,8 @@ R104 As R99, through detailed route              Route  n/a     n/a    n/a     1
 R105 Final revision, R99's tree, margin          Groute -2.123  -132.9 -0.777  18,871   n/a     n/a
 R106 R97's routed base, busy flag by ECO         Final  +0.026  0.0    -0.030  n/a      0       1,270,184
 R107 R98's routed final, busy flag by ECO        Final  -1.117  -38.5  -0.030  n/a      2       n/a
+R108 R97's routed base, layout ECO               Final  +0.014  0.0    -0.035  n/a      0       1,270,184
+R109 R98's routed final, layout and hold ECO     Final  -0.112  -1.9   -0.034  n/a      0       n/a
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -287,3 +289,8 @@ The runs that decided something have records of their own:
   R107), with their whole sign-off runs in ``r106_signoff_excerpt.txt`` and
   ``r107_signoff_excerpt.txt`` and the DEF comparison in
   ``r107_compare_def.txt``.
+* ``r108_layout_eco.rst``: R108 and R109, both revisions' routed databases
+  of R97 and R98 through one ECO stage for the busy term, the limits and
+  setup, with the trials R108a to R109f, their whole sign-off runs in
+  ``r108_signoff_excerpt.txt`` and ``r109_signoff_excerpt.txt`` and the DEF
+  comparison in ``r109_compare_def.txt``.

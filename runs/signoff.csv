@@ -1,30 +1,30 @@
 name,figure,value
 tdec,bench_frame_cycles,3451
-tdec,cell_area_um2,1.50147e+06
+tdec,cell_area_um2,1.50165e+06
 tdec,core_area_um2,5.84878e+06
 tdec,die_area_um2,5.84878e+06
 tdec,excepted_endpoints,588
 tdec,exceptions,15
-tdec,hold_slack_ns,0.065844
+tdec,hold_slack_ns,0.062772
 tdec,max_delays_ns,68.518
 tdec,period_ns,9.259
-tdec,power_mw,270.271
-tdec,setup_slack_ns,0.152893
+tdec,power_mw,270.241
+tdec,setup_slack_ns,0.154357
 tdec,synth_cells,97973
 tdec,timed_endpoints,121571
-tdec,wire_length_um,7.15463e+06
+tdec,wire_length_um,7.14902e+06
 tdec_final,bench_frame_cycles,3451
-tdec_final,cell_area_um2,1.55966e+06
-tdec_final,cell_growth,1.124
+tdec_final,cell_area_um2,1.56238e+06
+tdec_final,cell_growth,1.13175
 tdec_final,core_area_um2,5.84878e+06
 tdec_final,die_area_um2,5.84878e+06
 tdec_final,excepted_endpoints,588
 tdec_final,exceptions,15
-tdec_final,hold_slack_ns,0.046625
+tdec_final,hold_slack_ns,0.033866
 tdec_final,max_delays_ns,68.518
 tdec_final,period_ns,9.259
-tdec_final,power_mw,271.879
-tdec_final,setup_slack_ns,-1.05178
-tdec_final,synth_cells,111185
+tdec_final,power_mw,272.043
+tdec_final,setup_slack_ns,-0.14232
+tdec_final,synth_cells,111952
 tdec_final,timed_endpoints,122461
-tdec_final,wire_length_um,7.03516e+06
+tdec_final,wire_length_um,7.02414e+06
