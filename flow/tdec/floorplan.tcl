@@ -334,6 +334,16 @@ if {$block_pin_channels} {
                           [expr {round($y0 * $dbu)}] [expr {round($engine_x * $dbu)}] [expr {round($y1 * $dbu)}]]
         $blockage setSoft
     }
+    # The west edge channel carries the symbol ports' wires and column A's
+    # pin wires north and south to the strip. Beside the lane rows and the
+    # channels between them it is blocked too: a cell there wires to the
+    # engine region only along the channel, over those wires' tracks.
+    set west_x1 [expr {round($column_x([lindex $lane_columns 0]) * $dbu)}]
+    foreach {y0 y1} [list 0.0 $strip_bottom $strip_top $core_height] {
+        if {$y1 <= $y0} continue
+        set blockage [odb::dbBlockage_create $block 0 [expr {round($y0 * $dbu)}] $west_x1 [expr {round($y1 * $dbu)}]]
+        $blockage setSoft
+    }
 }
 
 # The strip holds the engine logic that the engine region cannot, and its

@@ -110,7 +110,10 @@ set band_x1     [expr {round([lindex $frozen_outline 0] * $dbu)}]
 set band_y1     [expr {$keep_out_y1 + round($keep_out_margin_y * $dbu)}]
 
 # The taps in the band stay, so each row's part of the band is blocked
-# between them
+# between them. A gap before a tap that is narrower than the kit's nwell
+# spacing (1.27 um, rule nwell.2a) is left open: blocked, it would stay
+# empty after fill, between two cells' nwells.
+set least_gap [expr {round(1.27 * $dbu)}]
 set band_taps {}
 foreach tap [$block getInsts] {
     if {[[$tap getMaster] getName] ne $tap_cell} continue
@@ -131,7 +134,7 @@ foreach row [$block getRows] {
     set x $band_x0
     foreach edge [lsort -integer -index 0 $edges] {
         lassign $edge tap_x0 tap_x1
-        if {$tap_x0 > $x} { odb::dbBlockage_create $block $x [$box yMin] $tap_x0 [$box yMax] }
+        if {$tap_x0 - $x >= $least_gap} { odb::dbBlockage_create $block $x [$box yMin] $tap_x0 [$box yMax] }
         set x [expr {max($x, $tap_x1)}]
     }
     if {$x_end > $x} { odb::dbBlockage_create $block $x [$box yMin] $x_end [$box yMax] }
