@@ -4,7 +4,7 @@
 
 DESIGN_TOP   := tdec
 BUILD        ?= build/tdec
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 .DEFAULT_GOAL := place
 
