@@ -57,8 +57,11 @@ else
 # Final revision
 # ---------------------------------------------------------------------------
 
+# The final revision's engine region is full, so the limits stage moves a
+# driver that it sizes up as far as 30 um and sizes in two passes, the
+# second on the route of the first (R109)
 FINAL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(FINAL_BUILD) FINAL_BASE=$(FINAL_BASE) FINAL_START=$(FINAL_START) \
-             BUILD_FINAL=$(BUILD_FINAL) DESIGN_FILES='$(addprefix $(BUILD_FINAL)/,$(DESIGN_FILES))'
+             BUILD_FINAL=$(BUILD_FINAL) DESIGN_FILES='$(addprefix $(BUILD_FINAL)/,$(DESIGN_FILES))' ECO_MOVE_REACH=30 ECO_LIMIT_PASSES=2
 
 # Copy and patch, synthesis as in the base, the frozen floorplan, then the
 # base's own stages from scan replacement on
@@ -77,19 +80,7 @@ final-function:
 	signoff run signoff/$(DESIGN_TOP)_final.toml --only lock --out build/signoff/$(DESIGN_TOP)_final-lock
 	cd $(BUILD_FINAL) && signoff run signoff/$(DESIGN_TOP)_final.toml --only design,bench -j $(FLOW_THREADS)
 
-# The busy flag's frame_received term as an ECO on a routed database of
-# the final revision before it (ECO_FROM), as busy-eco and layout-eco do for
-# the base
-busy-eco-final:
-	$(FINAL_MAKE) busy-eco ECO_FROM=$(abspath $(ECO_FROM))
-
-layout-eco-final:
-	$(FINAL_MAKE) layout-eco ECO_FROM=$(abspath $(ECO_FROM)) ECO_MOVE_REACH=30 ECO_LIMIT_PASSES=2
-
-hold-eco-final:
-	$(FINAL_MAKE) hold-eco
-
-.PHONY: final-revision final-function busy-eco-final layout-eco-final hold-eco-final
+.PHONY: final-revision final-function
 
 endif
 

@@ -2,13 +2,13 @@
 # eco_hold.tcl : delay cells at the last hold misses of a routed database
 # ===========================================================================
 
-# The layout ECO's setup repair may leave a few hold ends short, where its
-# hold repair moved too many cells in the final revision's engine region
-# (R109f). This stage puts one delay cell before the data pin of each end
-# whose hold slack under the sign-off aim is under its corner's floor and
-# whose setup slack at slow leaves room for it,
-# routes the changed nets, and fails unless the result routes as cleanly as
-# its input.
+# The setup repair of the limits stage may leave a few hold ends short,
+# where its hold repair moved too many cells in the final revision's engine
+# region (R109f). This stage puts one delay cell before the data pin of each
+# end whose hold slack under the sign-off aim is under its corner's floor
+# and whose setup slack at slow leaves room for it, and routes the changed
+# nets. Its input is written first and stands as the stage's result where
+# no end is short, or where the change does not route as cleanly as it.
 
 source flow/tdec/config.tcl
 source flow/common/route_finish.tcl
@@ -41,8 +41,12 @@ set hold_floors {slow -0.040 fast -0.040}
 set setup_room   0.500
 set delay_cell   sky130_fd_sc_hd__dlygate4sd1_1
 
+# Extraction drops the router's patches, so the input is written first
+source flow/common/save.tcl
+
 set drc_category [$block findMarkerCategory eco_final]
-if {$drc_category eq "NULL"} { error "the database holds no router check of an ECO stage (eco_final)" }
+if {$drc_category eq "NULL"} { set drc_category [$block findMarkerCategory route_final] }
+if {$drc_category eq "NULL"} { error "the routed database holds no router check" }
 set drc_before     [$drc_category getMarkerCount]
 set antenna_before [check_antennas -report_file $reports/eco_hold_antennas_before.txt]
 
@@ -64,7 +68,6 @@ set summary [open $reports/eco_hold_summary.txt w]
 if {![llength $ends]} {
     puts $summary "No hold end under the floors ($hold_floors): the database is written unchanged"
     close $summary
-    source flow/common/save.tcl
     exit
 }
 set fill_removed [remove_fill $block]
@@ -115,10 +118,12 @@ puts $summary [format "%-36s %d" "Unrouted nets" [llength $unrouted]]
 foreach corner {slow fast} {
     puts $summary [format "%-36s %.3f ns, %.3f ns" "Setup, hold WNS $corner" [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
-close $summary
-
 if {$drc_count > $drc_before || $antenna_count > $antenna_before || [llength $unrouted]} {
-    error "the change did not route as cleanly as its database: $drc_count router violations, $antenna_count antenna violations, [llength $unrouted] unrouted nets"
+    puts $summary "Rejected: the change did not route as cleanly as the input; the input is the stage's result"
+    close $summary
+    puts "Hold stage rejected, the input is the stage's result"
+    exit
 }
+close $summary
 
 source flow/common/save.tcl

@@ -46,9 +46,18 @@ MACRO_GDS    := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE   ?= python3
 
+# How far the limits stage may move a cell that it sizes up (um, 0 in
+# place) and how many passes of sizing it makes; the final revision sets
+# both (final.mk)
+ECO_MOVE_REACH   ?= 0
+ECO_LIMIT_PASSES ?= 1
+export ECO_MOVE_REACH ECO_LIMIT_PASSES
+
 $(eval $(call stamp,route,$(BUILD)/groute.odb $(FLOW_CORNERS) flow/common/route_finish.tcl flow/tdec/detail_route.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
 $(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/clock_report.tcl flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/antenna_pins.tcl flow/common/antenna_pins_check.tcl flow/common/cell_changes.tcl flow/tdec/eco.tcl tools/hooks/extraction.tcl tools/hooks/routed_repair.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS) $(FLOW_ROUTE_ITERATIONS)))
-$(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/common/extraction.tcl flow/tdec/final.tcl tools/hooks/extraction.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,limits,$(BUILD)/eco.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/cell_changes.tcl flow/tdec/eco_limits.tcl tools/hooks/extraction.tcl tools/hooks/routed_setup.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS) $(ECO_MOVE_REACH) $(ECO_LIMIT_PASSES)))
+$(eval $(call stamp,hold,$(BUILD)/limits.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/route_finish.tcl flow/common/extraction.tcl flow/common/cell_changes.tcl flow/tdec/eco_hold.tcl tools/hooks/extraction.tcl tools/hooks/signoff_aim.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,final,$(BUILD)/hold.odb $(FLOW_CORNERS) $(RCX_MAX) $(RCX_MIN) flow/common/paths.tcl flow/common/clock_report.tcl flow/common/extraction.tcl flow/tdec/final.tcl tools/hooks/extraction.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/tdec/merge_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN_TOP)))
 
 $(BUILD)/route.odb: $(STAMPS)/route.sum
@@ -59,8 +68,19 @@ $(BUILD)/route.odb: $(STAMPS)/route.sum
 $(BUILD)/eco.odb: $(STAMPS)/eco.sum
 	$(call layout_stage,eco,flow/tdec/eco.tcl,$(BUILD)/route.odb)
 
+# Sizing and buffers for the limits, and setup repair, on the routed
+# database of the ECO stage, or its database unchanged where nothing fails
+# (eco_limits.tcl)
+$(BUILD)/limits.odb: $(STAMPS)/limits.sum
+	$(call layout_stage,limits,flow/tdec/eco_limits.tcl,$(BUILD)/eco.odb)
+
+# Delay cells at the hold ends that the limits stage left short
+# (eco_hold.tcl)
+$(BUILD)/hold.odb: $(STAMPS)/hold.sum
+	$(call layout_stage,hold,flow/tdec/eco_hold.tcl,$(BUILD)/limits.odb)
+
 $(BUILD)/final.odb: $(STAMPS)/final.sum
-	$(call layout_stage,final,flow/tdec/final.tcl,$(BUILD)/eco.odb)
+	$(call layout_stage,final,flow/tdec/final.tcl,$(BUILD)/hold.odb)
 
 $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -70,39 +90,14 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	  --output $@ --report $(BUILD)/reports/gds_summary.txt > $(BUILD)/logs/gds.log 2>&1 || { tail -n 5 $(BUILD)/logs/gds.log; exit 1; }
 	cat $(BUILD)/reports/gds_summary.txt
 
-# The busy flag's frame_received term as an ECO on a routed database of the
-# RTL before it (ECO_FROM), written as this build's ECO stage: busy-eco
-# made R106 and R107 at commit d3a23dd; layout-eco adds repeaters to the
-# term, sizing for the limits and setup repair (eco_layout.tcl)
-busy-eco:
-	@test -s "$(ECO_FROM)" || { echo "ECO_FROM names no routed database"; exit 1; }
-	$(call layout_stage,eco,flow/tdec/eco_busy.tcl,$(ECO_FROM))
+route:  $(BUILD)/route.odb
+eco:    $(BUILD)/eco.odb
+limits: $(BUILD)/limits.odb
+hold:   $(BUILD)/hold.odb
+final:  $(BUILD)/final.odb $(BUILD)/netlist/final.v
+gds:    $(BUILD)/final.gds
 
-# How far the ECO may move a cell that it sizes up (um, 0 in place) and how
-# many passes of sizing it makes; the final revision's target sets both
-ECO_MOVE_REACH   ?= 0
-ECO_LIMIT_PASSES ?= 1
-export ECO_MOVE_REACH ECO_LIMIT_PASSES
-
-layout-eco:
-	@test -s "$(ECO_FROM)" || { echo "ECO_FROM names no routed database"; exit 1; }
-	$(call layout_stage,eco,flow/tdec/eco_layout.tcl,$(ECO_FROM))
-
-# Delay cells at the hold ends that the layout ECO left short, on this
-# build's ECO database, which it writes again (eco_hold.tcl)
-hold-eco:
-	@test -s $(BUILD)/eco.odb || { echo "$(BUILD) holds no ECO database"; exit 1; }
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	FLOW_OUTPUT=$(BUILD)/eco FLOW_REPORTS=$(BUILD)/reports FLOW_THREADS=$(FLOW_THREADS) \
-	FLOW_SDC=$(FUNC_SDC) FLOW_INPUT_DB=$(BUILD)/eco.odb \
-	$(call layout,$(BUILD)/logs/eco_hold,flow/tdec/eco_hold.tcl)
-
-route: $(BUILD)/route.odb
-eco:   $(BUILD)/eco.odb
-final: $(BUILD)/final.odb $(BUILD)/netlist/final.v
-gds:   $(BUILD)/final.gds
-
-.PHONY: route eco final gds busy-eco layout-eco hold-eco
+.PHONY: route eco limits hold final gds
 
 # ---------------------------------------------------------------------------
 # Routed check
@@ -116,17 +111,17 @@ define check_routed
 	  CHECK_DRC_AREA="$(5)" $(call layout,$(4)/check_routed,checks/check_routed.tcl)
 endef
 
-check-routed: $(BUILD)/eco.odb
-	$(call check_routed,$(BUILD)/eco.def,$(FUNC_SDC),signoff/pending,$(BUILD)/reports)
+check-routed: $(BUILD)/hold.odb
+	$(call check_routed,$(BUILD)/hold.def,$(FUNC_SDC),signoff/pending,$(BUILD)/reports)
 
 # A copy with one planted fault for each gate, and an empty pending list,
 # must fail on every gate. The router's checker looks only at the area of
 # the planted wire, where the keep-out leaves no other metal.
-check-routed-fault: $(BUILD)/eco.odb
+check-routed-fault: $(BUILD)/hold.odb
 	@mkdir -p $(ROUTED_FAULT)
-	python3 checks/plant_route_fault.py --def $(BUILD)/eco.def --sdc $(FUNC_SDC) --output $(ROUTED_FAULT)
+	python3 checks/plant_route_fault.py --def $(BUILD)/hold.def --sdc $(FUNC_SDC) --output $(ROUTED_FAULT)
 	: > $(ROUTED_FAULT)/pending
-	! $(call check_routed,$(ROUTED_FAULT)/$(notdir $(BUILD)/eco.def),$(ROUTED_FAULT)/$(notdir $(FUNC_SDC)),$(ROUTED_FAULT)/pending,$(ROUTED_FAULT),$$(cat $(ROUTED_FAULT)/drc_area))
+	! $(call check_routed,$(ROUTED_FAULT)/$(notdir $(BUILD)/hold.def),$(ROUTED_FAULT)/$(notdir $(FUNC_SDC)),$(ROUTED_FAULT)/pending,$(ROUTED_FAULT),$$(cat $(ROUTED_FAULT)/drc_area))
 	grep -q '^     constraint .*planted_no_such_port' $(ROUTED_FAULT)/check_routed.txt
 	grep -q '^     unconstrained sym_ready$$' $(ROUTED_FAULT)/check_routed.txt
 	grep -q '^     macro .*u_sym_mem_1.u_sram:off-grid$$' $(ROUTED_FAULT)/check_routed.txt

@@ -1,18 +1,17 @@
 # ===========================================================================
-# eco_layout.tcl : the busy flag's term, limits and setup on a routed database
+# eco_limits.tcl : limits and setup on the routed database of the ECO stage
 # ===========================================================================
 
-# One ECO on a routed database of the RTL before the busy flag took
-# frame_received (ECO_FROM):
-#   1. the flag's register takes the OR of its old input and frame_received,
-#      whose new branch is driven by a chain of repeaters;
-#   2. the drivers of nets over a slew or capacitance limit at the slow
+# A stage after the routed repair of eco.tcl:
+#   1. the drivers of nets over a slew or capacitance limit at the slow
 #      corner are sized up, or moved, or given a buffer, with the scan
 #      inputs free, as sign-off reads them, and cells at the router's
-#      violations beside the keep-out move out of its margin;
-#   3. where setup fails, the layout tool repairs it on the extracted routes
+#      violations beside the keep-out move out of its margin, and the wires
+#      of the nets at those violations are routed anew;
+#   2. where setup fails, the layout tool repairs it on the extracted routes
 #      by sizing, buffer removal and pin swaps (hook routed_setup.tcl).
-# The stage fails unless the result routes as cleanly as its input.
+# Its input is written first and stands as the stage's result where nothing
+# fails, or where the changes do not route as cleanly as the input.
 
 source flow/tdec/config.tcl
 source flow/common/route_finish.tcl
@@ -39,9 +38,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repeaters of the new branch: the cell and the longest wire that one drives
-set repeater_cell    sky130_fd_sc_hd__buf_4
-set repeater_reach   400.0
 # Rounds of sizing for the limits, one size step a round
 set limit_rounds     4
 
@@ -55,11 +51,14 @@ proc note {label value} {
 # Before
 # ---------------------------------------------------------------------------
 
+# Extraction drops the router's patches, so the input is written first
+source flow/common/save.tcl
+
 set drc_category [$block findMarkerCategory eco_final]
 if {$drc_category eq "NULL"} { set drc_category [$block findMarkerCategory route_final] }
 if {$drc_category eq "NULL"} { error "the routed database holds no router check" }
 set drc_before     [$drc_category getMarkerCount]
-set antenna_before [check_antennas -report_file $reports/eco_layout_antennas_before.txt]
+set antenna_before [check_antennas -report_file $reports/eco_limits_antennas_before.txt]
 
 # Nets at the router's violations, whose wires are taken out and routed anew
 set violation_nets {}
@@ -77,57 +76,8 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 set parasitics_before [load_parasitics $::env(FLOW_OUTPUT)_before]
 note "Parasitics" $parasitics_before
 
-set fill_removed [remove_fill $block]
-set cells_before [cell_snapshot $block]
-global_route -start_incremental -allow_congestion
-
 # ---------------------------------------------------------------------------
-# 1. The busy flag's frame_received term
-# ---------------------------------------------------------------------------
-
-set flag     [$block findInst {u_frame_control.stat_busy$_DFF_PP0_}]
-set received [$block findNet u_front_end.frame_received]
-if {$flag eq "NULL" || $received eq "NULL"} { error "the database has no busy flag register or no frame_received net" }
-if {[$block findInst eco_busy_received] ne "NULL"} { error "the database already holds the change" }
-set source_inst [$block findInst {u_front_end.frame_received$_DFF_PP0_}]
-if {$source_inst eq "NULL"} { error "the database has no frame_received register" }
-set flag_input [[$flag findITerm D] getNet]
-
-set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__or2_2] eco_busy_received]
-set gate_output [odb::dbNet_create $block eco_busy_flag_next]
-[$flag findITerm D] disconnect
-[$flag findITerm D] connect $gate_output
-[$gate findITerm A] connect $flag_input
-[$gate findITerm X] connect $gate_output
-$gate setLocation {*}[$flag getLocation]
-$gate setPlacementStatus PLACED
-
-# Repeaters on the straight line from the frame_received register to the
-# gate, the first beside the register, so that its output sees one input
-lassign [$source_inst getLocation] x0 y0
-lassign [$flag getLocation] x1 y1
-set dbu [$block getDbUnitsPerMicron]
-set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-set repeaters [expr {max(1, int(ceil($length / $repeater_reach)))}]
-set branch $received
-set chain {}
-for {set i 0} {$i < $repeaters} {incr i} {
-    set repeater [odb::dbInst_create $block [$db findMaster $repeater_cell] eco_busy_repeater_$i]
-    set out_net  [odb::dbNet_create $block eco_busy_received_$i]
-    [$repeater findITerm A] connect $branch
-    [$repeater findITerm X] connect $out_net
-    set share [expr {double($i) / $repeaters}]
-    $repeater setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
-    $repeater setPlacementStatus PLACED
-    lappend chain [$repeater getName]
-    set branch $out_net
-}
-[$gate findITerm B] connect $branch
-note "Busy term" "or2_2 eco_busy_received, [llength $chain] repeaters over [format %.0f $length] um"
-connect_supplies $block
-
-# ---------------------------------------------------------------------------
-# 2. Limits at the slow corner
+# 1. Limits at the slow corner
 # ---------------------------------------------------------------------------
 
 # Pins over a limit at a corner, from the timer's report, with their values
@@ -287,7 +237,6 @@ set sized    [dict create]
 set buffered [dict create]
 set unsized  [dict create]
 set destroyed 0
-set pass_before $cells_before
 
 # No cell goes into the keep-out or within the final revision's margin of it
 # (six sites west, two rows north, which its frozen floorplan blocks)
@@ -296,6 +245,27 @@ set core [$block getCoreArea]
 set avoid_boxes [list [list \
     [expr {[$core xMax] - round(($keep_out_size + [lindex $keep_out_margin 0]) * $dbu)}] [$core yMin] \
     [$core xMax] [expr {[$core yMin] + round(($keep_out_size + [lindex $keep_out_margin 1]) * $dbu)}]]]
+
+# Nothing to do where no pin is over the aim, setup is met and the router
+# left no violation
+set_max_transition $slew_aim [current_design]
+set pins_over_aim [dict size [dict merge [limit_pins max_slew slow] [limit_pins max_capacitance slow]]]
+set_max_transition 0.75 [current_design]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set setup_before [worst_slack -max -scene slow]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+note "Pins over the aim, setup WNS at slow" [format "%d, %.3f ns" $pins_over_aim $setup_before]
+if {!$pins_over_aim && $setup_before >= 0 && ![llength $violation_nets]} {
+    set out [open $reports/eco_limits_summary.txt w]
+    puts $out "No pin over the slew aim or a capacitance limit, setup met and no router violation: the database is written unchanged"
+    close $out
+    exit
+}
+
+set fill_removed [remove_fill $block]
+set cells_before [cell_snapshot $block]
+set pass_before  $cells_before
+global_route -start_incremental -allow_congestion
 
 for {set pass 1} {$pass <= $limit_passes} {incr pass} {
     if {$pass > 1} {
@@ -409,14 +379,14 @@ for {set pass 1} {$pass <= $limit_passes} {incr pass} {
     if {$pass == 1} { set nets [concat $nets $violation_nets] }
     incr destroyed [destroy_wires $block $nets]
     global_route -end_incremental -allow_congestion
-    route_pass $reports/eco_layout_drc_pass$pass.rpt
+    route_pass $reports/eco_limits_drc_pass$pass.rpt
     if {![llength [dict get $changes added]] && ![llength [dict get $changes resized]] && ![llength [dict get $changes moved]]} break
 }
 
 note "Limit pins under the aim, by round" [join $limit_history /]
 note "Drivers sized up, nets buffered" "[dict size $sized], [dict size $buffered]"
 note "Pins or drivers left as they are" [dict size $unsized]
-set out [open $reports/eco_layout_unsized.txt w]
+set out [open $reports/eco_limits_unsized.txt w]
 dict for {name reason} $unsized { puts $out "$name: $reason" }
 close $out
 set changes [compare_snapshots $cells_before [cell_snapshot $block]]
@@ -425,7 +395,7 @@ note "Wires taken out" "$destroyed ([llength $violation_nets] nets at router vio
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ---------------------------------------------------------------------------
-# 3. Setup on the extracted routes
+# 2. Setup on the extracted routes
 # ---------------------------------------------------------------------------
 
 set parasitics [load_parasitics $::env(FLOW_OUTPUT)_edited]
@@ -442,11 +412,11 @@ if {$setup_edited < 0 && [info exists ::env(FLOW_HOOKS)] && [file exists $::env(
 place_fill $block
 check_keep_out $block
 connect_supplies $block
-route_pass $reports/eco_layout_drc_fill.rpt
-set antenna_history [route_antenna_rounds $reports eco_layout]
-set antenna_count [check_antennas -report_file $reports/eco_layout_antennas.txt]
+route_pass $reports/eco_limits_drc_fill.rpt
+set antenna_history [route_antenna_rounds $reports eco_limits]
+set antenna_count [check_antennas -report_file $reports/eco_limits_antennas.txt]
 note "Antenna rounds" [join $antenna_history /]
-drt::check_drc -output_file $reports/eco_layout_drc.rpt -marker_name eco_final
+drt::check_drc -output_file $reports/eco_limits_drc.rpt -marker_name eco_final
 
 set drc_count [[$block findMarkerCategory eco_final] getMarkerCount]
 set unrouted  [unrouted_nets $block]
@@ -466,7 +436,7 @@ foreach {kind left} [list slew $slew_left capacitance $cap_left] {
     }
     note "Pins over $kind (slow), worst" "[dict size $left], $worst"
 }
-set out [open $reports/eco_layout_limit_pins.txt w]
+set out [open $reports/eco_limits_limit_pins.txt w]
 dict for {pin value} [dict merge $slew_left $cap_left] { puts $out "$pin $value" }
 close $out
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -484,12 +454,12 @@ foreach kind {added resized moved rewired removed} {
     note "Cells $kind" [llength [dict get $changes $kind]]
 }
 
-set out [open $reports/eco_layout_summary.txt w]
+set out [open $reports/eco_limits_summary.txt w]
 foreach {label value} $summary_rows {
     puts $out [format "%-36s %s" $label $value]
 }
 close $out
-set out [open $reports/eco_layout_cells.txt w]
+set out [open $reports/eco_limits_cells.txt w]
 foreach kind {added resized moved rewired removed} {
     foreach name [dict get $changes $kind] {
         puts $out "$kind $name"
@@ -497,8 +467,14 @@ foreach kind {added resized moved rewired removed} {
 }
 close $out
 
+# The changes stand only where they route as cleanly as the input, which
+# was written at the start and otherwise stays the stage's result
 if {$drc_count > $drc_before || $antenna_count > $antenna_before || [llength $unrouted]} {
-    error "the change did not route as cleanly as its database: $drc_count router violations, $antenna_count antenna violations, [llength $unrouted] unrouted nets"
+    set out [open $reports/eco_limits_summary.txt a]
+    puts $out "Rejected: the changes did not route as cleanly as the input ($drc_count router violations, $antenna_count antenna violations, [llength $unrouted] unrouted nets); the input is the stage's result"
+    close $out
+    puts "ECO: rejected, the input is the stage's result"
+    exit
 }
 
 source flow/common/save.tcl
