@@ -5,7 +5,7 @@
 # Sizing, buffer removal and pin swaps only, with no limit or hold repair:
 # the final revision's engine region is so full that rounds which added
 # buffers there did not route (R98, R101), and the limits are sized by the
-# ECO script itself. Without -all_gains the tool made no round on R109a,
+# limits stage itself. Without -all_gains the tool made no round on R109a,
 # its setup being too far from met; with hold repair as well (R109f) it
 # added and moved about 1,100 cells and setup came out 0.4 ns worse.
 repair_routed_timing -rounds 4 -skip_design -skip_hold -all_gains \
