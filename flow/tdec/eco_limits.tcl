@@ -28,6 +28,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_REPORTS)
 set block   [ord::get_db_block]
 set db      [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
 
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/signoff_aim.tcl]} {
     source $::env(FLOW_HOOKS)/signoff_aim.tcl
