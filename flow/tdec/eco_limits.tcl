@@ -415,8 +415,32 @@ check_keep_out $block
 connect_supplies $block
 route_pass $reports/eco_limits_drc_fill.rpt
 set antenna_history [route_antenna_rounds $reports eco_limits]
-set antenna_count [check_antennas -report_file $reports/eco_limits_antennas.txt]
 note "Antenna rounds" [join $antenna_history /]
+
+# Where the router leaves a knot, such as at an SRAM's corner, the nets at
+# its violations lose their wires and are routed again from new guides, up
+# to three times, as long as each try leaves fewer violations
+set knot_history {}
+for {set try 1} {$try <= 3} {incr try} {
+    drt::check_drc -output_file $reports/eco_limits_drc_knots_$try.rpt -marker_name eco_knots_$try
+    set category [$block findMarkerCategory eco_knots_$try]
+    set count [$category getMarkerCount]
+    lappend knot_history $count
+    if {!$count || ($try > 1 && $count >= [lindex $knot_history end-1])} break
+    set knot_nets {}
+    foreach marker [$category getAllMarkers] {
+        foreach source [$marker getSources] {
+            if {[catch {$source getSigType} type] || $type in {POWER GROUND}} continue
+            if {[lsearch -exact $knot_nets [$source getName]] < 0} { lappend knot_nets [$source getName] }
+        }
+    }
+    global_route -start_incremental -allow_congestion
+    destroy_wires $block $knot_nets
+    global_route -end_incremental -allow_congestion
+    route_pass $reports/eco_limits_drc_knots_route_$try.rpt
+}
+note "Router violations before each knot try" [join $knot_history /]
+set antenna_count [check_antennas -report_file $reports/eco_limits_antennas.txt]
 drt::check_drc -output_file $reports/eco_limits_drc.rpt -marker_name eco_final
 
 set drc_count [[$block findMarkerCategory eco_final] getMarkerCount]
