@@ -103,6 +103,31 @@ check_keep_out $block
 connect_supplies $block
 route_pass $reports/eco_hold_drc_fill.rpt
 set antenna_history [route_antenna_rounds $reports eco_hold]
+
+# Where diodes did not mend a net, its wires are taken out and routed again
+# from new guides, up to twice, as long as each try leaves fewer such nets
+set antenna_tries {}
+for {set try 1} {$try <= 3} {incr try} {
+    set report_file $reports/eco_hold_antennas_reroute_$try.txt
+    set count [check_antennas -report_file $report_file]
+    lappend antenna_tries $count
+    if {!$count || $try == 3 || ($try > 1 && $count >= [lindex $antenna_tries end-1])} break
+    set antenna_nets {}
+    set net_name ""
+    set in [open $report_file r]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} { set net_name [string map {\\ ""} $name] }
+        if {$net_name ne "" && [string match *VIOLATED* $line] && [lsearch -exact $antenna_nets $net_name] < 0} {
+            lappend antenna_nets $net_name
+        }
+    }
+    close $in
+    if {![llength $antenna_nets]} { error "antenna violations counted but no net read from $report_file" }
+    global_route -start_incremental -allow_congestion
+    destroy_wires $block $antenna_nets
+    global_route -end_incremental -allow_congestion
+    route_pass $reports/eco_hold_drc_antenna_reroute_$try.rpt
+}
 set antenna_count [check_antennas -report_file $reports/eco_hold_antennas.txt]
 drt::check_drc -output_file $reports/eco_hold_drc.rpt -marker_name eco_final
 set drc_count [[$block findMarkerCategory eco_final] getMarkerCount]
@@ -114,6 +139,7 @@ puts $summary [format "%-36s %d of %d ends under the floors (%s)" "Delay cells" 
 puts $summary [format "%-36s %d" "Wires taken out" $destroyed]
 puts $summary [format "%-36s %d before, %d after" "Router violations" $drc_before $drc_count]
 puts $summary [format "%-36s %d before, %d after" "Antenna violations" $antenna_before $antenna_count]
+puts $summary [format "%-36s %s" "Antenna nets before each reroute" [join $antenna_tries /]]
 puts $summary [format "%-36s %d" "Unrouted nets" [llength $unrouted]]
 foreach corner {slow fast} {
     puts $summary [format "%-36s %.3f ns, %.3f ns" "Setup, hold WNS $corner" [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
