@@ -44,7 +44,8 @@ endef
 
 # The views take the layout stages as they stand (as_built gives make -o on
 # their outputs, final.gds too), so the GDS is compared and copied on every
-# call: as a prerequisite of final.gds it stayed the old layout's (R108)
+# call: a prerequisite on final.gds, which as_built marks old, would never
+# copy a newer layout's
 $(HANDOFF)/tdec.gds: FORCE
 	@mkdir -p $(HANDOFF)
 	@test -s $(BUILD)/final.gds || { echo "$(BUILD) holds no final.gds"; exit 1; }
@@ -118,7 +119,7 @@ pin-table: $(BUILD)/final.def
 # ---------------------------------------------------------------------------
 
 # Outputs of a build's layout stages, which the views take as they stand
-LAYOUT_STAGES := floorplan scan pdn global_place stitch placed cts groute route eco final
+LAYOUT_STAGES := floorplan scan pdn global_place stitch placed cts groute route eco limits hold final
 as_built = $(foreach stage,$(LAYOUT_STAGES),-o $(1)/$(stage).odb -o $(1)/$(stage).def) \
            -o $(1)/final.gds -o $(1)/synth/$(DESIGN_TOP).v
 
