@@ -53,8 +53,12 @@ def read_def(path):
                 keep_out.append([int(word) for word in words if re.fullmatch(r"-?\d+", word)])
     if units is None or die is None or not pins:
         raise Unread(f"{path}: no units, die area or pins")
+    # The keep-out is the hard placement blockage that reaches the die's
+    # southeast corner; the final revision's frozen floorplan adds others
+    # in the keep-out's margin, inside the die
+    keep_out = [box for box in keep_out if die is not None and box[2] == die[2] and box[1] == die[1]]
     if len(keep_out) != 1:
-        raise Unread(f"{path}: {len(keep_out)} hard placement blockages, expected the keep-out alone")
+        raise Unread(f"{path}: {len(keep_out)} hard placement blockages at the die's southeast corner, expected the keep-out alone")
     scale = float(units)
     return {
         "size": ((die[2] - die[0]) / scale, (die[3] - die[1]) / scale),

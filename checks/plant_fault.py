@@ -21,8 +21,9 @@ def main(source, target):
     moved_x = int(column_a.group(1)) + 100000
     text = column_b.sub(lambda match: f"{match.group(1)}{moved_x}{match.group(3)}", text, count=1)
 
-    # Pin side: dec_valid moves from the east edge to the west edge
-    pin = re.compile(r"(- dec_valid \+ NET dec_valid.*?\+ PLACED \( )(\d+)( \d+ \) )(\w+)", re.S)
+    # Pin side: dec_valid moves from the east edge to the west edge. The
+    # final revision's frozen floorplan gives its pins as FIXED.
+    pin = re.compile(r"(- dec_valid \+ NET dec_valid.*?\+ (?:PLACED|FIXED) \( )(\d+)( \d+ \) )(\w+)", re.S)
     if not pin.search(text):
         sys.exit("plant_fault: pin dec_valid not found")
     text = pin.sub(lambda match: f"{match.group(1)}0{match.group(3)}E", text, count=1)

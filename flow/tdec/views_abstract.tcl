@@ -15,19 +15,22 @@ set output $::env(VIEW_OUTPUT)
 # Keep-out
 # ---------------------------------------------------------------------------
 
-# The keep-out is the block's only hard placement blockage
+# The keep-out is the hard placement blockage that reaches the die's
+# southeast corner. The final revision's frozen floorplan adds hard
+# blockages row by row in the keep-out's margin, west and north of it,
+# which stay inside the die.
+set die [$block getDieArea]
 set keep_out {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
+    if {[$box xMax] != [$die xMax] || [$box yMin] != [$die yMin]} continue
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $keep_out] != 1} { error "expected one hard blockage for the keep-out, found [llength $keep_out]" }
+if {[llength $keep_out] != 1} { error "expected one hard blockage at the southeast corner for the keep-out, found [llength $keep_out]" }
 lassign [lindex $keep_out 0] keep_x0 keep_y0 keep_x1 keep_y1
 
-set die [$block getDieArea]
-if {$keep_x1 != [$die xMax] || $keep_y0 != [$die yMin]
-    || $keep_x1 - $keep_x0 != round($keep_out_size * $dbu) || $keep_y1 - $keep_y0 != round($keep_out_size * $dbu)} {
+if {$keep_x1 - $keep_x0 != round($keep_out_size * $dbu) || $keep_y1 - $keep_y0 != round($keep_out_size * $dbu)} {
     error "hard blockage ($keep_x0 $keep_y0 $keep_x1 $keep_y1) is not the $keep_out_size um keep-out at the southeast corner"
 }
 
