@@ -16,14 +16,13 @@ which are asynchronous to each other, and two resets. The interface
 specification gives the behaviour at the ports.
 
 The block is **not signed off**. The views described here are built from
-the routed database of run R108: the layout of R97 (the flow of commit
-dc4621e) through the layout ECO of ``make layout-eco`` (commit 8310683),
-which adds the busy flag's ``frame_received`` term, so that it matches
-the RTL of commit c6051d5, and sizes the drivers of nets over the slew
-limit. Its final database has no router violation, no antenna violation
-by the router's count and no unrouted net. The views were made by ``make
-views`` on that database, called the views run below, and ``make
-check-views`` passed (31 checks). Every figure in these notes comes from
+the routed database of run R110, the base as the flow lays it out from
+synthesis (``make final gds``): route, the ECO stage, the limits stage
+and the hold stage on the routed database, then final timing and the GDS
+merge. Its final database has no router violation, no antenna violation
+and no unrouted net. The views were made by ``make views`` on that
+database, called the views run below, and ``make check-views`` passed (31
+checks). Every figure in these notes comes from
 the views run unless another run is named. Its misses stand in
 ``signoff/pending`` and in section 11. A chip that takes these views
 before sign-off must expect the timing model, the parasitics and the
@@ -85,19 +84,19 @@ feed point at each strap end that meets an edge).
 The specification's limit is a static drop of 3% per rail, with 5 mW for
 each SRAM. The block's share of that limit at chip level is for the chip
 to set, since the chip's own drop adds to it. With the feeds at the
-strap ends alone, the whole sign-off runs gave 9.56 mV (0.53%) on the
-worse rail for the base (R108), and 9.61 mV (0.53%) on VDD for the final revision
-(R109).
+strap ends alone, the whole sign-off runs gave 9.43 mV (0.52%) on the
+worse rail for the base (R110), and 10.0 mV (0.56%) on VDD for the final revision
+(R111).
 
 The power at the testbench's sustained workload, from the whole sign-off
-run of R108, is given below.
+run of R110, is given below.
 
 ======================== ==========
 Part                     Power mW
 ======================== ==========
-Total                    270.2
-SRAMs                    133.7
-Clock network            34.6
+Total                    264.9
+SRAMs                    133.8
+Clock network            32.9
 Leakage                  0.2
 ======================== ==========
 
@@ -120,17 +119,17 @@ give the earliest and latest SRAM clock pin against the flip-flops' mean.
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 Clock        Corner       Flip-flops Min ns Mean ns Max ns Skew ns SRAM min ns SRAM max ns
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
-``core_clk`` ss_100C_1v60 29,408     6.071  6.547   7.222  1.151   -0.464      0.213
-``hclk``     ss_100C_1v60 110        0.690  0.696   0.702  0.012   -           -
-``core_clk`` tt_025C_1v80 29,408     3.304  3.547   3.896  0.592   -0.211      0.138
-``hclk``     tt_025C_1v80 110        0.386  0.390   0.394  0.008   -           -
-``core_clk`` ff_n40C_1v95 29,408     2.157  2.312   2.498  0.341   -0.114      0.095
-``hclk``     ff_n40C_1v95 110        0.262  0.265   0.269  0.006   -           -
+``core_clk`` ss_100C_1v60 29,408     6.099  6.727   7.180  1.082   -0.529      0.399
+``hclk``     ss_100C_1v60 110        0.673  0.680   0.685  0.012   -           -
+``core_clk`` tt_025C_1v80 29,408     3.338  3.633   3.855  0.517   -0.251      0.222
+``hclk``     tt_025C_1v80 110        0.381  0.385   0.388  0.007   -           -
+``core_clk`` ff_n40C_1v95 29,408     2.196  2.367   2.497  0.301   -0.143      0.135
+``hclk``     ff_n40C_1v95 110        0.261  0.263   0.266  0.005   -           -
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 
 The plan's skew target for ``core_clk`` is 0.3 ns at the slow corner.
-The views run measured 1.151 ns over the flip-flops on the extracted
-wires, and the project's own check 0.504 ns over every clock pin on the
+The views run measured 1.082 ns over the flip-flops on the extracted
+wires, and the project's own check 0.359 ns over every clock pin on the
 delivered layout's tree with placement estimates, so the target is missed,
 and the miss stands in ``signoff/pending`` (clock-skew).
 
@@ -183,16 +182,16 @@ Setup slack, and recovery for the resets, is given first.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.264   2.605   3.460   24.705
-Symbol ready        3.491   4.266   4.589   27.932
-Decoded-bit ready   -0.038  2.271   3.072   24.903
-Decoded-bit outputs 1.309   2.895   3.674   26.250
-AHB-Lite inputs     7.105   8.441   8.939   27.105
-AHB-Lite outputs    6.558   8.090   8.690   26.558
-hresetn             6.615   7.875   8.332   19.952
-core_rst_n          4.995   7.085   7.845   15.266
-Scan inputs         4.404   6.291   6.845   26.145
-Scan outputs        -       -       -       24.647
+Symbol inputs       0.021   2.438   3.473   24.462
+Symbol ready        2.975   4.009   4.410   27.416
+Decoded-bit ready   0.034   2.263   3.193   24.975
+Decoded-bit outputs 1.752   3.347   3.848   26.693
+AHB-Lite inputs     6.752   8.312   8.871   26.752
+AHB-Lite outputs    6.440   8.067   8.678   26.440
+hresetn             4.913   7.016   7.729   20.564
+core_rst_n          3.018   5.947   7.091   15.685
+Scan inputs         4.348   6.111   6.789   26.089
+Scan outputs        -       -       -       24.433
 =================== ======= ======= ======= ========
 
 Hold slack, and removal for the resets, is given below.
@@ -200,16 +199,16 @@ Hold slack, and removal for the resets, is given below.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.928   0.337   0.130   0.928
-Symbol ready        0.316   0.144   -0.002  0.316
-Decoded-bit ready   0.812   0.308   0.142   0.812
-Decoded-bit outputs 0.493   0.217   0.193   0.493
-AHB-Lite inputs     0.619   0.275   0.144   0.619
-AHB-Lite outputs    0.895   0.420   0.247   0.895
-hresetn             0.446   0.268   0.176   0.446
-core_rst_n          -       -       -       1.918
-Scan inputs         0.865   0.279   0.129   0.865
-Scan outputs        -       -       -       0.497
+Symbol inputs       0.820   0.360   0.150   0.820
+Symbol ready        0.843   0.337   0.202   0.843
+Decoded-bit ready   0.561   0.285   0.138   0.561
+Decoded-bit outputs 0.473   0.225   0.167   0.473
+AHB-Lite inputs     0.591   0.240   0.117   0.591
+AHB-Lite outputs    0.910   0.421   0.236   0.910
+hresetn             0.404   0.188   0.135   0.404
+core_rst_n          -       -       -       1.450
+Scan inputs         0.509   0.254   0.137   0.509
+Scan outputs        -       -       -       0.782
 =================== ======= ======= ======= ========
 
 8 Scan
@@ -230,7 +229,11 @@ Chains       Clock      Flip-flops     Ports
 No chain crosses between the clocks, so the tester may shift the two
 domains with unrelated clocks. ``scan_out`` is low in the functional mode,
 and ``scan_mode`` drives the core's reset from ``core_rst_n`` directly.
-The shift-mode timing at the slow corner is given in section 7.
+The shift-mode timing at the slow corner is given in section 7. In the
+base (R110), one net of the ``scan_en`` tree in engine 1 drives 192 SCE
+pins, whose slew reaches 2.588 ns at ss against the limit of 0.75 ns; the
+shift-mode slack at the slow corner still passes sign-off, and the miss
+stands in ``signoff/pending`` (tdec:electrical).
 
 9 Revisions
 ===========
@@ -245,18 +248,19 @@ routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
 revision has about 15% more cells, all in the engines' subset trees, so
 its timing model, parasitics and netlist differ from the base's.
 
-The final revision's layout is run R109, R98's routed database on the
-base's frozen floorplan through the same layout ECO as the base (with
-cells free to move up to 30 um) and a stage that puts delay cells before
-four output-stream registers for hold. ``make compare-def`` found its
-die, core, pins and SRAMs identical to R108's. ``make views-final`` built
-its views from R109's final database in the same way as the base's, and
-``make check-views-final`` passed (31 checks). Its
-``core_clk`` arrives at a mean of 5.835 ns at ss with 1.365 ns
-of spread over the flip-flops, against 6.547 and 1.151 ns in the base, so
-a chip that takes both revisions must balance its tree to each. R109's
-layout has no router violation; its sign-off figures are those of
-section 11.
+The final revision's layout is run R111, laid out from synthesis of the
+patched RTL on the base's frozen floorplan by the same stages as the base
+(``make final-revision``), with the limits stage free to move cells up to
+30 um. Its limits and hold stages were rejected for the antenna nets their
+routes left, so its database is the ECO stage's. ``make compare-def``
+found its die, core, pins and SRAMs identical to R110's. ``make
+views-final`` built its views from R111's final database in the same way
+as the base's, and ``make check-views-final`` passed (31 checks). Its
+``core_clk`` arrives at a mean of 6.119 ns at ss with 1.985 ns of spread
+over the flip-flops, against 6.727 and 1.082 ns in the base, so a chip
+that takes both revisions must balance its tree to each. The views run of
+R111 reads setup -0.699 ns and hold -0.224 ns at ss inside the block;
+its sign-off figures are those of section 11.
 
 10 Views
 ========
@@ -289,7 +293,7 @@ File                            Contents
 10.2 How each view is made
 --------------------------
 
-Every view comes from the routed database of the ECO stage as the final
+Every view comes from the routed database of the hold stage as the final
 stage writes it (``final.odb``, ``final.def``, ``final.gds``), and each
 is made in a layout session of its own, as below.
 
@@ -347,38 +351,43 @@ is summarized below for each mode and corner, on its extracted parasitics.
 ===== ============ ============ ============ =========== ===========
 Mode  Corner       Setup WNS ns Setup TNS ns Hold WNS ns Hold TNS ns
 ===== ============ ============ ============ =========== ===========
-func  ss_100C_1v60 -0.038       -0.080       0.290       0.000
-func  tt_025C_1v80 1.884        0.000        0.057       0.000
-func  ff_n40C_1v95 2.561        0.000        -0.035      -0.037
-shift ss_100C_1v60 15.266       0.000        0.316       0.000
+func  ss_100C_1v60 0.020        0.000        0.025       0.000
+func  tt_025C_1v80 2.192        0.000        -0.009      -0.009
+func  ff_n40C_1v95 2.747        0.000        -0.008      -0.008
+shift ss_100C_1v60 15.685       0.000        0.025       0.000
 ===== ============ ============ ============ =========== ===========
 
 The functional mode at ss reads the mode's own constraints, with the
-driving cells of the inputs, and misses setup by 0.038 ns at the
-decoded-bit ready input (section 7). The corner session at ss, which
-leaves the driving cells out for the timing models, reads +0.028 ns, and
-sign-off reads +0.154 ns.
+driving cells of the inputs, and meets setup by 0.020 ns inside the block,
+with 0.021 ns at the symbol inputs and 0.034 ns at the decoded-bit ready
+input (section 7). The corner session at ss, which leaves the driving
+cells out for the timing models, reads +0.020 ns as well, and sign-off
+reads +0.127 ns. Hold inside the block reads -0.009 ns at tt and -0.008 ns
+at ff by the views run's extraction, where sign-off reads +0.113 and
++0.075 ns.
 
 The open items that bear on integration are listed below.
 
 ====================================== =====================================================
 Item                                   State
 ====================================== =====================================================
-Sign-off                               SIGNOFF OPEN on R108 with no failed check: clock pin
-                                       slew, 7 pins over the slew limit, 1 antenna net
-                                       and the die area goal (``signoff/pending``); setup
-                                       +0.154 ns at ss and hold +0.063 ns at ff by sign-off
-Setup at ss_100C_1v60                  Met by sign-off; the views run's mode session
-                                       misses by 0.038 ns at the decoded-bit ready input
-                                       (section 7)
+Sign-off                               R110: the whole run failed only on the pending row
+                                       of the antenna check, which R110 passes (the row is
+                                       removed); open are 912 pins over the slew limit at
+                                       ss (SCE pins behind the scan enable tree), clock pin
+                                       slew and the die area goal (``signoff/pending``);
+                                       setup +0.127 ns at ss, hold +0.075 ns at ff
+Setup at ss_100C_1v60                  Met by sign-off and by the views run (+0.020 ns)
 Hold                                   Met at every corner by sign-off; the views run
-                                       reads -0.035 ns inside the block at ff and -0.002
-                                       at the symbol ready output at ff (section 7)
+                                       reads -0.009 ns inside the block at tt and -0.008
+                                       at ff (this section); every port passes (section 7)
+Slew at the scan enable pins           Up to 2.588 ns at ss against 0.75 ns on SCE pins,
+                                       in both modes (section 8)
 ``core_clk`` skew                      Over the plan's 0.3 ns (section 5)
 Timing model of the shift mode         Not written; the models are of the functional mode
-Final revision                         R109: SIGNOFF OPEN with no failed check: setup
-                                       -0.142 ns at ss on 9 endpoints, 1,305 pins over
-                                       the slew limit and 1 over capacitance at ss, clock
-                                       pin slew 400 ps on 104 pins; hold +0.034 ns at ff,
-                                       no router violation, DRC and LVS clean
+Final revision                         R111: setup -0.458 ns at ss on 89 endpoints, hold
+                                       -0.133 ns at ff and -0.192 ns at ss, 3,176 pins
+                                       over the slew limit and 6 over capacitance at ss,
+                                       2 antenna nets, clock pin slew 653 ps on 60 pins,
+                                       port skew 0.692 ns; routing, DRC and LVS clean
 ====================================== =====================================================

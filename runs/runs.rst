@@ -176,6 +176,8 @@ R106 R97's routed base, busy flag by ECO         Final  +0.026  0.0    -0.030  n
 R107 R98's routed final, busy flag by ECO        Final  -1.117  -38.5  -0.030  n/a      2       n/a
 R108 R97's routed base, layout ECO               Final  +0.014  0.0    -0.035  n/a      0       1,270,184
 R109 R98's routed final, layout and hold ECO     Final  -0.112  -1.9   -0.034  n/a      0       n/a
+R110 Base from synthesis, limits, hold stages    Final  +0.020  0.0    -0.008  7,476    0       n/a
+R111 Final revision on R110's placed DEF         Final  -0.699  -31.3  -0.593  11,227   74      n/a
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -294,3 +296,8 @@ The runs that decided something have records of their own:
   setup, with the trials R108a to R109f, their whole sign-off runs in
   ``r108_signoff_excerpt.txt`` and ``r109_signoff_excerpt.txt`` and the DEF
   comparison in ``r109_compare_def.txt``.
+* ``r110_layout_from_synthesis.rst``: R110 and R111, both revisions laid
+  out from synthesis by the flow with the limits and hold stages, with
+  their whole sign-off runs in ``r110_signoff_excerpt.txt`` and
+  ``r111_signoff_excerpt.txt`` and the DEF comparison in
+  ``r111_compare_def.txt``.
