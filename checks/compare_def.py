@@ -246,7 +246,16 @@ def main():
     parser.add_argument("base")
     parser.add_argument("final")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the macros, repeated")
+    parser.add_argument("--labels", default="base,final",
+                        help="names of the two DEFs in the report, such as frozen,layout")
     args = parser.parse_args()
+    labels = args.labels.split(",")
+    if len(labels) != 2 or not all(labels):
+        parser.error("--labels takes two names")
+    names = dict(zip(("base", "final"), labels))
+
+    def relabel(line):
+        return re.sub(r"\bin (base|final)\b", lambda match: "in " + names[match.group(1)], line)
 
     try:
         blocks = block_masters(args.lef)
@@ -257,12 +266,12 @@ def main():
         return 1
 
     failures = compare(base, final)
-    print("Base   %s" % args.base)
-    print("Final  %s" % args.final)
+    print("%-6s %s" % (labels[0].capitalize(), args.base))
+    print("%-6s %s" % (labels[1].capitalize(), args.final))
     print("Die    %s um" % um([c for p in base["die"] for c in p]))
     print("Core   %s um" % um(base["core"]))
     print("")
-    print("%-10s %8s %8s %8s" % ("Compared", "Base", "Final", "Differ"))
+    print("%-10s %8s %8s %8s" % ("Compared", labels[0].capitalize(), labels[1].capitalize(), "Differ"))
     counts = {"die": (1, 1), "core": (1, 1), "pins": (len(base["pins"]), len(final["pins"])),
               "macros": (len(base["macros"]), len(final["macros"]))}
     for item, (in_base, in_final) in counts.items():
@@ -272,7 +281,7 @@ def main():
     total = sum(len(lines) for lines in failures.values())
     for item, lines in failures.items():
         for line in lines[:SHOWN]:
-            print(line)
+            print(relabel(line))
         if len(lines) > SHOWN:
             print("FAIL %s: %d more differences" % (item, len(lines) - SHOWN))
     if total:

@@ -7,7 +7,8 @@ RELEASE_SUMMARY := python3 checks/release_summary.py
 BASE_SIGNOFF    := build/signoff/$(DESIGN_TOP)
 FINAL_SIGNOFF   := build/signoff/$(DESIGN_TOP)_final
 
-RELEASE_CHECKS  := check-routed check-routed-fault check-routing check-routing-fault \
+RELEASE_CHECKS  := check-frozen check-frozen-fault \
+                   check-routed check-routed-fault check-routing check-routing-fault \
                    check-clocks check-clocks-fault check-floorplan check-floorplan-fault \
                    equiv-layout equiv-layout-fault equiv-merge-fault \
                    check-scan check-scan-fault check-xprop check-xprop-fault

@@ -21,6 +21,10 @@ set aspect_ratio         1.3
 set frozen_outline       {2756.78 2121.60}
 set keep_out_size        200.0
 
+# Outline, pins and SRAM places fixed at RTL freeze, as the delivered base
+# R110 has them (written by freeze_pins.py)
+set frozen_pins_def      flow/tdec/frozen_pins.def
+
 # Macro channels
 set channel_edge         40.0
 set channel_pins         40.0
