@@ -14,6 +14,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ---------------------------------------------------------------------------
 
+# The scan enable and reset trees of the stitch stage keep every buffer.
+# Setup repair otherwise removes some of them, since the scan enable is held
+# at 0 in the functional mode and no timed path holds them, and a tree net
+# then drives every sink of the buffers removed below it. Their nets stay
+# open to repair.
+set tree_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(scan_en_tree|reset_tree_[0-9]+)_buffer_} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr tree_buffers
+    }
+}
+if {!$tree_buffers} { error "the stitch stage left no tree buffer" }
+puts "Tree buffers kept from repair: $tree_buffers"
+
 # Every port meets one buffer of its own, ahead of the logic
 buffer_ports -inputs -outputs
 
