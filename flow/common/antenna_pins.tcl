@@ -202,6 +202,7 @@ proc pin_antenna_rounds {block reports prefix} {
     set rules [diode_side_rules $::env(TECH_LEF)]
     set diode_area [diode_diffusion_area $::env(CELL_LEF) $::diode_cell]
     set history {}
+    set last_ratios [dict create]
     set log [open $reports/${prefix}_open_antenna_rounds.txt w]
     for {set round 1} {1} {incr round} {
         set violations [open_antenna_check $block ${prefix}_$round]
@@ -213,17 +214,30 @@ proc pin_antenna_rounds {block reports prefix} {
         remove_fill $block
         global_route -start_incremental -allow_congestion
         set added {}
+        set rerouted {}
         set index 0
+        set ratios [dict create]
         foreach violation $violations {
             lassign $violation net_name pin_name layer ratio
             set net [find_by_report_name $block net $net_name]
+            dict set ratios $pin_name $ratio
+            # A pin whose ratio the last round's diodes left as it was sits
+            # on metal that the check does not join to them: its net's wires
+            # are taken out and routed again from new guides instead
+            if {[dict exists $last_ratios $pin_name] && abs([dict get $last_ratios $pin_name] - $ratio) < 0.01} {
+                puts $log "round $round: new route of $net_name, ratio at $pin_name unchanged by diodes ($layer, $ratio)"
+                if {[lsearch -exact $rerouted [$net getName]] < 0} { lappend rerouted [$net getName] }
+                continue
+            }
             if {![dict exists $rules $layer]} { error "no side-area rule with diodes for $layer" }
             set count [diodes_needed [dict get $rules $layer] $ratio $diode_area]
             puts $log "round $round: $count diodes at $pin_name ($net_name, $layer, ratio $ratio)"
             set added [concat $added [add_pin_diodes $block $pin_name $net $count ${round}_$index]]
             incr index
         }
-        place_diodes $block $added
+        set last_ratios $ratios
+        if {[llength $added]} { place_diodes $block $added }
+        if {[llength $rerouted]} { destroy_wires $block $rerouted }
         global_route -end_incremental
         route_pass $reports/${prefix}_drc_open_antenna_$round.rpt
     }

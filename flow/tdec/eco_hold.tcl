@@ -14,6 +14,7 @@ source flow/tdec/config.tcl
 source flow/common/route_finish.tcl
 source flow/common/corners.tcl
 source flow/common/cell_changes.tcl
+source flow/common/antenna_pins.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -70,6 +71,7 @@ if {![llength $ends]} {
     close $summary
     exit
 }
+set pin_antenna_before [llength [open_antenna_check $block eco_hold_before]]
 set fill_removed [remove_fill $block]
 set cells_before [cell_snapshot $block]
 global_route -start_incremental -allow_congestion
@@ -98,11 +100,10 @@ set destroyed [destroy_wires $block [dict get $changes nets]]
 global_route -end_incremental -allow_congestion
 route_pass $reports/eco_hold_drc_first.rpt
 
-place_fill $block
-check_keep_out $block
-connect_supplies $block
-route_pass $reports/eco_hold_drc_fill.rpt
+# Diodes need free sites beside the wires, so the antenna rounds and the new
+# routes of the nets that they leave come before the fill
 set antenna_history [route_antenna_rounds $reports eco_hold]
+set pin_antenna_history [pin_antenna_rounds $block $reports eco_hold]
 
 # Where diodes did not mend a net, its wires are taken out and routed again
 # from new guides, up to twice, as long as each try leaves fewer such nets
@@ -128,7 +129,14 @@ for {set try 1} {$try <= 3} {incr try} {
     global_route -end_incremental -allow_congestion
     route_pass $reports/eco_hold_drc_antenna_reroute_$try.rpt
 }
+
+place_fill $block
+check_keep_out $block
+connect_supplies $block
+route_pass $reports/eco_hold_drc_fill.rpt
+
 set antenna_count [check_antennas -report_file $reports/eco_hold_antennas.txt]
+set pin_antenna_count [llength [open_antenna_check $block eco_hold_after]]
 drt::check_drc -output_file $reports/eco_hold_drc.rpt -marker_name eco_final
 set drc_count [[$block findMarkerCategory eco_final] getMarkerCount]
 set unrouted  [unrouted_nets $block]
@@ -140,11 +148,13 @@ puts $summary [format "%-36s %d" "Wires taken out" $destroyed]
 puts $summary [format "%-36s %d before, %d after" "Router violations" $drc_before $drc_count]
 puts $summary [format "%-36s %d before, %d after" "Antenna violations" $antenna_before $antenna_count]
 puts $summary [format "%-36s %s" "Antenna nets before each reroute" [join $antenna_tries /]]
+puts $summary [format "%-36s %d before, rounds %s, %d after" "Pins by OpenROAD's check" $pin_antenna_before [join $pin_antenna_history /] $pin_antenna_count]
 puts $summary [format "%-36s %d" "Unrouted nets" [llength $unrouted]]
 foreach corner {slow fast} {
     puts $summary [format "%-36s %.3f ns, %.3f ns" "Setup, hold WNS $corner" [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
-if {$drc_count > $drc_before || $antenna_count > $antenna_before || [llength $unrouted]} {
+if {$drc_count > $drc_before || $antenna_count > $antenna_before || $pin_antenna_count > $pin_antenna_before
+    || [llength $unrouted]} {
     puts $summary "Rejected: the change did not route as cleanly as the input; the input is the stage's result"
     close $summary
     puts "Hold stage rejected, the input is the stage's result"

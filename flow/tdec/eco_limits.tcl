@@ -9,7 +9,9 @@
 #      violations beside the keep-out move out of its margin, and the wires
 #      of the nets at those violations are routed anew;
 #   2. where setup fails, the layout tool repairs it on the extracted routes
-#      by sizing, buffer removal and pin swaps (hook routed_setup.tcl).
+#      by sizing, buffer removal and pin swaps (hook routed_setup.tcl);
+#   3. diodes, before the fill, where the changed routes break an antenna
+#      rule by the layout tool's check or by OpenROAD's at SRAM inputs.
 # Its input is written first and stands as the stage's result where nothing
 # fails, or where the changes do not route as cleanly as the input.
 
@@ -17,6 +19,7 @@ source flow/tdec/config.tcl
 source flow/common/route_finish.tcl
 source flow/common/corners.tcl
 source flow/common/cell_changes.tcl
+source flow/common/antenna_pins.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -263,6 +266,10 @@ if {!$pins_over_aim && $setup_before >= 0 && ![llength $violation_nets]} {
     exit
 }
 
+# OpenROAD's antenna check on the input, against which the result's is held
+set pin_antenna_before [llength [open_antenna_check $block eco_limits_before]]
+note "Pins by OpenROAD's check, input" $pin_antenna_before
+
 set fill_removed [remove_fill $block]
 set cells_before [cell_snapshot $block]
 set pass_before  $cells_before
@@ -410,12 +417,18 @@ if {$setup_edited < 0 && [info exists ::env(FLOW_HOOKS)] && [file exists $::env(
 # Fill and route
 # ---------------------------------------------------------------------------
 
+# Diodes need free sites beside the wires, so the antenna rounds, those of
+# the layout tool's check and those of OpenROAD's check at the SRAM inputs,
+# come before the fill
+set antenna_history [route_antenna_rounds $reports eco_limits]
+note "Antenna rounds" [join $antenna_history /]
+set pin_antenna_history [pin_antenna_rounds $block $reports eco_limits]
+note "Pins by OpenROAD's check, by round" [join $pin_antenna_history /]
+
 place_fill $block
 check_keep_out $block
 connect_supplies $block
 route_pass $reports/eco_limits_drc_fill.rpt
-set antenna_history [route_antenna_rounds $reports eco_limits]
-note "Antenna rounds" [join $antenna_history /]
 
 # Where the router leaves a knot, such as at an SRAM's corner, the nets at
 # its violations lose their wires and are routed again from new guides, up
@@ -441,6 +454,7 @@ for {set try 1} {$try <= 3} {incr try} {
 }
 note "Router violations before each knot try" [join $knot_history /]
 set antenna_count [check_antennas -report_file $reports/eco_limits_antennas.txt]
+set pin_antenna_count [llength [open_antenna_check $block eco_limits_after]]
 drt::check_drc -output_file $reports/eco_limits_drc.rpt -marker_name eco_final
 
 set drc_count [[$block findMarkerCategory eco_final] getMarkerCount]
@@ -471,6 +485,7 @@ dict set changes added [lsearch -all -inline -not [dict get $changes added] ${fi
 note "Decaps and fill replaced" $fill_removed
 note "Router violations" "$drc_before before, $drc_count after"
 note "Antenna violations" "$antenna_before before, $antenna_count after"
+note "Pins by OpenROAD's check" "$pin_antenna_before before, $pin_antenna_count after"
 note "Unrouted nets" [llength $unrouted]
 foreach corner {slow fast} {
     note "Setup, hold WNS $corner" [format "%.3f ns, %.3f ns" [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
@@ -494,9 +509,10 @@ close $out
 
 # The changes stand only where they route as cleanly as the input, which
 # was written at the start and otherwise stays the stage's result
-if {$drc_count > $drc_before || $antenna_count > $antenna_before || [llength $unrouted]} {
+if {$drc_count > $drc_before || $antenna_count > $antenna_before || $pin_antenna_count > $pin_antenna_before
+    || [llength $unrouted]} {
     set out [open $reports/eco_limits_summary.txt a]
-    puts $out "Rejected: the changes did not route as cleanly as the input ($drc_count router violations, $antenna_count antenna violations, [llength $unrouted] unrouted nets); the input is the stage's result"
+    puts $out "Rejected: the changes did not route as cleanly as the input ($drc_count router violations, $antenna_count antenna violations, $pin_antenna_count pins by OpenROAD's check, [llength $unrouted] unrouted nets); the input is the stage's result"
     close $out
     puts "ECO: rejected, the input is the stage's result"
     exit
