@@ -74,9 +74,9 @@ $(eval $(call stamp,setup,Makefile,$(MACROS)))
 $(eval $(call stamp,synth,$(DESIGN_FILES) $(FUNC_SDC) $(SDC_HELPER) tools/synth.tcl tools/tools.mk $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(RUNTIME_LIBS) $(MACRO_LEFS),$(SYNTH_DONT_USE)))
 $(eval $(call stamp,floorplan,$(BUILD)/synth/$(DESIGN_TOP).v $(FLOW_COMMON) flow/common/scan_cells.tcl flow/tdec/floorplan.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,scan,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/tdec/scan_replace.tcl,$(FLOW_THREADS)))
-$(eval $(call stamp,pdn,$(BUILD)/scan.odb $(FLOW_COMMON) flow/tdec/frozen_pins.def flow/tdec/pdn.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,pdn,$(BUILD)/scan.odb $(FLOW_COMMON) flow/common/frozen_pins.tcl flow/tdec/frozen_pins.def flow/tdec/pdn.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,global_place,$(BUILD)/pdn.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/global_place.tcl,$(FLOW_THREADS)))
-$(eval $(call stamp,stitch,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/tdec/scan_stitch.tcl,$(FLOW_THREADS)))
+$(eval $(call stamp,stitch,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/common/scan_cells.tcl flow/common/fanout_tree.tcl flow/common/frozen_pins.tcl flow/tdec/frozen_pins.def flow/tdec/scan_stitch.tcl,$(FLOW_THREADS)))
 $(eval $(call stamp,placed,$(BUILD)/stitch.odb $(FLOW_COMMON) flow/common/paths.tcl flow/tdec/detail_place.tcl flow/tdec/report_place.tcl tools/hooks/place_report.tcl,$(FLOW_THREADS)))
 
 FORCE:

@@ -81,54 +81,13 @@ foreach span $strap_spans {
 # Frozen pins
 # ---------------------------------------------------------------------------
 
-# The requirements fix the pin positions at RTL freeze. Every signal pin
-# takes its shape and place from the frozen floorplan DEF (freeze_pins.py),
-# fixed, so that the pin placement below has none of its own to place. A
-# pin already fixed, as the final revision's frozen floorplan reads them from
-# the base, stays as it is; a port that the DEF lacks stops the stage.
-proc place_frozen_pins {block path} {
-    set tech   [[ord::get_db] getTech]
-    set source [open $path r]
-    set text   [read $source]
-    close $source
-    if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> section]} { error "$path has no PINS section" }
-    set form {^-\s+(\S+)\s+\+\s+NET\s+\S+\s+\+\s+DIRECTION\s+\S+\s+\+\s+USE\s+\S+\s+\+\s+PORT\s+\+\s+LAYER\s+(\S+)\s+}
-    append form {\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*;$}
-    set frozen [dict create]
-    foreach statement [regexp -all -inline -- {-\s[^;]*;} $section] {
-        if {[regexp {\+\s+SPECIAL\M} $statement]} continue
-        if {![regexp $form $statement -> name layer x0 y0 x1 y1 x y]} {
-            error "pin statement of $path that fits no form: $statement"
-        }
-        dict set frozen [string map {\\ {}} $name] [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-    }
-    if {![dict size $frozen]} { error "$path holds no signal pin" }
-    set placed 0
-    set kept 0
-    set missing {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        set name [$bterm getName]
-        if {[llength [$bterm getBPins]]} {
-            incr kept
-            continue
-        }
-        if {![dict exists $frozen $name]} {
-            lappend missing $name
-            continue
-        }
-        lassign [dict get $frozen $name] layer_name x0 y0 x1 y1
-        set layer [$tech findLayer $layer_name]
-        if {$layer eq "NULL"} { error "pin $name on layer $layer_name, which the technology lacks" }
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-        $bpin setPlacementStatus FIRM
-        incr placed
-    }
-    if {[llength $missing]} { error "[llength $missing] ports have no pin in $path: [lrange $missing 0 9]" }
-    puts "Frozen pins: $placed placed from $path, $kept fixed before"
-}
-place_frozen_pins $block $frozen_pins_def
+# The requirements fix the pin positions at RTL freeze. Every signal pin but
+# the scan inputs and outputs takes its shape and place from the frozen
+# floorplan DEF, fixed, so that the pin placement below places those alone.
+# They belong to no chain before the stitch stage, which moves them to their
+# frozen places.
+source flow/common/frozen_pins.tcl
+place_frozen_pins $block $frozen_pins_def {^scan_(in|out)\[} 0
 
 proc port_names {patterns} {
     set names {}

@@ -204,77 +204,14 @@ foreach chain $chains {
 close $report
 
 # ---------------------------------------------------------------------------
-# Scan pins beside their chains
+# Scan pins
 # ---------------------------------------------------------------------------
 
-# Each chain's ports move to the south edge below its ends, so that no chain
-# runs along the south channel to a pin far from its stripe. Slots lie on
-# the met2 tracks, clear of the supply straps, the corners and the
-# keep-out's reach, and each takes the free slot nearest its end.
-set die       [$block getDieArea]
-set track     [$block findTrackGrid [$tech findLayer $pin_layer_vertical]]
-set track_x0  [lindex [$track getGridX] 0]
-set pitch     [expr {[lindex [$track getGridX] 1] - $track_x0}]
-set low_x     [expr {[$die xMin] + round($channel_edge * $dbu)}]
-set high_x    [expr {[$die xMax] - round(($keep_out_size + $channel_edge) * $dbu)}]
-set clearance [expr {round(2.0 * $dbu)}]
-set spacing   [expr {4 * $pitch}]
-
-set blocked {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
-            lappend blocked [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box yMin] > [$die yMin]} continue
-            lappend blocked [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
-        }
-    }
-}
-
-proc slot_free {x blocked} {
-    foreach span $blocked {
-        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { return 0 }
-    }
-    return 1
-}
-
-set wanted {}
-foreach chain $chains {
-    lassign $chain index clock order
-    lappend wanted [list "scan_in\[$index\]" [lindex [inst_centre [lindex $order 0]] 0]]
-    lappend wanted [list "scan_out\[$index\]" [lindex [inst_centre [lindex $order end]] 0]]
-}
-foreach item [lsort -integer -index 1 $wanted] {
-    lassign $item name x
-    set bterm [$block findBTerm $name]
-
-    # A frozen floorplan fixes the pins, and they stay where they are
-    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "FIRM"} continue
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set base [expr {$track_x0 + round(double($x - $track_x0) / $pitch) * $pitch}]
-    set slot {}
-    for {set step 0} {$slot eq "" && $step < 100000} {incr step} {
-        foreach candidate [list [expr {$base + $step * $pitch}] [expr {$base - $step * $pitch}]] {
-            if {$candidate >= $low_x && $candidate <= $high_x && [slot_free $candidate $blocked]} {
-                set slot $candidate
-                break
-            }
-        }
-    }
-    if {$slot eq ""} { error "no slot on the south edge for $name" }
-    place_pin -pin_name $name -layer $pin_layer_vertical -force_to_die_boundary \
-              -location [list [expr {double($slot) / $dbu}] [expr {double([$die yMin]) / $dbu}]] \
-              -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
-    lappend blocked [list [expr {$slot - $spacing}] [expr {$slot + $spacing}]]
-}
+# Each chain's ports take their frozen places on the south edge, below the
+# chain's ends as the delivered base R110 has them; the final revision's
+# frozen floorplan has them fixed already
+source flow/common/frozen_pins.tcl
+place_frozen_pins $block $frozen_pins_def {^scan_(in|out)\[} 1
 
 # ---------------------------------------------------------------------------
 # Scan enable and reset trees
