@@ -86,9 +86,18 @@ foreach end $ends {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
     lassign [$inst getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
+    # A tree buffer of the scan enable or a reset, kept from the placement
+    # stage's repair (do-not-touch), may drive the end's net; the stage lifts
+    # that for its own edit
+    set kept {}
+    foreach iterm [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} { lappend kept [$iterm getInst] }
+    }
+    foreach driver $kept { $driver setDoNotTouch 0 }
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin_name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_hold -net_name eco_hold_net
+    foreach driver $kept { $driver setDoNotTouch 1 }
     lappend padded $pin_name
     puts $summary [format "%-70s hold %7.3f at %s, setup %7.3f: delay cell" $pin_name $slack $corner $setup]
 }

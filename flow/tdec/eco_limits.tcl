@@ -318,10 +318,16 @@ for {set pass 1} {$pass <= $limit_passes} {incr pass} {
                 set larger [next_size [[$object getMaster] getName]]
                 if {$larger ne ""} { set place [place_near $object [[$db findMaster $larger] getWidth]] }
             }
+            # The scan enable and reset trees' buffers are kept from the
+            # placement stage's repair (do-not-touch), which would refuse
+            # these edits; the stage lifts it for its own edit of a driver
+            set kept_touch [expr {$kind eq "inst" && [$object isDoNotTouch]}]
             if {$place ne ""} {
                 lassign $place x y orient
                 set old_y [[$object getBBox] yMin]
+                if {$kept_touch} { $object setDoNotTouch 0 }
                 replace_cell [sta::db_inst_to_sta $object] $larger
+                if {$kept_touch} { $object setDoNotTouch 1 }
                 $object setOrient $orient
                 $object setLocation $x $y
                 set box [$object getBBox]
@@ -343,8 +349,10 @@ for {set pass 1} {$pass <= $limit_passes} {incr pass} {
             }
             set box [$object getBBox]
             set at [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            if {$kept_touch} { $object setDoNotTouch 0 }
             set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::db_net_to_sta $net] -location $at \
                             -buffer_name eco_limit -net_name eco_limit_net]
+            if {$kept_touch} { $object setDoNotTouch 1 }
             dict set buffered [$net getName] [get_full_name $buffer]
             dict unset unsized $name
             incr changed
