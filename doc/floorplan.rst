@@ -187,11 +187,16 @@ Pins                                            Edge
 =============================================== =======
 
 No pin lies within 240 um of the keep-out's corner of the east and south
-edges, or within 40 um of any other corner. Within its edge each pin is
-placed by the pin placer. In R48 this put the AHB-Lite pins over the
-symbol columns (x 169 to 1,078 um), which drew the register block into the
-channel north of lane 0, and all 32 scan outputs within 55 um of each
-other; both are open findings of the floorplan review (R3-3, R3-5).
+edges, or within 40 um of any other corner. Each pin's place within its
+edge is frozen as the delivered base
+R110 has it, in ``flow/tdec/frozen_pins.def``, which
+``flow/tdec/freeze_pins.py`` writes from R110's final DEF (``make
+frozen-pins``) together with the die, the rows and the SRAM places. The
+grid stage makes every signal pin from that file, fixed, so no layout
+moves a pin; the final revision takes the same pins from the base. ``make
+check-frozen`` compares a layout's die, core, pins and SRAM places with
+the file and fails on any difference; CI runs it on the placed base, the
+release run on both delivered layouts.
 
 5 Keep-out
 ==========

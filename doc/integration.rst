@@ -16,7 +16,7 @@ which are asynchronous to each other, and two resets. The interface
 specification gives the behaviour at the ports.
 
 The block is **not signed off**. The views described here are built from
-the routed database of run R110, the base as the flow lays it out from
+the routed database of run R112, the base as the flow lays it out from
 synthesis (``make final gds``): route, the ECO stage, the limits stage
 and the hold stage on the routed database, then final timing and the GDS
 merge. Its final database has no router violation, no antenna violation
@@ -50,9 +50,12 @@ square.
 
 Signal pins lie on met3 along the west and east edges and on met2 along
 the north and south edges, each 0.8 x 0.3 um on met3 and 0.14 x 0.485 um
-on met2. No pin lies within 240 um of the keep-out's corner. The table is
-generated from the routed DEF by ``doc/pin_table.py`` (``make
-pin-table``).
+on met2. No pin lies within 240 um of the keep-out's corner. Every pin
+stands where the delivered base R110 has it, in both revisions, and stays
+there: the flow makes the pins from the frozen floorplan DEF
+``flow/tdec/frozen_pins.def``, and ``make check-frozen`` fails on a layout
+whose die, pins or SRAM places differ from it. The table is generated from
+the routed DEF by ``doc/pin_table.py`` (``make pin-table``).
 
 .. include:: integration_pins.rst
 
@@ -84,19 +87,19 @@ feed point at each strap end that meets an edge).
 The specification's limit is a static drop of 3% per rail, with 5 mW for
 each SRAM. The block's share of that limit at chip level is for the chip
 to set, since the chip's own drop adds to it. With the feeds at the
-strap ends alone, the whole sign-off runs gave 9.43 mV (0.52%) on the
-worse rail for the base (R110), and 10.0 mV (0.56%) on VDD for the final revision
-(R111).
+strap ends alone, the whole sign-off runs gave 9.48 mV (0.53%) on the
+worse rail for the base (R112), and 10.0 mV (0.56%) on VDD for the final
+revision (R111).
 
 The power at the testbench's sustained workload, from the whole sign-off
-run of R110, is given below.
+run of R112, is given below.
 
 ======================== ==========
 Part                     Power mW
 ======================== ==========
-Total                    264.9
+Total                    263.8
 SRAMs                    133.8
-Clock network            32.9
+Clock network            32.2
 Leakage                  0.2
 ======================== ==========
 
@@ -119,17 +122,17 @@ give the earliest and latest SRAM clock pin against the flip-flops' mean.
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 Clock        Corner       Flip-flops Min ns Mean ns Max ns Skew ns SRAM min ns SRAM max ns
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
-``core_clk`` ss_100C_1v60 29,408     6.099  6.727   7.180  1.082   -0.529      0.399
-``hclk``     ss_100C_1v60 110        0.673  0.680   0.685  0.012   -           -
-``core_clk`` tt_025C_1v80 29,408     3.338  3.633   3.855  0.517   -0.251      0.222
-``hclk``     tt_025C_1v80 110        0.381  0.385   0.388  0.007   -           -
-``core_clk`` ff_n40C_1v95 29,408     2.196  2.367   2.497  0.301   -0.143      0.135
-``hclk``     ff_n40C_1v95 110        0.261  0.263   0.266  0.005   -           -
+``core_clk`` ss_100C_1v60 29,408     5.589  6.047   6.572  0.983   -0.412      0.529
+``hclk``     ss_100C_1v60 110        0.658  0.665   0.670  0.012   -           -
+``core_clk`` tt_025C_1v80 29,408     3.076  3.291   3.578  0.501   -0.197      0.290
+``hclk``     tt_025C_1v80 110        0.367  0.372   0.375  0.008   -           -
+``core_clk`` ff_n40C_1v95 29,408     2.022  2.147   2.312  0.290   -0.112      0.168
+``hclk``     ff_n40C_1v95 110        0.249  0.252   0.255  0.006   -           -
 ============ ============ ========== ====== ======= ====== ======= =========== ===========
 
 The plan's skew target for ``core_clk`` is 0.3 ns at the slow corner.
-The views run measured 1.082 ns over the flip-flops on the extracted
-wires, and the project's own check 0.359 ns over every clock pin on the
+The views run measured 0.983 ns over the flip-flops on the extracted
+wires, and the project's own check 0.481 ns over every clock pin on the
 delivered layout's tree with placement estimates, so the target is missed,
 and the miss stands in ``signoff/pending`` (clock-skew).
 
@@ -182,16 +185,16 @@ Setup slack, and recovery for the resets, is given first.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.021   2.438   3.473   24.462
-Symbol ready        2.975   4.009   4.410   27.416
-Decoded-bit ready   0.034   2.263   3.193   24.975
-Decoded-bit outputs 1.752   3.347   3.848   26.693
-AHB-Lite inputs     6.752   8.312   8.871   26.752
-AHB-Lite outputs    6.440   8.067   8.678   26.440
-hresetn             4.913   7.016   7.729   20.564
-core_rst_n          3.018   5.947   7.091   15.685
-Scan inputs         4.348   6.111   6.789   26.089
-Scan outputs        -       -       -       24.433
+Symbol inputs       0.366   2.630   3.579   24.807
+Symbol ready        2.515   3.784   4.318   26.956
+Decoded-bit ready   0.414   2.411   3.315   25.355
+Decoded-bit outputs 0.590   2.643   3.421   25.531
+AHB-Lite inputs     7.311   8.550   9.002   27.311
+AHB-Lite outputs    6.659   8.180   8.759   26.659
+hresetn             5.529   7.405   8.004   20.478
+core_rst_n          3.851   6.427   7.430   18.356
+Scan inputs         5.190   6.387   6.963   26.931
+Scan outputs        -       -       -       24.261
 =================== ======= ======= ======= ========
 
 Hold slack, and removal for the resets, is given below.
@@ -199,16 +202,16 @@ Hold slack, and removal for the resets, is given below.
 =================== ======= ======= ======= ========
 Interface           func ss func tt func ff shift ss
 =================== ======= ======= ======= ========
-Symbol inputs       0.820   0.360   0.150   0.820
-Symbol ready        0.843   0.337   0.202   0.843
-Decoded-bit ready   0.561   0.285   0.138   0.561
-Decoded-bit outputs 0.473   0.225   0.167   0.473
-AHB-Lite inputs     0.591   0.240   0.117   0.591
-AHB-Lite outputs    0.910   0.421   0.236   0.910
-hresetn             0.404   0.188   0.135   0.404
-core_rst_n          -       -       -       1.450
-Scan inputs         0.509   0.254   0.137   0.509
-Scan outputs        -       -       -       0.782
+Symbol inputs       0.567   0.203   0.098   0.567
+Symbol ready        1.248   0.482   0.302   1.248
+Decoded-bit ready   0.225   0.045   0.004   0.225
+Decoded-bit outputs 0.786   0.186   0.123   0.786
+AHB-Lite inputs     0.552   0.236   0.123   0.552
+AHB-Lite outputs    0.877   0.398   0.228   0.877
+hresetn             0.574   0.279   0.195   0.574
+core_rst_n          -       -       -       0.577
+Scan inputs         0.399   0.187   0.107   0.399
+Scan outputs        -       -       -       1.193
 =================== ======= ======= ======= ========
 
 8 Scan
@@ -230,10 +233,11 @@ No chain crosses between the clocks, so the tester may shift the two
 domains with unrelated clocks. ``scan_out`` is low in the functional mode,
 and ``scan_mode`` drives the core's reset from ``core_rst_n`` directly.
 The shift-mode timing at the slow corner is given in section 7. In the
-base (R110), one net of the ``scan_en`` tree in engine 1 drives 192 SCE
-pins, whose slew reaches 2.588 ns at ss against the limit of 0.75 ns; the
-shift-mode slack at the slow corner still passes sign-off, and the miss
-stands in ``signoff/pending`` (tdec:electrical).
+base (R112), the upper nets of the ``scan_en`` tree span the die, and the
+slew at the inputs of its third-level buffers reaches 4.478 ns at ss
+against the limit of 0.75 ns; the shift-mode slack at the slow corner
+still passes sign-off, and the miss stands in ``signoff/pending``
+(tdec:electrical).
 
 9 Revisions
 ===========
@@ -248,16 +252,20 @@ routed DEFs agree on them. Their ports, clocks, resets, modes, frame time
 revision has about 15% more cells, all in the engines' subset trees, so
 its timing model, parasitics and netlist differ from the base's.
 
-The final revision's layout is run R111, laid out from synthesis of the
+The final revision's layout described here is run R111, laid out by the
+flow of commit 92f6b5c; its layout by this commit's flow (R113) had not
+finished when these notes were written, and its pins, taken fixed from
+the base, are the same. R111 was laid out from synthesis of the
 patched RTL on the base's frozen floorplan by the same stages as the base
 (``make final-revision``), with the limits stage free to move cells up to
 30 um. Its limits and hold stages were rejected for the antenna nets their
 routes left, so its database is the ECO stage's. ``make compare-def``
-found its die, core, pins and SRAMs identical to R110's. ``make
+found its die, core, pins and SRAMs identical to R110's, whose pins and
+SRAM places R112 keeps (``make check-frozen``). ``make
 views-final`` built its views from R111's final database in the same way
 as the base's, and ``make check-views-final`` passed (31 checks). Its
 ``core_clk`` arrives at a mean of 6.119 ns at ss with 1.985 ns of spread
-over the flip-flops, against 6.727 and 1.082 ns in the base, so a chip
+over the flip-flops, against 6.047 and 0.983 ns in the base (R112), so a chip
 that takes both revisions must balance its tree to each. The views run of
 R111 reads setup -0.699 ns and hold -0.224 ns at ss inside the block;
 its sign-off figures are those of section 11.
@@ -351,38 +359,37 @@ is summarized below for each mode and corner, on its extracted parasitics.
 ===== ============ ============ ============ =========== ===========
 Mode  Corner       Setup WNS ns Setup TNS ns Hold WNS ns Hold TNS ns
 ===== ============ ============ ============ =========== ===========
-func  ss_100C_1v60 0.020        0.000        0.025       0.000
-func  tt_025C_1v80 2.192        0.000        -0.009      -0.009
-func  ff_n40C_1v95 2.747        0.000        -0.008      -0.008
-shift ss_100C_1v60 15.685       0.000        0.025       0.000
+func  ss_100C_1v60 0.017        0.000        0.114       0.000
+func  tt_025C_1v80 2.291        0.000        0.030       0.000
+func  ff_n40C_1v95 2.790        0.000        -0.000      -0.000
+shift ss_100C_1v60 16.320       0.000        0.114       0.000
 ===== ============ ============ ============ =========== ===========
 
 The functional mode at ss reads the mode's own constraints, with the
-driving cells of the inputs, and meets setup by 0.020 ns inside the block,
-with 0.021 ns at the symbol inputs and 0.034 ns at the decoded-bit ready
+driving cells of the inputs, and meets setup by 0.017 ns inside the block,
+with 0.366 ns at the symbol inputs and 0.414 ns at the decoded-bit ready
 input (section 7). The corner session at ss, which leaves the driving
-cells out for the timing models, reads +0.020 ns as well, and sign-off
-reads +0.127 ns. Hold inside the block reads -0.009 ns at tt and -0.008 ns
-at ff by the views run's extraction, where sign-off reads +0.113 and
-+0.075 ns.
+cells out for the timing models, reads +0.017 ns as well, and sign-off
+reads +0.138 ns. Hold inside the block reads +0.030 ns at tt and -0.000
+ns at ff by the views run's extraction (a slack that rounds to zero from
+below), where sign-off reads +0.125 and +0.071 ns.
 
 The open items that bear on integration are listed below.
 
 ====================================== =====================================================
 Item                                   State
 ====================================== =====================================================
-Sign-off                               R110: the whole run failed only on the pending row
-                                       of the antenna check, which R110 passes (the row is
-                                       removed); open are 912 pins over the slew limit at
-                                       ss (SCE pins behind the scan enable tree), clock pin
-                                       slew and the die area goal (``signoff/pending``);
-                                       setup +0.127 ns at ss, hold +0.075 ns at ff
-Setup at ss_100C_1v60                  Met by sign-off and by the views run (+0.020 ns)
+Sign-off                               R112: SIGNOFF OPEN with no failed check; open are
+                                       621 pins over the slew limit at ss (the scan enable
+                                       tree's buffer inputs), clock pin slew and the die
+                                       area goal (``signoff/pending``); setup +0.138 ns at
+                                       ss, hold +0.071 ns at ff
+Setup at ss_100C_1v60                  Met by sign-off and by the views run (+0.017 ns)
 Hold                                   Met at every corner by sign-off; the views run
-                                       reads -0.009 ns inside the block at tt and -0.008
+                                       reads +0.030 ns inside the block at tt and -0.000
                                        at ff (this section); every port passes (section 7)
-Slew at the scan enable pins           Up to 2.588 ns at ss against 0.75 ns on SCE pins,
-                                       in both modes (section 8)
+Slew in the scan enable tree           Up to 4.478 ns at ss against 0.75 ns at the inputs
+                                       of its buffers, in both modes (section 8)
 ``core_clk`` skew                      Over the plan's 0.3 ns (section 5)
 Timing model of the shift mode         Not written; the models are of the functional mode
 Final revision                         R111: setup -0.458 ns at ss on 89 endpoints, hold

@@ -178,6 +178,9 @@ R108 R97's routed base, layout ECO               Final  +0.014  0.0    -0.035  n
 R109 R98's routed final, layout and hold ECO     Final  -0.112  -1.9   -0.034  n/a      0       n/a
 R110 Base from synthesis, limits, hold stages    Final  +0.020  0.0    -0.008  7,476    0       n/a
 R111 Final revision on R110's placed DEF         Final  -0.699  -31.3  -0.593  11,227   74      n/a
+R112 Trial a: all pins fixed at the grid stage   ECO    -1.297  -59.7  -0.162  12,014   n/a     n/a
+R112 Base, tree buffers kept, pins frozen        Final  +0.017  0.0    -0.029  12,445   0       n/a
+R113 Final revision, same changes (unfinished)   ECO    -1.474  -76.5  -0.183  18,185   74      n/a
 ==== =========================================== ====== ======= ====== ======= ======== ======= =========
 
 The floorplan and scan check gave the results below for the runs in which
@@ -301,3 +304,8 @@ The runs that decided something have records of their own:
   their whole sign-off runs in ``r110_signoff_excerpt.txt`` and
   ``r111_signoff_excerpt.txt`` and the DEF comparison in
   ``r111_compare_def.txt``.
+* ``r112_tree_buffers_and_frozen_pins.rst``: R112a, R112 and R113, the
+  layouts with the scan enable and reset trees' buffers kept through
+  placement, every pin at its frozen place and the diode rounds of the
+  limits and hold stages before the fill, with the base's whole sign-off
+  run in ``r112_signoff_excerpt.txt``; R113 did not finish.
